@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each looking for one kind of failure: ordinary
+operation, limits and mode changes, and budgets. A second reading of the plan
+against the requirements added the cases R1 to R6. Every case below names its
+fix and the testbench run, assertion or flow run that covers it. The runs are
+listed in :doc:`verification`.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - The data code's state was saved at each live block start, but delayed
+       chip 0 of block k reaches the despreader 42 cycles (58 at 24 taps) after
+       live block k+1 starts, so every symbol was despread with the next
+       block's code.
+     - high
+     - Both codes restart from their seeds at every block (R4), and
+       ``psum_first`` reloads the data code at the adder, so no saved state
+       can be overwritten.
+     - runs workload (SF 8) and workload_sf64 (SF 64), bit-exact against the
+       model including the last symbol of every block
+   * - DR2
+     - With ``sym_ready`` low across a carrier stop, the root gate froze
+       ``sym_valid`` high and the sink took one symbol on every cycle of idle.
+       A readback of a gated branch never got ``est_ack``, so the bridge hung.
+     - high
+     - The symbol FIFO and link are always on. The root gate closes only after
+       the drain (R2). A readback while the gates are closed is answered with
+       the error status in the top. ``ctl_enable`` comes from an always-on
+       register.
+     - run carrier_loss (back-pressure across the stop, readback in idle); run
+       idle
+   * - DR3
+     - A core reset alone cleared weights and correlator but not the estimate
+       SRAM, so every increment became zero and the output stayed zero.
+     - high
+     - Every core reset is followed by a restart that clears the estimate SRAM,
+       the weights and the correlator. Each weight is reloaded from the exact
+       four-block sum at chip 0 of every block, so an upset lasts one block.
+     - run core_reset, symbols after the restart bit-exact
+   * - DR4
+     - A ring reset cleared the ring-side address and data while the core was
+       sampling them, so a wrong register was written. A core reset during a
+       read returned zero as a good read.
+     - high
+     - Holding registers without reset, loaded only when a transfer starts.
+       Each side waits for the other's handshake low after its own reset. A
+       synchronized core-reset flag turns an overlapping access into an error.
+     - runs core_reset and ring_reset, each in mid-transfer and with an access
+       in the first cycle after the reset ends
+   * - DR5
+     - Rotated to face east, the estimate SRAM's Metal4 supply pins run
+       parallel to the Metal5 straps, so no strap crossed them and every
+       partition had an unconnected supply.
+     - high
+     - A macro grid of vertical TopMetal1 straps over the rotated SRAM with via
+       stacks to Metal4, at least one strap over each pin.
+     - CI placement run of ``rake_branch`` (fails on an unconnected supply);
+       sign-off checks macros and grid
+   * - DR6
+     - The reset synchronizers are scan flip-flops, so shifting a zero into
+       the last stage reset the whole domain.
+     - medium-high
+     - ``cell_reset_sync`` passes the reset pin through when ``test_mode`` is
+       high, and both reset pins are held inactive in shift mode.
+     - scan shift simulation through every chain (next implementation stage)
+   * - DR7
+     - With contiguous taps per lane both taps of the newest word fell into
+       one lane, which put the despreader input at edge 12.
+     - medium
+     - Tap j belongs to lane j mod LANES, each lane takes its newest tap last,
+       and the SRAM capture register is the newest delayed stage. The path
+       uses 11 of its 13 cycles.
+     - run latency (port to port, at most edge 1043)
+   * - DR8
+     - The window completion time was misstated, so the pilot met window n
+       with p(n+3) and every estimate was close to zero.
+     - medium
+     - The specification states that window n completes 2(TAPS-1) cycles after
+       x(2n), and the partition delays the pilot to match.
+     - run registers (estimate readback against the model); workload runs
+   * - DR9
+     - Chip 0 of a delayed block carried none of its own estimate, the weight
+       hazard was bounded on one side only, and truncated increments drifted
+       the weight by about 128 LSB a block.
+     - medium
+     - w(n) = s_k-1 + (n+1)(s_k - s_k-1)/256 with all ten fraction bits, the
+       accumulator loaded from the exact sum at chip 0, and the correlator
+       taking the taps in the lanes' order.
+     - RTL assertions on both hazard bounds and A_j(255) = 256 S_j,k; workload
+       runs bit-exact
+   * - DR10
+     - The insertion and skew budgets left out the two clock gates and the
+       spread that the late and early derates give the unshared clock path.
+     - medium
+     - Both gates are budgeted, the partition tree is held to 2.0 ns, and
+       about 0.2 ns of skew is left for imbalance, balanced by hand against the
+       partition views (:doc:`floorplan`).
+     - flat insertion and skew report (next implementation stage)
+   * - DR11
+     - At the partition's area per cell, the top's own cells filled a 180 um
+       spine to 67%.
+     - medium
+     - The spine height is derived from the first synthesis of the top.
+     - top floorplan and placement run
+   * - DR12
+     - A 60% outside budget on ``ctl_enable`` failed setup at the partition
+       gate, whose clock arrives about 2.5 ns before the mean.
+     - low-medium
+     - ``ctl_enable`` has at most 4.0 ns outside, from the mean arrival, and is
+       driven from an always-on register beside the partition pin.
+     - partition constraints; partition sign-off timing
+   * - DR13
+     - Output delays of 3.4 ns were thought impossible under a 4 ns insertion.
+     - none
+     - No fault: port budgets count from the mean clock arrival (R1).
+     - sign-off port budgets; flat timing run
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Output delays measured from the ``clk_core`` pin cannot be met with the
+       planned insertion, and the plan named no reference edge for the top
+       ports.
+     - high
+     - Port timing counts from the mean clock arrival at the port registers,
+       and the hand-off views give that latency per corner
+       (:doc:`interface`, Top ports).
+     - sign-off port budgets; flat timing run
+   * - R2
+     - The root gate closed at a fixed count after the last block, before the
+       last symbol and the last phase step had left the gated logic.
+     - high
+     - The drain ends only when the despreader and the path into the FIFO are
+       empty, the delay-lock loop is idle with ``phs_valid`` low and no
+       readback is pending, and not before 2112 cycles after the last accepted
+       block start.
+     - run carrier_loss (every symbol of the last block arrives)
+   * - R3
+     - After a ring reset, a new short access could take the late acknowledge
+       of an old readback that was still waiting in the core.
+     - high
+     - The core side finishes an access whose request fell before it was
+       acknowledged without acknowledging, and accepts a new request only
+       after that.
+     - run ring_reset
+   * - R4
+     - Nothing aligned the codes with the transmitter after a core reset or
+       idle, and the plan could be read either way.
+     - high
+     - Both codes restart from their seeds at every block. Codes longer than a
+       block are not supported.
+     - run core_reset (transmitter not reset with the block)
+   * - R5
+     - The stored smoothed estimate lacks two bits of the exact four-block
+       mean, so the correction pulled weights to the truncated value.
+     - medium
+     - The exact 18-bit sum is formed from the four stored raw estimates and
+       used for the weights. The stored smoothed word is only a rounded copy.
+     - RTL assertion A_j(255) = 256 S_j,k; model self-test with a single
+       non-zero raw estimate
+   * - R6
+     - A carrier that rises with ``smp_first`` lost or half-decoded the first
+       block, depending on the reading, and a mid-block restart left open
+       whether the partial block entered the estimates.
+     - medium
+     - The carrier must lead ``smp_first`` by 300 cycles. A block whose
+       ``smp_first`` comes less than 280 cycles after the carrier rises or a
+       core reset ends is never accepted, and its samples enter neither
+       estimates nor output.
+     - runs core_reset and carrier_loss
