@@ -279,7 +279,7 @@ ignore writes.
    * - 0x002
      - ``SCALE``
      - read/write
-     - 0x0000_0684
+     - 0x0000_0B34
      - 2:0 ``weight_shift``, 7:4 ``sum_shift``, 11:8 ``sym_shift``
    * - 0x003
      - ``REF_TAP``
@@ -345,7 +345,8 @@ Requests that meet
    * - ping-pong write and read slots
      - both at phase 3, on different SRAMs; they never meet
    * - symbol arrives with the FIFO full
-     - the new symbol is dropped and the overflow flag set
+     - the new symbol is dropped and the overflow flag set, also when the FIFO
+       gives a symbol away in the same cycle
    * - ring frame while the bridge is busy
      - answered busy; the frame has no effect
    * - ring frame during a core reset

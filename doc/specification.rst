@@ -232,8 +232,8 @@ The top runs one state machine in ``idle_control``.
      - root and partition gates closed
      - the registered carrier is high
    * - start
-     - gates open, ``ctl_restart`` high
-     - the restart has run (264 cycles)
+     - gates open, ``ctl_restart`` high for the first 264 cycles
+     - 288 cycles have passed
    * - run
      - gates open
      - the registered carrier is low
@@ -288,9 +288,12 @@ Resets
        register write that was in flight completes entirely or not at all
 
 Both resets are asserted asynchronously and released through a synchronizer
-in their own domain (``cell_reset_sync``). With ``test_mode`` high the
-synchronizer passes the pin straight through, so that scan shift cannot reset
-a domain. Both reset pins are held inactive in shift mode.
+in their own domain (``cell_reset_sync``), so a domain leaves reset at the
+second rising edge of its clock after the pin rises. The reset ends there,
+and the first cycle after it is the one that follows that edge. With
+``test_mode`` high the synchronizer passes the pin straight through, so that
+scan shift cannot reset a domain. Both reset pins are held inactive in shift
+mode.
 
 Register ring
 -------------
@@ -327,8 +330,11 @@ is low between frames.
      - sent as 00; set by the addressed node
 
 This node answers addresses 0x1000 to 0x1FFF. It looks for a start bit only
-between frames, and the controller must not release ``ring_rst_n`` within a
-frame.
+between frames. The controller must not release ``ring_rst_n`` within a
+frame, and must hold ``ring_in`` low until the ring domain has left reset (the
+second rising edge of ``ring_clk`` after the release), because a node that
+leaves reset in the middle of a frame would take a later bit for a start
+bit. A frame may start in the first cycle after that.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +362,12 @@ read through the bridge and answers busy with data zero. When the result is
 ready, the next read frame of the same address answers ok (or error) with the
 data, and the result is consumed. A read of another address while a result
 waits discards that result and starts a new read if the bridge is idle.
+Writes do not touch a waiting result, so a controller that writes an address
+between the two frames of a read of it gets the value from before the write.
+
+Writes are posted: the ok status says that the write was accepted. A write
+that is overlapped by a core reset after it was accepted is lost without an
+error status, and the register file returns to its reset values anyway.
 
 While the node has not seen the core leave reset, every frame addressed to it
 answers error.
@@ -427,6 +439,8 @@ Symbol link
 ``sym_valid`` and ``sym_ready`` form a valid/ready link: a symbol moves at a
 rising edge at which both are high. The symbol FIFO holds eight symbols.
 When it is full, a new symbol is dropped and the sticky overflow flag is set.
+Fullness is judged before the edge, so a symbol that arrives in the cycle in
+which a full FIFO gives one away is dropped too.
 ``sym_valid`` is low while the core is in reset.
 
 Pipeline and latency

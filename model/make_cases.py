@@ -90,8 +90,8 @@ def cases(taps):
         ),
         Case(
             "core_reset", 12,
-            Config(sf_code=0, weight_shift=4, sum_shift=3, sym_shift=11, ref_tap=centre,
-                   pilot_seed=0x1C7, data_seed=0x2B9),
+            # reset values throughout, because a core reset returns the registers to them
+            Config(ref_tap=centre),
             seed=3,
             core_reset=3 * 512 + 200,
         ),

@@ -82,8 +82,8 @@ def data_code(seed):
 class Config:
     sf_code: int = 0
     weight_shift: int = 4
-    sum_shift: int = 8
-    sym_shift: int = 6
+    sum_shift: int = 3
+    sym_shift: int = 11
     ref_tap: int = 8
     pilot_seed: int = 0x1FF
     data_seed: int = 0x7FF
