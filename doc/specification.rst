@@ -490,10 +490,42 @@ tap j, taken at position q (0 to 3) in its lane:
 * its use for chip 0 of delayed block k is at L_255 + 3 + q.
 
 A_j must therefore take 256 S_j,k-1 + D_j,k at an edge after L_255 - 1 + q
-and no later than L_255 + 2 + q. The branch prepares 256 S_j,k-1 - r_j,k-4
-during the block from four reads of the estimate SRAM, so that only an
-addition of the final correlation remains. The RTL asserts both bounds for
-every tap and that A_j(255) = 256 S_j,k.
+and no later than L_255 + 2 + q. During the block the branch reads the four
+raw estimates of each tap and keeps S_j,k-1 and r_j,k-4 beside the
+correlator, so that three short steps remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - L_255 - 1 + q
+     - final correlation of tap j registered
+   * - L_255 + q
+     - D_j,k = sat_16(correlation) - r_j,k-4 registered; r_j,k replaces
+       r_j,k-4
+   * - L_255 + 1 + q
+     - low 17 bits of 256 S_j,k-1 + D_j,k loaded into A_j; S_j,k = S_j,k-1 +
+       D_j,k kept
+   * - L_255 + 2 + q
+     - high 9 bits loaded, so A_j is complete on the last allowed edge
+
+The RTL asserts, for every tap, that the load comes after the lane's last use
+of A_j for block k-1 and before its first use for block k, and that
+A_j(255) = 256 S_j,k at the end of every delayed block.
+
+Estimate SRAM schedule
+~~~~~~~~~~~~~~~~~~~~~~
+
+After every live block, the branch gives each tap 20 cycles of the estimate
+SRAM, starting at phase 0 of chip TAPS/2 + 1: the raw write of r_j,k, the
+smoothed write of s_j,k and the four raw reads that prepare the next block.
+The schedule ends at chip TAPS/2 + 1 + 5 TAPS (89 at 16 taps, 133 at 24),
+long before the last window of the block. A readback waits at most two
+cycles outside a restart, and ``est_ack`` follows ``est_req`` by four edges
+when the SRAM is free. ``dll_valid`` pulses in the cycle after the smoothed
+estimate of tap c+1 is written. A restart writes zero to all 256 words in
+257 of its 264 cycles.
 
 Read to despreader
 ~~~~~~~~~~~~~~~~~~
