@@ -28,7 +28,7 @@ Parameters
      - value
      - meaning
    * - ``TAPS``
-     - 16 (12, 16, 20 or 24 accepted)
+     - 12 (12, 16, 20 or 24 accepted)
      - taps per branch, each half a chip apart
    * - ``LANES``
      - ``TAPS``/4
@@ -76,7 +76,7 @@ correlator and the combiner both use the window x(2n) to x(2n+TAPS-1), counted
 from that block's first sample. The window of chip n is complete when
 x(2n+TAPS-1) has arrived, 2(TAPS-1) cycles after x(2n). The last window of a
 block therefore reaches TAPS-2 samples into the next block (26 cycles into it
-at 16 taps, 42 at 24).
+at 16 taps, 42 at 24, 18 at the chosen 12).
 
 Codes
 ~~~~~
@@ -520,7 +520,7 @@ Estimate SRAM schedule
 After every live block, the branch gives each tap 20 cycles of the estimate
 SRAM, starting at phase 0 of chip TAPS/2 + 1: the raw write of r_j,k, the
 smoothed write of s_j,k and the four raw reads that prepare the next block.
-The schedule ends at chip TAPS/2 + 1 + 5 TAPS (89 at 16 taps, 133 at 24),
+The schedule ends at chip TAPS/2 + 1 + 5 TAPS (67 at the chosen 12 taps, 133 at 24),
 long before the last window of the block. A readback waits at most two
 cycles outside a restart, and ``est_ack`` follows ``est_req`` by four edges
 when the SRAM is free. ``dll_valid`` pulses in the cycle after the smoothed

@@ -1,7 +1,7 @@
 package rake_pkg;
 
   // branch size
-  localparam int TAPS = 16;
+  localparam int TAPS = 12;
   localparam int LANES = TAPS / 4;
   localparam int WORDS = TAPS / 2;
 
