@@ -1,0 +1,266 @@
+Verification
+============
+
+The top-level testbench ``rake_tb`` drives ``rake_top`` through its ports and
+checks every output that the specification defines. Soft symbols, phase steps
+and estimate words are compared bit for bit with the vectors in
+``tests/cases``, which are generated from the reference model
+(``model/rake_model.py``). The bench uses no signal inside the design. The
+same bench tests ``rake_branch`` where it stands, as the four instances
+``u_branch0`` to ``u_branch3`` of ``rake_top``.
+
+Testbench
+---------
+
+Clocks and drive
+~~~~~~~~~~~~~~~~
+
+``clk_core`` takes its period from ``+period_ns`` (7.5 ns). ``ring_clk`` has a
+period of 40.013 ns and its first rising edge at 13.1 ns, so that its edges
+pass through every phase of ``clk_core`` during a run. Every input changes on
+the falling edge of its clock, and outputs are sampled a short time after the
+falling edge, so no input or check falls on a rising edge. ``test_mode``,
+``scan_en`` and ``scan_in`` are held at 0.
+
+Both resets are low from time zero. ``ring_rst_n`` is released after five ring
+cycles and ``rst_n`` at the next falling edge of ``clk_core``. No output is
+judged before the resets have been applied for at least one edge. A domain
+leaves reset at the second rising edge of its clock after the release, and
+every access that the bench makes "in the first cycle after a reset" is taken
+by the first rising edge after that one.
+
+Front end
+~~~~~~~~~
+
+From the core reset release the front end keeps the cadence of one sample
+every second cycle and ``smp_first`` every 1024 cycles. Sample s of a case is
+captured at edge T0 + 2s. T0 is a block start of that cadence, chosen after the
+configuration has been written, and the carrier rises 320 cycles before it.
+Samples outside the case and every sample port in a cycle with ``smp_valid``
+low carry random values, which must not reach any output. The carrier falls
+and returns at the sample indices given in ``case.hex`` and falls for good
+after the last sample.
+
+Ring master
+~~~~~~~~~~~
+
+Frames are 52 bits, sent with at least two idle bits between them. A write is
+one frame, repeated while the answer is busy. A read repeats its frame until the
+answer is not busy, and the first frame of a fresh read must answer busy with
+data zero. One access sends at most eight frames. After a ring reset,
+``ring_in`` stays low until the ring domain has left reset.
+
+Checks in every cycle
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - specification
+   * - ``sym_valid`` and ``phs_valid`` are low while ``rst_n`` is low
+     - Resets
+   * - ``ring_out`` is low while ``ring_rst_n`` is low
+     - Resets
+   * - ``ring_out`` taken at a rising edge equals ``ring_in`` taken two edges
+       earlier, except the data and status fields of frames addressed to this
+       node
+     - Register ring, Frames
+   * - a symbol offered while ``sym_ready`` is low stays offered and unchanged
+       until it moves
+     - Symbol link
+   * - each symbol that moves is the next one of its segment, and no symbol
+       moves beyond the expected count
+     - Despreading
+   * - ``phs_valid`` lasts one cycle, pulses only with the loop enabled, once
+       per live block, after that block's last window and before the next
+       block's, with the model's step codes and never the code 11
+     - Delay-lock loop
+   * - a run ends within 150,000 cycles
+     - (watchdog)
+
+Runs
+----
+
+Each run is started with ``+test=NAME`` and, except the closed loop, with
+``+case=tests/cases/CASE``. ``sym_ready`` is high except where stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 38 20
+
+   * - run (case)
+     - drives
+     - checks
+     - covers
+   * - workload (workload_sf8)
+     - 12 blocks at SF 8 with the loop enabled; ``sym_ready`` low in one cycle
+       of eight at random, but never while a block's first symbol is due
+     - all 384 symbols and 12 step pulses bit-exact; cycles per chip from the
+       first symbols of the first and last blocks; all symbols of the last
+       block after the carrier falls
+     - Despreading, Delay-lock loop, DR1, DR9, R2; throughput figure and power
+       activity
+   * - workload (workload_sf64)
+     - 10 blocks at SF 64, as above
+     - all 40 symbols bit-exact, including the last symbol of every block;
+       cycles per chip
+     - DR1, DR9
+   * - latency (workload_sf8)
+     - as workload, link always ready
+     - the first symbol of every block moves exactly 1041 edges after the edge
+       that captured x(2(SF-1)+TAPS-1) of that block (bound 1043)
+     - Port to port, DR7
+   * - idle (workload_sf8)
+     - configuration, then samples with the carrier low, about 9,600 cycles in all
+     - no symbol and no step pulse; ``STATUS`` bits 10 to 0 zero; estimate
+       readback answers error; ``DLL_THRESHOLD`` write and readback;
+       ``SYMBOL_COUNT`` zero
+     - Carrier, restart and idle, DR2; idle power activity
+   * - core_reset (core_reset)
+     - before traffic, ``rst_n`` low for 8 cycles just after the frame of a
+       write ends, then a read of ``ID`` whose start bit is taken by the first
+       ring edge after the core reset ends; in traffic, ``rst_n`` low for 8
+       cycles two ring cycles after an estimate readback has sent its address,
+       and a stray ``smp_first`` in the first cycle after the reset ends
+     - the register written in flight reads its reset value; ``ID`` reads
+       correctly after error or busy answers; the in-flight readback is not
+       answered ok, its retries end ok with the word from before the reset or
+       zero, and a fresh readback gives zero; registers read their reset
+       values; estimate slots 2 and 3 read zero in live blocks 1 and 2 of
+       segment 1; symbols before the reset are a prefix of segment 0, symbols
+       after it are exactly segment 1; ``SYMBOL_COUNT`` counts from the reset
+     - Resets, Access rules, Clock-domain bridge, DR3, DR4, R4, R6
+   * - ring_reset (workload_sf8)
+     - ``ring_rst_n`` low for 3 ring cycles in place of bit 51 of a write, after
+       the last bit of a write, and after bit 29 of a read; each time a read
+       in the first ring cycle after the ring domain has left reset
+     - the first frame after the reset is answered; each aborted write of
+       ``SYMBOL_COUNT`` is done whole or not at all; the cut read repeated
+       returns the configured value; configuration kept; symbols and steps
+       bit-exact throughout
+     - Resets, Clock-domain bridge, DR4, R3
+   * - carrier_loss (carrier_loss)
+     - 14 blocks at SF 16, carrier low from sample 2760 to 4707; ``sym_ready``
+       low from the start of block 5 until ``STATUS`` shows the gates closed,
+       except for the one edge at which a symbol reaches the full FIFO
+     - overflow flag set, carrier and restart bits clear; symbol held stable;
+       the symbol that meets the full FIFO as the head leaves is dropped;
+       exactly 8 symbols leave when the link opens; readback answers error in
+       idle; a readback whose request meets the restart's clearing returns
+       zero; write 1 clears the overflow flag; estimate slots 2 and 3 read zero
+       after the restart; segment 1 bit-exact
+     - Carrier, restart and idle, Symbol link, Requests that meet, DR2, DR3,
+       R6
+   * - registers (workload_sf8)
+     - ring accesses before and during traffic
+     - reset values; all ones, then zero, read back under each register's
+       field mask; ``ID`` ignores writes; offsets 0x00A, 0x7FF, 0xC00 and 0xFFF
+       answer error with data zero; frames for other nodes pass unchanged;
+       a write between the two frames of a read leaves the read's result;
+       ``STATUS`` during traffic and after the drain; 18 estimate words of
+       the four branches against ``seg0_estimates.hex``; write 1 clears the
+       saturation flags; ``SYMBOL_COUNT`` against the symbols received
+     - Registers, Estimate readback, Requests that meet, DR8
+   * - dll_loop (none)
+     - the bench's own channel, the loop closed through the phase steps
+     - the loop steps toward the path and stays within 2 sixteenths of it
+     - Delay-lock loop
+
+An estimate word is read two blocks after the block that wrote it. Its slot
+was written early in the previous block and is written again only early in the
+third block after the read, so a readback that waits for a free cycle of the
+estimate SRAM still finds the same word. After a restart, slots 2 and 3 are
+not written again before live block 3 of the segment, so they still read zero
+in live blocks 1 and 2 if the restart cleared them.
+
+A symbol whose last chip is n is written into the FIFO 1040 edges after the
+edge that captured x(2n+TAPS-1) of its block. The carrier_loss run raises
+``sym_ready`` for that edge alone when the symbol ten places behind the head
+reaches the full FIFO, so the head leaves and the new symbol must be dropped.
+
+Closed loop
+-----------
+
+The channel sends a pilot chip of amplitude 32 on I and a QPSK data chip of
+amplitude 32 on I and Q, spread by the data code, with both codes from their
+reset seeds. Each branch has a main path of unit gain (256/256, at a branch's
+own phase) and an echo three chips later at about half that gain. The chip
+pulse is triangular, one chip wide on either side. Sample s of branch b is
+taken at 8s + phase(b) sixteenths of a chip and clipped to 8 bits. A step 01
+takes the following samples 1/16 chip earlier and a step 10 takes them later.
+The main paths start at +4, -4, +5 and -3 sixteenths from the reference tap
+(positive is later), and the run lasts 14 live blocks at SF 8.
+
+The loop settings follow from the estimates. With the path on the reference
+tap the raw estimate is about P = 256 x 32 = 8192. A path d sixteenths late
+gives E = P(8 - d)/16 and L = P(8 + d)/16, so e = -P^2 d/8, about -8.4 x 10^6
+per sixteenth. ``err_shift`` 12 makes this about -2050 per sixteenth, and a
+threshold of 3000 leaves a dead zone of about 1.5 sixteenths on either side
+once the four-block mean has settled. ``ki_shift`` 10 keeps the integral term
+below about 30 during the run, so the four-block delay of the mean makes the
+loop overshoot by one step at most. The run writes ``DLL_CONFIG`` =
+0x0000_A0C1 and ``DLL_THRESHOLD`` = 3000.
+
+The run passes when no branch steps away from its path while it is 2
+sixteenths or more off, each branch makes at least its start offset less 2
+steps toward the path, and every branch is within 2 sixteenths of its path
+after each block from the ninth on.
+
+Reading of the specification
+----------------------------
+
+Where the specification leaves room, the bench takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - subject
+     - reading
+   * - forwarding delay
+     - A bit taken from ``ring_in`` at one rising edge is driven on
+       ``ring_out`` at the next, so the forwarded bit is taken downstream two
+       edges after it was taken here.
+   * - latency
+     - The interface gives 1041 edges and the bound 1043. The bench requires
+       1041.
+   * - FIFO depth
+     - After a stall long enough to overflow the FIFO, exactly eight symbols
+       leave, and they are the eight oldest that were not dropped.
+   * - readback across a core reset
+     - A readback whose word was read before the core reset may still be
+       answered ok with that word after it, and any later readback is served
+       after the restart's clearing.
+   * - first cycle after a core reset, seen from the ring
+     - The core reset ends at the second rising edge of ``clk_core`` after
+       ``rst_n`` rises. The first ring cycle after it is the one whose closing
+       edge is the first rising edge of ``ring_clk`` after that.
+   * - saturation flags
+     - The vectors do not give them, so ``STATUS`` bits 4 to 1 are only
+       cleared and read back.
+   * - ``SYMBOL_COUNT``
+     - With the link ready it runs at most one symbol ahead of the symbols
+       that have moved.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``cycles_per_chip``
+     - workload
+     - mean interval between symbols over all whole blocks, divided by SF (at
+       most 4.0)
+   * - ``latency_edges``
+     - latency
+     - largest first-symbol latency over all blocks
+   * - ``load_from_ns``, ``load_to_ns``
+     - workload
+     - window in which both the live and the delayed block run, for power
+   * - ``idle_from_ns``, ``idle_to_ns``
+     - idle
+     - window without carrier and without ring traffic, for idle power

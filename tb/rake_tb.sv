@@ -1,0 +1,967 @@
+module rake_tb;
+
+  import rake_pkg::TAPS;
+
+  localparam logic [1:0] NO_ANSWER = 2'b00;
+  localparam logic [1:0] OK = 2'b01;
+  localparam logic [1:0] ERROR = 2'b10;
+  localparam logic [1:0] BUSY = 2'b11;
+
+  localparam logic [31:0] ID_VALUE = 32'h5241_0001 + (TAPS << 8);
+  localparam int LATENCY_EXPECTED = 1041;
+  localparam int LATENCY_BOUND = 1043;
+  localparam int FIFO_DEPTH = 8;
+  localparam int CARRIER_LEAD = 320;
+  localparam int DRAIN_CYCLES = 2112;
+
+  // register map
+  localparam logic [11:0] SCALE = 12'h002;
+  localparam logic [11:0] DLL_CONFIG = 12'h006;
+  localparam logic [11:0] DLL_THRESHOLD = 12'h007;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] SYMBOL_COUNT = 12'h009;
+
+  localparam logic [31:0] REGISTER_RESET [10] = '{ID_VALUE, 32'h0, 32'hB34, TAPS / 2, 32'h1FF, 32'h7FF, 32'h4100, 32'h100,
+                                                  32'h0, 32'h0};
+  localparam logic [31:0] REGISTER_MASK [10] = '{32'hFFFF_FFFF, 32'h3, 32'hFF7, 32'h1F, 32'h1FF, 32'h7FF, 32'hF1F1, 32'hFFFF,
+                                                 32'h71F, 32'hFFFF_FFFF};
+  localparam logic [31:0] STATUS_CARRIER = 32'h100;
+  localparam logic [31:0] STATUS_GATES = 32'h200;
+  localparam logic [31:0] STATUS_RESTART = 32'h400;
+  localparam logic [31:0] STATUS_OVERFLOW = 32'h1;
+
+  // ports
+  real period_ns = 7.5;
+  logic clk_core = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic smp_valid = 1'b0;
+  logic smp_first = 1'b0;
+  logic smp_carrier = 1'b0;
+  logic [7:0] smp_i [4] = '{default: 8'h0};
+  logic [7:0] smp_q [4] = '{default: 8'h0};
+  logic sym_ready = 1'b0;
+  logic ring_in = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = 20'h0;
+  wire phs_valid;
+  wire [1:0] phs_b0_step;
+  wire [1:0] phs_b1_step;
+  wire [1:0] phs_b2_step;
+  wire [1:0] phs_b3_step;
+  wire [15:0] sym_data;
+  wire sym_valid;
+  wire ring_out;
+  wire [19:0] scan_out;
+
+  rake_top dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .smp_valid   (smp_valid),
+    .smp_first   (smp_first),
+    .smp_carrier (smp_carrier),
+    .smp_b0_i    (smp_i[0]),
+    .smp_b0_q    (smp_q[0]),
+    .smp_b1_i    (smp_i[1]),
+    .smp_b1_q    (smp_q[1]),
+    .smp_b2_i    (smp_i[2]),
+    .smp_b2_q    (smp_q[2]),
+    .smp_b3_i    (smp_i[3]),
+    .smp_b3_q    (smp_q[3]),
+    .phs_valid   (phs_valid),
+    .phs_b0_step (phs_b0_step),
+    .phs_b1_step (phs_b1_step),
+    .phs_b2_step (phs_b2_step),
+    .phs_b3_step (phs_b3_step),
+    .sym_data    (sym_data),
+    .sym_valid   (sym_valid),
+    .sym_ready   (sym_ready),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_in     (ring_in),
+    .ring_out    (ring_out),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // ring_clk runs 13 ps slow of 40 ns and starts off the core grid, so that its edges
+  // sweep through every phase of clk_core during a run.
+  initial begin
+    #13.1;
+    forever begin
+      ring_clk = 1'b1;
+      #20.007;
+      ring_clk = 1'b0;
+      #20.006;
+    end
+  end
+
+  longint cycle = 0;
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  function automatic real edge_time_ns(longint number);
+    return (real'(number) - 0.5) * period_ns;
+  endfunction
+
+  // verdict
+  int errors = 0;
+  int register_checks = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, what);
+    if (errors >= 20) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string what);
+    $display("CHECK %s", what);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  longint watchdog = 150000;
+  always @(posedge clk_core)
+    if (cycle > watchdog) begin
+      $display("ERROR watchdog: no verdict after %0d cycles", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // vectors
+  string test_name = "workload";
+  string case_dir = "";
+  logic [31:0] case_word [12];
+  logic [31:0] config_word [7];
+  logic [63:0] sample_word [16384];
+  logic [15:0] symbols0 [4096];
+  logic [15:0] symbols1 [4096];
+  logic [7:0] steps0 [64];
+  logic [7:0] steps1 [64];
+  logic [31:0] estimates0 [16384];
+  logic [31:0] estimates1 [16384];
+
+  function automatic bit file_exists(string name);
+    int descriptor;
+    descriptor = $fopen(name, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic need_file(string name);
+    if (!file_exists(name)) begin
+      fail($sformatf("cannot read %s", name));
+      finish_run();
+    end
+  endtask
+
+  // expectations per segment
+  int segment = 0;
+  int segments = 1;
+  int first_block [2] = '{0, 0};
+  int live_blocks [2] = '{0, 0};
+  int symbol_count [2] = '{0, 0};
+  int symbol_pointer [2] = '{0, 0};
+  int step_count [2] = '{0, 0};
+  int step_pointer [2] = '{0, 0};
+  int spreading [2] = '{8, 8};
+  bit loop_enabled [2] = '{1'b0, 1'b0};
+  bit symbols_whole [2] = '{1'b1, 1'b1};
+  bit steps_whole [2] = '{1'b1, 1'b1};
+  bit symbols_known = 1'b1;
+  bit check_latency = 1'b0;
+  bit closed_loop = 1'b0;
+  longint block_first_edge [2][64];
+  int symbols_total = 0;
+  int skip_from [2] = '{-1, -1};
+  int skip_to [2] = '{-1, -1};
+  int latency_worst = 0;
+  int latency_blocks = 0;
+
+  task automatic load_case();
+    string name;
+    bit core_reset_case;
+    if (case_dir == "") begin
+      fail("run needs +case=DIR");
+      finish_run();
+    end
+    name = {case_dir, "/case.hex"};
+    need_file(name);
+    $readmemh(name, case_word);
+    name = {case_dir, "/config.hex"};
+    need_file(name);
+    $readmemh(name, config_word);
+    name = {case_dir, "/samples.hex"};
+    need_file(name);
+    $readmemh(name, sample_word);
+    if (case_word[11] != TAPS) begin
+      fail($sformatf("%s was made for TAPS = %0d, the design has %0d", case_dir, case_word[11], TAPS));
+      finish_run();
+    end
+
+    samples_end = case_word[0];
+    segments = case_word[4];
+    core_reset_case = case_word[3] < case_word[0];
+    for (int n = 0; n < segments; n++) begin
+      first_block[n] = case_word[5 + 3 * n];
+      live_blocks[n] = case_word[6 + 3 * n];
+      symbol_count[n] = case_word[7 + 3 * n];
+      // a core reset returns every register to its reset value
+      if (n == 1 && core_reset_case) begin
+        spreading[n] = 8 << REGISTER_RESET[1][1:0];
+        loop_enabled[n] = REGISTER_RESET[6][0];
+      end else begin
+        spreading[n] = 8 << config_word[0][1:0];
+        loop_enabled[n] = config_word[5][0];
+      end
+      step_count[n] = loop_enabled[n] ? live_blocks[n] : 0;
+      if (symbol_count[n] != live_blocks[n] * (256 / spreading[n]))
+        fail($sformatf("segment %0d lists %0d symbols for %0d blocks at SF %0d", n, symbol_count[n], live_blocks[n],
+                       spreading[n]));
+      name = $sformatf("%s/seg%0d_symbols.hex", case_dir, n);
+      need_file(name);
+      if (n == 0)
+        $readmemh(name, symbols0);
+      else
+        $readmemh(name, symbols1);
+      name = $sformatf("%s/seg%0d_steps.hex", case_dir, n);
+      if (loop_enabled[n]) begin
+        need_file(name);
+        if (n == 0)
+          $readmemh(name, steps0);
+        else
+          $readmemh(name, steps1);
+      end else if (file_exists(name))
+        fail($sformatf("%s gives steps for a segment in which the loop is disabled", name));
+    end
+    name = {case_dir, "/seg0_estimates.hex"};
+    need_file(name);
+    $readmemh(name, estimates0);
+    if (segments > 1) begin
+      name = {case_dir, "/seg1_estimates.hex"};
+      need_file(name);
+      $readmemh(name, estimates1);
+    end
+    note($sformatf("%s: %0d samples, %0d segment(s), SF %0d, loop %0s", case_dir, samples_end, segments, spreading[0],
+                   loop_enabled[0] ? "enabled" : "disabled"));
+  endtask
+
+  // soft symbols and phase steps
+  function automatic void symbol_received(logic [15:0] data, longint at_edge);
+    int index;
+    int per_block;
+    int block;
+    longint captured;
+    logic [15:0] expected;
+    if (segment < 0 || symbol_pointer[segment] >= symbol_count[segment]) begin
+      fail($sformatf("unexpected symbol %h at edge %0d", data, at_edge));
+      return;
+    end
+    if (symbol_pointer[segment] == skip_from[segment])
+      symbol_pointer[segment] = skip_to[segment];
+    index = symbol_pointer[segment];
+    per_block = 256 / spreading[segment];
+    block = first_block[segment] + index / per_block;
+    expected = segment == 0 ? symbols0[index] : symbols1[index];
+    if (symbols_known && data !== expected)
+      fail($sformatf("segment %0d symbol %0d (block %0d): %h, expected %h", segment, index, block, data, expected));
+    if (index % per_block == 0) begin
+      block_first_edge[segment][index / per_block] = at_edge;
+      if (check_latency) begin
+        captured = t0 + 2 * (512 * block + 2 * (spreading[segment] - 1) + TAPS - 1);
+        if (at_edge - captured > latency_worst)
+          latency_worst = int'(at_edge - captured);
+        latency_blocks++;
+        if (at_edge - captured != LATENCY_EXPECTED)
+          fail($sformatf("block %0d: first symbol moved %0d edges after its newest sample, expected %0d (bound %0d)",
+                         block, at_edge - captured, LATENCY_EXPECTED, LATENCY_BOUND));
+      end
+    end
+    symbol_pointer[segment]++;
+    symbols_total++;
+  endfunction
+
+  function automatic void step_received(logic [7:0] steps, longint at_edge);
+    int index;
+    int block;
+    longint window_done;
+    logic [7:0] expected;
+    for (int b = 0; b < 4; b++)
+      if (steps[7 - 2 * b -: 2] == 2'b11)
+        fail($sformatf("phs_b%0d_step is 11 at edge %0d", b, at_edge));
+    if (segment < 0 || !loop_enabled[segment]) begin
+      fail($sformatf("phs_valid pulsed at edge %0d with the loop disabled", at_edge));
+      return;
+    end
+    if (step_pointer[segment] >= step_count[segment]) begin
+      fail($sformatf("phs_valid pulsed at edge %0d, more often than once per live block", at_edge));
+      return;
+    end
+    index = step_pointer[segment];
+    block = first_block[segment] + index;
+    expected = segment == 0 ? steps0[index] : steps1[index];
+    window_done = t0 + 2 * (512 * (block + 1) + TAPS - 2);
+    if (at_edge <= window_done || at_edge > window_done + 1024)
+      fail($sformatf("phase steps of block %0d at edge %0d, its last window completed at edge %0d", block, at_edge,
+                     window_done));
+    if (closed_loop)
+      apply_steps(steps);
+    else if (steps !== expected)
+      fail($sformatf("segment %0d block %0d phase steps %b, expected %b", segment, block, steps, expected));
+    step_pointer[segment]++;
+  endfunction
+
+  // link monitor, sampled after the falling-edge drive
+  bit monitor_armed = 1'b0;
+  bit held_valid = 1'b0;
+  logic [15:0] held_data = 16'h0;
+  bit phase_pulse = 1'b0;
+
+  always @(negedge clk_core) begin
+    #(period_ns / 8.0);
+    if (monitor_armed) begin
+      if (!rst_n) begin
+        if (sym_valid !== 1'b0)
+          fail("sym_valid is not low during the core reset");
+        if (phs_valid !== 1'b0)
+          fail("phs_valid is not low during the core reset");
+        held_valid = 1'b0;
+        phase_pulse = 1'b0;
+      end else begin
+        if (held_valid && (sym_valid !== 1'b1 || sym_data !== held_data))
+          fail($sformatf("symbol %h was withdrawn or changed before sym_ready took it", held_data));
+        if (sym_valid === 1'b1 && sym_ready)
+          symbol_received(sym_data, cycle + 1);
+        held_valid = sym_valid === 1'b1 && !sym_ready;
+        held_data = sym_data;
+        if (phs_valid === 1'b1) begin
+          if (phase_pulse)
+            fail("phs_valid is high for more than one cycle");
+          step_received({phs_b0_step, phs_b1_step, phs_b2_step, phs_b3_step}, cycle);
+        end
+        phase_pulse = phs_valid === 1'b1;
+      end
+    end
+  end
+
+  `include "front_end.svh"
+  `include "ring_master.svh"
+
+  // closed loop bookkeeping
+  int loop_pulses = 0;
+  int loop_error [4][64];
+  int loop_wrong [4] = '{0, 0, 0, 0};
+  int loop_toward [4] = '{0, 0, 0, 0};
+
+  function automatic void apply_steps(logic [7:0] steps);
+    int error;
+    for (int b = 0; b < 4; b++) begin
+      error = phase[b] - phase_aligned[b];
+      case (steps[7 - 2 * b -: 2])
+        2'b01: phase[b]--;
+        2'b10: phase[b]++;
+        default: ;
+      endcase
+      if (steps[7 - 2 * b -: 2] inside {2'b01, 2'b10}) begin
+        if ((phase[b] - phase_aligned[b]) * (phase[b] - phase_aligned[b]) < error * error)
+          loop_toward[b]++;
+        else if (error * error >= 4)
+          loop_wrong[b]++;
+      end
+      if (loop_pulses < 64)
+        loop_error[b][loop_pulses] = phase[b] - phase_aligned[b];
+    end
+    loop_pulses++;
+  endfunction
+
+  // common sequences
+  task automatic start_up();
+    repeat (4) @(negedge ring_clk);
+    ring_armed = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk_core);
+    monitor_armed = 1'b1;
+    rst_n = 1'b1;
+    t0 = cycle + 64;
+    cadence_on = 1'b1;
+    repeat (8) @(negedge ring_clk);
+  endtask
+
+  task automatic write_config();
+    for (int n = 0; n < 7; n++)
+      register_write(12'(n + 1), config_word[n]);
+  endtask
+
+  // t0 moves by whole blocks to keep the cadence of smp_first
+  task automatic begin_traffic(input int source, input int mode, input bit carrier = 1'b1);
+    while (t0 < cycle + CARRIER_LEAD + 16)
+      t0 += 1024;
+    sample_source = source;
+    ready_mode = mode;
+    carrier_rise = -CARRIER_LEAD / 2;
+    if (source == SOURCE_VECTORS) begin
+      carrier_fall = case_word[1];
+      carrier_return = case_word[2];
+      if (case_word[3] < case_word[0])
+        core_reset_edge = t0 + 2 * case_word[3];
+    end else begin
+      carrier_fall = samples_end;
+      carrier_return = samples_end;
+    end
+    carrier_enabled = carrier;
+    segment = 0;
+  endtask
+
+  function automatic bit traffic_complete();
+    for (int n = 0; n < segments; n++) begin
+      if (symbols_whole[n] && symbol_pointer[n] < symbol_count[n])
+        return 1'b0;
+      if (steps_whole[n] && step_pointer[n] < step_count[n])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_traffic_end();
+    longint last;
+    last = t0 + 2 * samples_end + 1024 + 600;
+    while (cycle < last && !traffic_complete())
+      @(negedge clk_core);
+    repeat (200) @(negedge clk_core);
+  endtask
+
+  task automatic report_traffic();
+    for (int n = 0; n < segments; n++) begin
+      if (symbols_whole[n] && symbol_pointer[n] != symbol_count[n])
+        fail($sformatf("segment %0d: %0d of %0d symbols received", n, symbol_pointer[n], symbol_count[n]));
+      else
+        note($sformatf("segment %0d: %0d of %0d symbols received in order%0s", n, symbol_pointer[n], symbol_count[n],
+                       symbols_known ? ", all bit-exact" : ", values not compared"));
+      if (steps_whole[n] && step_pointer[n] != step_count[n])
+        fail($sformatf("segment %0d: %0d of %0d phase step pulses", n, step_pointer[n], step_count[n]));
+      else if (closed_loop)
+        note($sformatf("segment %0d: %0d of %0d phase step pulses applied to the channel", n, step_pointer[n], step_count[n]));
+      else if (loop_enabled[n])
+        note($sformatf("segment %0d: %0d of %0d phase step pulses matched", n, step_pointer[n], step_count[n]));
+      else
+        note($sformatf("segment %0d: loop disabled and phs_valid stayed low", n));
+    end
+  endtask
+
+  task automatic wait_gates_closed(output logic [31:0] value);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      register_read(STATUS, value);
+      if ((value & STATUS_GATES) == 0)
+        return;
+    end
+    fail($sformatf("STATUS still shows the gates open: %h", value));
+  endtask
+
+  task automatic expect_estimate_error(input string when);
+    logic [1:0] status;
+    logic [31:0] value;
+    estimate_read(1, 8'h45, status, value);
+    if (status !== ERROR)
+      fail($sformatf("estimate readback %s answered %b, expected error", when, status));
+    else
+      note($sformatf("estimate readback %s answered error", when));
+  endtask
+
+  // slots 2 and 3 are written again only early in live blocks 3 and 4 of a segment, so until
+  // then they must still read as cleared by the restart
+  task automatic check_restart_clear(input int n);
+    int branch [3] = '{0, 2, 1};
+    int word [3] = '{32 * 3 + TAPS / 2, 128 + 32 * 2 + TAPS / 2 + 1, TAPS / 2};
+    logic [1:0] status;
+    logic [31:0] value;
+    logic [31:0] expected;
+    while (cycle < t0 + 1024 * (first_block[n] + 1) + 80)
+      @(negedge clk_core);
+    for (int i = 0; i < 3; i++) begin
+      estimate_read(branch[i], word[i], status, value);
+      expected = n == 0 ? estimates0[branch[i] * 256 + word[i]] : estimates1[branch[i] * 256 + word[i]];
+      if (status !== OK || value !== expected)
+        fail($sformatf("segment %0d: estimate of branch %0d word %0d after the restart: %b, %h, expected %h", n, branch[i],
+                       word[i], status, value, expected));
+    end
+    if (cycle >= t0 + 1024 * (first_block[n] + 3))
+      fail("restart readback ran into live block 3");
+    note($sformatf("segment %0d: estimate slots 2 and 3 read as cleared after the restart, slot 0 as written", n));
+  endtask
+
+  // a symbol whose last chip is n is written into the FIFO 1040 edges after x(2n + TAPS - 1)
+  function automatic longint fifo_write_edge(input int n, input int index);
+    int per_block;
+    int block;
+    int last_chip;
+    per_block = 256 / spreading[n];
+    block = first_block[n] + index / per_block;
+    last_chip = (index % per_block) * spreading[n] + spreading[n] - 1;
+    return t0 + 2 * (512 * block + 2 * last_chip + TAPS - 1) + LATENCY_EXPECTED - 1;
+  endfunction
+
+  task automatic print_load_window();
+    $display("FIGURE load_from_ns %.1f", edge_time_ns(t0 + 1024));
+    $display("FIGURE load_to_ns %.1f", edge_time_ns(t0 + 2 * samples_end));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real per_chip;
+    int last;
+    load_case();
+    start_up();
+    write_config();
+    begin_traffic(SOURCE_VECTORS, check_latency ? READY_HIGH : READY_STALLS);
+    wait_traffic_end();
+    report_traffic();
+    if (check_latency) begin
+      if (latency_blocks != live_blocks[0])
+        fail($sformatf("latency measured on %0d of %0d blocks", latency_blocks, live_blocks[0]));
+      note($sformatf("first symbol of each of %0d blocks left %0d edges after its newest sample (expected %0d, bound %0d)",
+                     latency_blocks, latency_worst, LATENCY_EXPECTED, LATENCY_BOUND));
+      $display("FIGURE latency_edges %0d", latency_worst);
+    end else begin
+      last = live_blocks[0] - 1;
+      if (last < 8 || symbol_pointer[0] < symbol_count[0])
+        fail("too few whole blocks for the throughput figure");
+      else begin
+        per_chip = real'(block_first_edge[0][last] - block_first_edge[0][0]) / (real'(last) * 256.0);
+        note($sformatf("%0d link stalls; symbols of %0d whole blocks at %.4f cycles per chip", stalls, last, per_chip));
+        if (per_chip > 4.0)
+          fail($sformatf("throughput %.4f cycles per chip, more than 4", per_chip));
+        $display("FIGURE cycles_per_chip %.4f", per_chip);
+      end
+      print_load_window();
+    end
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] value;
+    load_case();
+    symbol_count = '{0, 0};
+    step_count = '{0, 0};
+    start_up();
+    write_config();
+    begin_traffic(SOURCE_VECTORS, READY_HIGH, 1'b0);
+    register_expect(STATUS, 32'h0, 32'h7FF, "STATUS without carrier");
+    expect_estimate_error("with the gates closed");
+    register_write(DLL_THRESHOLD, 32'h0000_5A3C);
+    register_expect(DLL_THRESHOLD, 32'h0000_5A3C, 32'hFFFF_FFFF, "DLL_THRESHOLD in idle");
+    register_write(DLL_THRESHOLD, config_word[6]);
+    register_expect(SYMBOL_COUNT, 32'h0, 32'hFFFF_FFFF, "SYMBOL_COUNT in idle");
+    $display("FIGURE idle_from_ns %.1f", edge_time_ns(cycle + 1));
+    repeat (4096) @(negedge clk_core);
+    $display("FIGURE idle_to_ns %.1f", edge_time_ns(cycle));
+    register_expect(STATUS, 32'h0, 32'h7FF, "STATUS after the idle window");
+    note($sformatf("%0d cycles without carrier: no symbol, no phase step, %0d register checks", cycle, register_checks));
+  endtask
+
+  task automatic run_core_reset();
+    logic [1:0] status;
+    logic [31:0] value;
+    longint reset_edge;
+    longint first;
+    longint second;
+    longint release_ring_cycle;
+    logic [15:0] address;
+    logic [31:0] stale;
+    load_case();
+    symbols_whole[0] = 1'b0;
+    steps_whole[0] = 1'b0;
+    start_up();
+
+    // write in flight before any traffic, then a read from the first ring cycle after the reset ends
+    reset_edge = cycle + 281;
+    core_reset_edge = reset_edge;
+    ring_send(1'b1, 16'h1000 | 16'(DLL_THRESHOLD), 32'h0000_7777, first);
+    while (cycle < reset_edge + 8)
+      @(negedge clk_core);
+    @(posedge clk_core);
+    #0.1;
+    release_ring_cycle = ring_cycle;
+    ring_send(1'b0, 16'h1000, 32'h0, second, 1'b1);
+    if (second != release_ring_cycle + 1)
+      fail($sformatf("read taken at ring edge %0d, the core reset ended before edge %0d", second, release_ring_cycle + 1));
+    ring_collect(first, 1'b1, 16'h1000 | 16'(DLL_THRESHOLD), 32'h0000_7777, status, value);
+    note($sformatf("write in flight at a core reset answered %b", status));
+    ring_collect(second, 1'b1, 16'h1000, 32'h0, status, value);
+    note($sformatf("read from the first ring cycle after the core reset answered %b", status));
+    for (int attempt = 0; attempt < RETRIES && status !== OK; attempt++)
+      ring_read(16'h1000, status, value, 1'b0);
+    if (status !== OK || value !== ID_VALUE)
+      fail($sformatf("ID after the core reset: %b, %h", status, value));
+    core_reset_edge = -1;
+    register_expect(DLL_THRESHOLD, REGISTER_RESET[7], 32'hFFFF_FFFF, "DLL_THRESHOLD after a core reset during its write");
+
+    // the pulse lands two ring cycles after the readback's address, while the branch may still serve it
+    write_config();
+    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+    address = 16'h1800 | 16'(TAPS / 2);
+    while (cycle < core_reset_edge - 100)
+      @(negedge clk_core);
+    ring_send(1'b0, address, 32'h0, first);
+    ring_collect(first, 1'b1, address, 32'h0, status, value);
+    if (status === OK)
+      fail("readback in flight across the core reset answered ok");
+    else
+      note($sformatf("readback in flight across the core reset answered %b", status));
+
+    // a word read before the reset may still be handed out, anything later reads as cleared
+    stale = estimates0[2 * 4 * 256 + TAPS / 2];
+    for (int attempt = 0; attempt < RETRIES && status !== OK; attempt++)
+      ring_read(address, status, value, 1'b0);
+    if (status !== OK || (value !== 32'h0 && value !== stale))
+      fail($sformatf("readback after the core reset: %b, %h, expected ok with 0 or %h", status, value, stale));
+    else
+      note($sformatf("repeated readback after the core reset returned %0s", value == stale ? "the word from before it" : "zero"));
+    ring_read(address, status, value);
+    if (status !== OK || value !== 32'h0)
+      fail($sformatf("fresh readback after the restart: %b, %h, expected ok with 0", status, value));
+    check_restart_clear(1);
+    for (int n = 1; n < 8; n++)
+      register_expect(12'(n), REGISTER_RESET[n], 32'hFFFF_FFFF, "register after the core reset");
+
+    wait_traffic_end();
+    report_traffic();
+    if (symbol_pointer[0] < 2 * 256 / spreading[0])
+      fail($sformatf("only %0d symbols of segment 0 left before the core reset", symbol_pointer[0]));
+    register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT counts from the core reset");
+  endtask
+
+  // SYMBOL_COUNT runs at most one symbol ahead of the transfers, so it reads as the transfers plus
+  // an offset. an aborted write leaves the offset or moves it to the written value, and the read
+  // samples the register somewhere between its first and last frame.
+  longint offset_low = 0;
+  longint offset_high = 1;
+
+  task automatic aborted_write(input logic [31:0] written, input int reset_at);
+    longint first;
+    logic [1:0] status;
+    logic [31:0] value;
+    longint at_write;
+    longint at_read;
+    at_write = symbols_total;
+    ring_send(1'b1, 16'h1000 | 16'(SYMBOL_COUNT), written, first, 1'b0, reset_at);
+    at_read = symbols_total;
+    ring_send(1'b0, 16'h1000 | 16'(SYMBOL_COUNT), 32'h0, first);
+    ring_collect(first, 1'b1, 16'h1000 | 16'(SYMBOL_COUNT), 32'h0, status, value);
+    if (status !== BUSY && status !== OK) begin
+      fail($sformatf("read started in the first ring cycle after the ring reset answered %b", status));
+      ring_settle();
+      at_read = symbols_total;
+    end
+    if (status !== OK)
+      ring_read(16'h1000 | 16'(SYMBOL_COUNT), status, value, 1'b0);
+    if (status !== OK)
+      fail($sformatf("SYMBOL_COUNT after the ring reset answered %b", status));
+    else if (longint'(value) >= at_read + offset_low && longint'(value) <= symbols_total + offset_high)
+      note($sformatf("write aborted at bit %0d was not done (SYMBOL_COUNT %h)", reset_at, value));
+    else if (longint'(value) >= longint'(written) && longint'(value) <= longint'(written) + symbols_total - at_write + 1) begin
+      note($sformatf("write aborted at bit %0d was done whole (SYMBOL_COUNT %h)", reset_at, value));
+      offset_low = longint'(value) - symbols_total;
+      offset_high = longint'(value) - at_read + 1;
+    end else
+      fail($sformatf("SYMBOL_COUNT is %h after a write of %h aborted at bit %0d, neither old nor new", value, written,
+                     reset_at));
+  endtask
+
+  task automatic run_ring_reset();
+    longint first;
+    logic [1:0] status;
+    logic [31:0] value;
+    load_case();
+    start_up();
+    write_config();
+    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+    while (cycle < t0 + 2048)
+      @(negedge clk_core);
+    aborted_write(32'h5A5A_A5A5, 51);
+    aborted_write(32'h3C3C_C3C3, 52);
+
+    // read cut after its address
+    ring_send(1'b0, 16'h1000 | 16'(DLL_CONFIG), 32'h0, first, 1'b0, 30);
+    ring_send(1'b0, 16'h1000 | 16'(DLL_CONFIG), 32'h0, first);
+    ring_collect(first, 1'b1, 16'h1000 | 16'(DLL_CONFIG), 32'h0, status, value);
+    if (status !== BUSY && status !== OK) begin
+      fail($sformatf("read started in the first ring cycle after the ring reset answered %b", status));
+      ring_settle();
+    end
+    if (status !== OK)
+      ring_read(16'h1000 | 16'(DLL_CONFIG), status, value, 1'b0);
+    if (status !== OK || value !== (config_word[5] & REGISTER_MASK[6]))
+      fail($sformatf("DLL_CONFIG after a ring reset during its read: %b, %h", status, value));
+    else
+      note("read cut by a ring reset and repeated returned the configured value");
+
+    for (int n = 1; n < 8; n++)
+      register_expect(12'(n), config_word[n - 1], REGISTER_MASK[n], "configuration kept through the ring reset");
+    wait_traffic_end();
+    report_traffic();
+    register_read(SYMBOL_COUNT, value);
+    if (longint'(value) - symbols_total < offset_low || longint'(value) - symbols_total > offset_high)
+      fail($sformatf("SYMBOL_COUNT %h at the end, %0d symbols after the last write", value, symbols_total));
+    note($sformatf("%0d ring frames, ring_out forwarded two cycles behind ring_in outside replaced fields", ring_frames));
+  endtask
+
+  task automatic run_carrier_loss();
+    logic [31:0] value;
+    logic [1:0] status;
+    int count_before;
+    int head;
+    longint stop_block;
+    load_case();
+    symbols_whole[0] = 1'b0;
+    start_up();
+    write_config();
+    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+
+    // hold the link across the stop
+    stop_block = case_word[1] / 512;
+    while (cycle < t0 + 1024 * stop_block)
+      @(negedge clk_core);
+    ready_hold = 1'b1;
+
+    // one ready cycle when a symbol arrives at the full FIFO: the head leaves and the arrival is dropped
+    head = symbol_pointer[0];
+    ready_pulse_edge = fifo_write_edge(0, head + FIFO_DEPTH + 2);
+    skip_from[0] = head + FIFO_DEPTH;
+    skip_to[0] = head + FIFO_DEPTH + 3;
+    while (cycle < t0 + 1024 * (first_block[0] + live_blocks[0] - 1) + DRAIN_CYCLES)
+      @(negedge clk_core);
+    wait_gates_closed(value);
+    if ((value & STATUS_OVERFLOW) == 0)
+      fail($sformatf("STATUS %h lacks the overflow flag after the FIFO filled", value));
+    if ((value & (STATUS_CARRIER | STATUS_RESTART)) != 0)
+      fail($sformatf("STATUS %h shows carrier or restart while idle", value));
+    note($sformatf("gates closed with the link held, STATUS %h", value));
+    if (sym_valid !== 1'b1)
+      fail("sym_valid is not high with symbols waiting after the gates closed");
+
+    count_before = symbol_pointer[0];
+    @(negedge clk_core);
+    ready_hold = 1'b0;
+    repeat (4 * FIFO_DEPTH) @(negedge clk_core);
+    if (symbol_pointer[0] != skip_to[0] + 1)
+      fail($sformatf("%0d symbols left after sym_ready rose, the last was %0d, expected %0d ending with %0d", symbol_pointer[0] -
+                     count_before, symbol_pointer[0] - 1, FIFO_DEPTH, skip_to[0]));
+    else
+      note($sformatf("%0d held symbols left in order after the gates closed, without symbol %0d that met the full FIFO",
+                     FIFO_DEPTH, skip_to[0] - 1));
+    expect_estimate_error("while idle");
+
+    // a readback that meets the restart is served after the clear. its request comes with bit 17
+    // or with the end of the frame, and both fall inside the 264 cycles of clearing.
+    if (cycle > t0 + 2 * carrier_return - 76)
+      fail("the idle checks ran past the carrier return");
+    while (cycle < t0 + 2 * carrier_return - 76)
+      @(negedge clk_core);
+    estimate_read(1, TAPS / 2, status, value);
+    if (status !== OK || value !== 32'h0)
+      fail($sformatf("readback during the restart: %b, %h, expected ok with 0", status, value));
+    else
+      note("readback during the restart answered ok with the cleared word");
+
+    register_write(STATUS, STATUS_OVERFLOW);
+    register_expect(STATUS, 32'h0, STATUS_OVERFLOW, "STATUS overflow flag after write 1 to clear");
+    check_restart_clear(1);
+
+    wait_traffic_end();
+    report_traffic();
+    note($sformatf("segment 0 delivered %0d of %0d symbols, the rest were dropped by the full FIFO", symbol_pointer[0],
+                   symbol_count[0]));
+  endtask
+
+  logic [11:0] unmapped [4] = '{12'h00A, 12'h7FF, 12'hC00, 12'hFFF};
+
+  task automatic check_register_file();
+    logic [1:0] status;
+    logic [31:0] value;
+    longint first;
+
+    // reset values
+    for (int n = 0; n < 10; n++)
+      register_expect(12'(n), REGISTER_RESET[n], 32'hFFFF_FFFF, "reset value");
+
+    // implemented bits
+    for (int n = 1; n < 10; n++)
+      register_write(12'(n), 32'hFFFF_FFFF);
+    for (int n = 1; n < 10; n++)
+      register_expect(12'(n), n == 8 ? 32'h0 : REGISTER_MASK[n], 32'hFFFF_FFFF, "all ones written");
+    for (int n = 1; n < 8; n++)
+      register_write(12'(n), 32'h0);
+    for (int n = 1; n < 8; n++)
+      register_expect(12'(n), 32'h0, 32'hFFFF_FFFF, "zero written");
+
+    // read-only, unmapped and foreign addresses
+    register_write(12'h000, 32'h0);
+    register_expect(12'h000, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    foreach (unmapped[n]) begin
+      ring_read(16'h1000 | 16'(unmapped[n]), status, value);
+      if (status !== ERROR || value !== 32'h0)
+        fail($sformatf("read of unmapped offset %h answered %b with %h", unmapped[n], status, value));
+    end
+    ring_write(16'h1000 | 16'(unmapped[0]), 32'h1234_5678, status);
+    if (status !== OK)
+      fail($sformatf("write to unmapped offset %h answered %b", unmapped[0], status));
+    ring_frame(1'b1, 16'h2003, 32'hA5C3_0F96, status, value);
+    ring_frame(1'b0, 16'h0009, 32'h0000_0000, status, value);
+    ring_frame(1'b0, 16'hF800, 32'hFFFF_0001, status, value);
+    note("read-only, unmapped and other nodes' frames behave as specified");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [1:0] status;
+    int k;
+    int branch;
+    int word;
+    int block;
+    int count_before;
+    int estimate_checks;
+    estimate_checks = 0;
+    load_case();
+    start_up();
+    check_register_file();
+    write_config();
+    register_write(SYMBOL_COUNT, 32'h0);
+    for (int n = 1; n < 8; n++)
+      register_expect(12'(n), config_word[n - 1], REGISTER_MASK[n], "configuration");
+
+    // a write between the two frames of a read leaves the waiting result alone
+    ring_frame(1'b0, 16'h1000 | 16'(DLL_THRESHOLD), 32'h0, status, value);
+    if (status !== BUSY)
+      fail($sformatf("first frame of a read of DLL_THRESHOLD answered %b", status));
+    register_write(DLL_THRESHOLD, 32'h0000_1357);
+    ring_frame(1'b0, 16'h1000 | 16'(DLL_THRESHOLD), 32'h0, status, value);
+    if (status !== OK || value !== (config_word[6] & REGISTER_MASK[7]))
+      fail($sformatf("read with a write between its frames: %b, %h, expected ok and the value before the write", status,
+                     value));
+    register_expect(DLL_THRESHOLD, 32'h0000_1357, 32'hFFFF_FFFF, "DLL_THRESHOLD after a write between read frames");
+    register_write(DLL_THRESHOLD, config_word[6]);
+    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+
+    while (cycle < t0 + 1024 + 100)
+      @(negedge clk_core);
+    register_expect(STATUS, STATUS_CARRIER | STATUS_GATES, STATUS_CARRIER | STATUS_GATES | STATUS_RESTART | STATUS_OVERFLOW,
+                    "STATUS during traffic");
+
+    // slot k - 2 is read during live block k. it was written early in block k - 1 and is next
+    // written early in block k + 3, so a read that slips into a later block still meets it.
+    for (int n = 2; n < live_blocks[0]; n++) begin
+      while (cycle < t0 + 1024 * (first_block[0] + n) + 80)
+        @(negedge clk_core);
+      block = int'((cycle - t0) / 1024);
+      if (block >= first_block[0] + live_blocks[0])
+        break;
+      k = block - first_block[0] - 2;
+      for (int kind = 0; kind < 2; kind++) begin
+        branch = (k + 2 * kind) % 4;
+        word = 128 * kind + 32 * (k % 4) + (n == live_blocks[0] - 1 ? TAPS + kind : (3 * k + 5 * kind) % TAPS);
+        estimate_read(branch, word, status, value);
+        if (status !== OK)
+          fail($sformatf("estimate readback of branch %0d word %0d answered %b", branch, word, status));
+        else if (value !== estimates0[(4 * k + branch) * 256 + word])
+          fail($sformatf("estimate of branch %0d word %0d in block %0d: %h, expected %h", branch, word, k, value,
+                         estimates0[(4 * k + branch) * 256 + word]));
+        estimate_checks++;
+      end
+    end
+    note($sformatf("%0d estimate words read back during traffic and compared with seg0_estimates.hex", estimate_checks));
+    count_before = symbols_total;
+    register_read(SYMBOL_COUNT, value);
+    if (longint'(value) < count_before || longint'(value) > symbols_total + 2)
+      fail($sformatf("SYMBOL_COUNT %0d during traffic, between %0d and %0d symbols received", value, count_before, symbols_total));
+
+    wait_traffic_end();
+    report_traffic();
+    wait_gates_closed(value);
+    if ((value & (STATUS_CARRIER | STATUS_RESTART | STATUS_OVERFLOW)) != 0)
+      fail($sformatf("STATUS %h after the drain", value));
+    register_write(STATUS, 32'h1E);
+    register_expect(STATUS, 32'h0, 32'h7FF, "STATUS after write 1 to clear of the saturation flags");
+    register_expect(SYMBOL_COUNT, 32'(symbols_total), 32'hFFFF_FFFF, "SYMBOL_COUNT after the drain");
+    expect_estimate_error("after the drain");
+    note($sformatf("%0d register reads checked", register_checks));
+  endtask
+
+  task automatic run_dll_loop();
+    int start [4] = '{4, -4, 5, -3};
+    int settled;
+    int reference;
+    settled = 8;
+    reference = REGISTER_RESET[3];
+    samples_end = 14 * 512;
+    live_blocks[0] = 14;
+    symbol_count[0] = 14 * 32;
+    step_count[0] = 14;
+    loop_enabled[0] = 1'b1;
+    symbols_known = 1'b0;
+    closed_loop = 1'b1;
+    channel_setup(reference, start);
+    start_up();
+    register_write(DLL_CONFIG, 32'h0000_A0C1);
+    register_write(DLL_THRESHOLD, 32'd3000);
+    begin_traffic(SOURCE_CHANNEL, READY_HIGH);
+    wait_traffic_end();
+    report_traffic();
+    for (int b = 0; b < 4; b++) begin
+      string path;
+      path = "";
+      for (int n = 0; n < loop_pulses && n < 64; n++)
+        path = {path, $sformatf(" %0d", loop_error[b][n])};
+      note($sformatf("branch %0d phase error in sixteenths after each block:%0s", b, path));
+      if (loop_wrong[b] > 0)
+        fail($sformatf("branch %0d stepped away from the path %0d times", b, loop_wrong[b]));
+      if (loop_toward[b] < (start[b] < 0 ? -start[b] : start[b]) - 2)
+        fail($sformatf("branch %0d made only %0d steps toward the path from %0d sixteenths", b, loop_toward[b], start[b]));
+      for (int n = settled; n < loop_pulses && n < 64; n++)
+        if (loop_error[b][n] > 2 || loop_error[b][n] < -2)
+          fail($sformatf("branch %0d is %0d sixteenths off after block %0d", b, loop_error[b][n], n));
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_dir));
+    note($sformatf("run %s%0s, clk_core %.3f ns, TAPS %0d", test_name, case_dir == "" ? "" : {" ", case_dir}, period_ns, TAPS));
+    case (test_name)
+      "workload": run_workload();
+      "latency": begin
+        check_latency = 1'b1;
+        run_workload();
+      end
+      "idle": run_idle();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "carrier_loss": run_carrier_loss();
+      "registers": run_registers();
+      "dll_loop": run_dll_loop();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
