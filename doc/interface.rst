@@ -151,7 +151,8 @@ What is seen at the ports
   ``sym_ready`` high comes 1041 cycles after the newest sample of its last chip
   is captured, and never later than 1043.
 * ``phs_valid`` pulses once per live block while the delay-lock loop is
-  enabled, after the last window of that block.
+  enabled, after the last window of that block. The step codes are 00 in
+  every cycle without ``phs_valid``.
 * While ``rst_n`` is low, ``sym_valid`` and ``phs_valid`` are low. While
   ``ring_rst_n`` is low, ``ring_out`` is low.
 

@@ -213,7 +213,7 @@ the top computes, once per live block,
 The integrator uses its value from before the update in no other term: u is
 formed from the updated I_b. Integrators are cleared by a restart and held at
 zero while the loop is disabled. The top then pulses ``phs_valid`` for one
-cycle with the four step codes. An advance moves the front end's sampling
+cycle with the four step codes, which are 00 in every other cycle. An advance moves the front end's sampling
 instant 1/16 chip earlier, so a path moves to a later tap. With the loop
 disabled, ``phs_valid`` stays low.
 

@@ -255,8 +255,10 @@ module dll_controller (
       if (filter_valid && filter_branch != 2'd3) begin
         step_pending[filter_branch] <= step_code;
       end
-      if (filter_valid && filter_branch == 2'd3) begin
+      if (enable && filter_valid && filter_branch == 2'd3) begin
         phs_step <= {step_code, step_pending};
+      end else begin
+        phs_step <= '0;
       end
     end
   end

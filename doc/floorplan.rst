@@ -1,0 +1,326 @@
+Floorplan and clocking
+======================
+
+The block is laid out at two levels. ``rake_branch`` is hardened once and
+placed four times in a 2x2 array. A horizontal spine between the two rows of
+partitions holds the cells of ``rake_top``. Each partition keeps its ports on
+its spine-facing edge and its SRAMs on its outer edges, so that every port
+cluster lies next to the die centre, where the adder, the despreader and the
+root clock gate sit.
+
+The outlines are computed by the floorplan scripts from the synthesized
+netlist each time they run. The figures below are those of the first
+synthesis at ``TAPS`` = 16.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle whose core holds the standard cells and the
+three SRAMs at 52% utilization after routing. The cell area is taken from the
+netlist after every flop has been replaced by its scan twin. The clock tree,
+hold buffers and timing repair add 15 to 20% to the cell area on this kit, so
+an allowance of 18% is added before the outline is sized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - cells after scan replacement
+     - 573,274 um2
+   * - with the 18% allowance
+     - 676,463 um2
+   * - SRAMs, 3 x 416.64 x 118.78 um
+     - 148,465 um2
+   * - core area at 52%
+     - 1,586,400 um2
+   * - margins, west and east
+     - 10.08 um (21 sites)
+   * - margins, south and north
+     - 11.34 um (3 rows)
+   * - outline
+     - 1,570.56 x 1,047.06 um
+   * - core
+     - 1,550.40 x 1,024.38 um (271 rows)
+
+The core is rounded up to whole rows and sites, so the planned utilization is
+51.9%. The placed partition reads about 48%, and the rest comes with the tree
+and repair.
+
+SRAMs
+~~~~~
+
+The SRAMs are found by their master, ``RM_IHPSG13_1P_256x32_c2_bm_bist``, and
+told apart by instance name. All pins of the macro lie on one long edge, which
+is its south edge when it is upright.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - place (partition frame)
+     - pins face
+   * - ``u_pingpong/u_buf1``
+     - R0
+     - north-east corner of the core
+     - south
+   * - ``u_pingpong/u_buf0``
+     - R0
+     - west of ``u_buf1``, 10 um apart, on the north core edge
+     - south
+   * - ``u_estimates/u_est``
+     - R90
+     - north-west corner of the core
+     - east
+
+The ping-pong pair sits nearer the port cluster, where the samples enter. The
+estimate SRAM stands turned in the north-west corner, so that the north edge
+west of ``u_buf0`` stays free for logic. Rows are cut 10 um around every SRAM,
+and no cell may be placed in that keep-out.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+     - serves
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
+     - standard cells
+   * - TopMetal1
+     - vertical straps, VDD first at 21.1 um from the west core edge
+     - 2.2 um
+     - 75.6 um (VDD to VDD)
+     - supply pins, cells, SRAMs
+   * - Metal5
+     - horizontal straps over each upright SRAM
+     - 2.0 um
+     - 40 um (VDD to VDD)
+     - SRAM supply bars on Metal4
+
+The supply pins of the partition are its TopMetal1 straps. The rails reach
+them through via stacks at every crossing.
+
+An upright SRAM has its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` bars upright on
+Metal4. ``VDD!`` lies in the south 38.8 um of the macro and ``VDDARRAY!`` in
+the north 73.3 um. Its macro grid places Metal5 straps at 29, 69 and 109 um
+(VDD) and 9, 49 and 89 um (VSS) above its south edge, so that both VDD bars
+are crossed. The Metal5 straps join the TopMetal1 straps that pass over the
+macro.
+
+The turned estimate SRAM has its bars running east-west, parallel to Metal5,
+so no Metal5 strap can cross them. The TopMetal1 straps above it reach them
+through via stacks instead. Their phase puts VDD straps at 20.0 um (over
+``VDDARRAY!``) and 95.6 um (over ``VDD!``) from its west edge and a VSS strap
+at 57.8 um. Straps of its own would have formed an island that only the top
+level could feed, so the macro grid of this SRAM holds the via stacks alone.
+
+The static drop inside the partition is limited to 1.5% of the supply,
+measured from the TopMetal1 pins.
+
+Ports
+~~~~~
+
+All 187 ports lie on the south edge on Metal2 and Metal4. ``clk_core`` is 20 um
+from the south-east corner, and the other ports fill the 180 um to its west.
+``u_branch_gate`` stands in the first row beside ``clk_core``. Signals route on
+Metal2 to Metal5.
+
+Top
+---
+
+Die
+~~~
+
+The die holds the four partitions in two columns with a 30.24 um channel
+between them and the spine between the two rows. The margins to the die edge
+are 20.16 um (west and east) and 18.90 um (south and north). The spine holds
+the top's cells at 50% density after the same 18% allowance, over the die
+width inside the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - top cells after scan replacement
+     - 174,986 um2
+   * - spine length
+     - 3,171.36 um
+   * - spine height, 174,986 x 1.18 / 0.5 / 3,171.36 rounded up to rows
+     - 132.30 um (35 rows)
+   * - die width, 2 x 1,570.56 + 30.24 + 2 x 20.16
+     - 3,211.68 um
+   * - die height, 2 x 1,047.06 + 132.30 + 2 x 18.90
+     - 2,264.22 um
+
+The margins hold no rows, rows are cut under the partitions, and placement
+blockages keep the channel between the columns free outside the spine. The
+channel and the margins are plain routing channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - branch
+     - place
+     - orientation
+   * - ``u_branch0``
+     - A1
+     - north-west
+     - R0
+   * - ``u_branch1``
+     - A2
+     - north-east
+     - MY
+   * - ``u_branch2``
+     - B1
+     - south-west
+     - MX
+   * - ``u_branch3``
+     - B2
+     - south-east
+     - R180
+
+``sample_capture`` is fenced at the west end of the spine and
+``symbol_fifo`` at its east end, each fence sized for its registers at the
+spine density. The adder, despreader, delay-lock loop and register file are
+not fenced, because a fence also keeps other cells out. They are drawn to the
+centre by the four port clusters and the root gate. ``u_root_gate`` is placed
+at the centre of the spine.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span
+   * - west
+     - ``clk_core``, ``rst_n``, ``smp_*``, ``phs_*``
+     - the spine's height
+   * - east
+     - ``sym_*``
+     - the spine's height
+   * - north
+     - ``ring_*``
+     - the channel between ``u_branch0`` and ``u_branch1``
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - the channel between ``u_branch2`` and ``u_branch3``
+
+The 42 south ports fit the 30 um channel on two vertical layers (Metal2 and
+Metal4) at two tracks apart. Signals route on Metal2 to TopMetal1.
+
+Power grid
+~~~~~~~~~
+
+TopMetal2 straps, 4.0 um wide at a 75.6 um pitch, cross the whole die and are
+the top's supply pins. Over each partition they join its TopMetal1 pins through
+a macro grid that holds only the connection. In the spine, TopMetal1 straps at
+75.6 um join the Metal1 rails to TopMetal2. A VDD and VSS pair of TopMetal1
+straps runs the height of the die in the channel between the columns. Without
+it, the TopMetal2 straps of the north half, the spine and the south half would
+be joined only at the die's pins. The static drop in the top is limited to 1.5%
+of the supply, measured from the TopMetal2 pins, and adds to the partition's.
+
+Clocks
+------
+
+``clk_core`` enters on the west edge and runs along the spine to
+``u_root_gate`` at its centre. The trunk continues to the four partition pins,
+which lie 35 um either side of the die centre on the spine's two edges, and
+through each
+``u_branch_gate`` into the partition. From the pin to the last gate it is
+routed on Metal4 and above at double width and double spacing. Below the last
+gate the tree is built normally with a fanout of 8 at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - nominal
+   * - ``clk_core`` pin to ``u_root_gate``
+     - 1.0 ns
+   * - through ``u_root_gate``
+     - 0.4 ns
+   * - root gate to a partition pin
+     - 0.4 ns
+   * - through ``u_branch_gate``
+     - 0.4 ns
+   * - partition tree
+     - 2.0 ns at most
+   * - total
+     - 4.2 ns, or 4.7 ns with the aged derate
+
+The insertion delay limit is 5.1 ns and the skew limit 0.7 ns at the slow
+corner with all derates. Of the skew, about 0.5 ns is taken by the derates
+over the 3.2 ns of clock path that an always-on register and a partition
+register do not share, so the always-on group and the top's gated tree are
+balanced by hand against the latency that the partition views report.
+
+Every partition input enters a register and every output leaves one, so each
+boundary path is one cycle split by the partition's own port budgets, with
+about 40% of the period inside. ``ctl_enable`` ends at ``u_branch_gate``,
+whose clock arrives about 2.5 ns before the partition's mean register
+arrival, so its outside budget is at most 4.0 ns from that mean. The top
+drives it from an always-on register beside the partition pin.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` holds a placed database and the level's flow
+settings to the rules below. ``make check-floorplan-refuses`` turns the
+estimate SRAM upright in a copy of the placed partition
+(``tests/cases/floorplan_upright_estimate``) and passes only if the check
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rule
+   * - partition
+     - outline 3:2 within 1%
+   * - partition
+     - utilization (cells and SRAMs over the core) 46 to 55% once placed
+   * - partition
+     - ``u_buf0`` and ``u_buf1`` R0 on the north core edge, ``u_buf1`` at the
+       east core edge, ``u_est`` R90 at the north-west core corner, all fixed
+   * - partition
+     - no cell within 10 um of an SRAM
+   * - partition
+     - every port on the south edge within 220 um of the east end,
+       ``clk_core`` within 30 um of it, ``u_branch_gate`` within 20 um of
+       ``clk_core``
+   * - top
+     - partitions in their quadrants and orientations, channel and margins
+       30 um at most, no cell on a partition
+   * - top
+     - ports on the edges and spans of the table above
+   * - top
+     - ``u_root_gate`` within 60 um of the spine centre; the registers of
+       ``sample_capture`` in the west quarter of the die, those of
+       ``symbol_fifo`` in the east quarter and those of the centre units in
+       the middle half, on average
+   * - both
+     - every flop a scan flop, four chains traced from ``scan_out`` back to
+       ``scan_in`` through buffers only, as many as the setup lists, every
+       scan flop on a chain, no chain ending on a synchronizer's first stage
+   * - both
+     - signals up to Metal5 (partition) or TopMetal1 (top), supply pins on
+       TopMetal1 (partition) or TopMetal2 (top), in the setup and in the
+       database
