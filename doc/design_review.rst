@@ -165,7 +165,8 @@ Second reading
      - The core side finishes an access whose request fell before it was
        acknowledged without acknowledging, and accepts a new request only
        after that.
-     - run ring_reset
+     - run ring_reset (a read of ``ID`` and a write in the first ring cycle
+       after a ring reset that cut a readback waiting behind the restart)
    * - R4
      - Nothing aligned the codes with the transmitter after a core reset or
        idle, and the plan could be read either way.
@@ -190,4 +191,5 @@ Second reading
        ``smp_first`` comes less than 280 cycles after the carrier rises or a
        core reset ends is never accepted, and its samples enter neither
        estimates nor output.
-     - runs core_reset and carrier_loss
+     - run latency (carrier rising with ``smp_first``, first symbol timed from
+       the next block); runs core_reset and carrier_loss

@@ -19,8 +19,8 @@ Clocks and drive
 period of 40.013 ns and its first rising edge at 13.1 ns, so that its edges
 pass through every phase of ``clk_core`` during a run. Every input changes on
 the falling edge of its clock, and outputs are sampled a short time after the
-falling edge, so no input or check falls on a rising edge. ``test_mode``,
-``scan_en`` and ``scan_in`` are held at 0.
+falling edge, so no input or check falls on a rising edge. ``scan_en`` and
+``scan_in`` are held at 0, and ``test_mode`` is 0 except in the test_mode run.
 
 Both resets are low from time zero. ``ring_rst_n`` is released after five ring
 cycles and ``rst_n`` at the next falling edge of ``clk_core``. No output is
@@ -36,10 +36,18 @@ From the core reset release the front end keeps the cadence of one sample
 every second cycle and ``smp_first`` every 1024 cycles. Sample s of a case is
 captured at edge T0 + 2s. T0 is a block start of that cadence, chosen after the
 configuration has been written, and the carrier rises 320 cycles before it.
+In the latency run the carrier rises 1024 cycles before T0, together with the
+``smp_first`` of the block before the case, so that block must be lost.
 Samples outside the case and every sample port in a cycle with ``smp_valid``
 low carry random values, which must not reach any output. The carrier falls
 and returns at the sample indices given in ``case.hex`` and falls for good
 after the last sample.
+
+The core_reset and ring_reset runs first raise the carrier for 840 cycles,
+before the configuration is written, starting 8 cycles after a block start.
+The restart then holds back an estimate readback, and no block is accepted
+because the carrier falls before the next ``smp_first``. The carrier stays low
+for at least 2400 cycles before the case begins.
 
 Ring master
 ~~~~~~~~~~~
@@ -76,6 +84,9 @@ Checks in every cycle
        per live block, after that block's last window and before the next
        block's, with the model's step codes and never the code 11
      - Delay-lock loop
+   * - the four step codes are 00 in every cycle without ``phs_valid``,
+       including the cycles of a core reset
+     - Delay-lock loop
    * - a run ends within 150,000 cycles
      - (watchdog)
 
@@ -102,15 +113,18 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
      - Despreading, Delay-lock loop, DR1, DR9, R2; throughput figure and power
        activity
    * - workload (workload_sf64)
-     - 10 blocks at SF 64, as above
-     - all 40 symbols bit-exact, including the last symbol of every block;
-       cycles per chip
-     - DR1, DR9
+     - 10 blocks at SF 64 as above, with loop settings under which the lowest
+       bits of the scaled error decide the steps
+     - all 40 symbols and 10 step pulses bit-exact, including the last symbol
+       of every block, and cycles per chip
+     - Delay-lock loop, DR1, DR9
    * - latency (workload_sf8)
-     - as workload, link always ready
+     - as workload, with the link always ready and the carrier rising together
+       with the ``smp_first`` of the block before the case
      - the first symbol of every block moves exactly 1041 edges after the edge
-       that captured x(2(SF-1)+TAPS-1) of that block (bound 1043)
-     - Port to port, DR7
+       that captured x(2(SF-1)+TAPS-1) of that block (bound 1043), and the
+       block that came with the carrier gives no symbol and no step pulse
+     - Port to port, Carrier, restart and idle, DR7, R6
    * - idle (workload_sf8)
      - configuration, then samples with the carrier low, about 9,600 cycles in all
      - no symbol and no step pulse; ``STATUS`` bits 10 to 0 zero; estimate
@@ -118,27 +132,40 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
        ``SYMBOL_COUNT`` zero
      - Carrier, restart and idle, DR2; idle power activity
    * - core_reset (core_reset)
-     - before traffic, ``rst_n`` low for 8 cycles just after the frame of a
-       write ends, then a read of ``ID`` whose start bit is taken by the first
-       ring edge after the core reset ends; in traffic, ``rst_n`` low for 8
-       cycles two ring cycles after an estimate readback has sent its address,
-       and a stray ``smp_first`` in the first cycle after the reset ends
-     - the register written in flight reads its reset value; ``ID`` reads
-       correctly after error or busy answers; the in-flight readback is not
-       answered ok, its retries end ok with the word from before the reset or
-       zero, and a fresh readback gives zero; registers read their reset
-       values; estimate slots 2 and 3 read zero in live blocks 1 and 2 of
-       segment 1; symbols before the reset are a prefix of segment 0, symbols
-       after it are exactly segment 1; ``SYMBOL_COUNT`` counts from the reset
+     - Before traffic, ``rst_n`` is low for 8 cycles just after the frame of
+       a write ends, and a read of ``ID`` follows with its start bit on the
+       first ring edge after the core reset ends. In a carrier burst,
+       ``rst_n`` is low for one cycle while an estimate readback waits behind
+       the restart. The pulse starts 1 to 5.5 ns after a ``ring_clk`` edge and
+       ends before the next one. In traffic, ``rst_n`` is low for 8 cycles two
+       ring cycles after an estimate readback has sent its address, and a
+       stray ``smp_first`` comes in the first cycle after the reset ends.
+     - The register written in flight reads its reset value, and ``ID`` reads
+       correctly after error or busy answers. The readback overlapped by the
+       one-cycle reset ends with the error status, and a fresh one returns
+       zero. The readback in flight in traffic is not answered ok, its retries
+       end ok with the word from before the reset or zero, and a fresh
+       readback gives zero. Registers read their reset values, and estimate
+       slots 2 and 3 read zero in live blocks 1 and 2 of segment 1. Symbols
+       before the reset are a prefix of segment 0, symbols after it are
+       exactly segment 1, and ``SYMBOL_COUNT`` counts from the reset.
      - Resets, Access rules, Clock-domain bridge, DR3, DR4, R4, R6
    * - ring_reset (workload_sf8)
-     - ``ring_rst_n`` low for 3 ring cycles in place of bit 51 of a write, after
-       the last bit of a write, and after bit 29 of a read; each time a read
-       in the first ring cycle after the ring domain has left reset
-     - the first frame after the reset is answered; each aborted write of
-       ``SYMBOL_COUNT`` is done whole or not at all; the cut read repeated
-       returns the configured value; configuration kept; symbols and steps
-       bit-exact throughout
+     - ``ring_rst_n`` is low for 3 ring cycles after bit 21 of an estimate
+       readback that waits behind the restart's clearing, once in a carrier
+       burst and once at the start of the case. A read of ``ID`` follows the
+       first of these resets and a write of ``SYMBOL_COUNT`` the second, each
+       from the first ring cycle after the ring domain has left reset. In traffic,
+       ``ring_rst_n`` is low for 3 ring cycles in place of bit 51 of a write,
+       after the last bit of a write and after bit 29 of a read, each time
+       followed by a read in the first ring cycle after the reset.
+     - The read of ``ID``, whose request reaches the core while the cut
+       readback still waits there, returns ``ID``. The write answers ok and
+       reads back, and a fresh readback returns zero. The first frame after
+       every other reset is answered, each aborted write of ``SYMBOL_COUNT`` is
+       done whole or not at all, and the cut read repeated returns the
+       configured value. The configuration is kept, and symbols and steps are
+       bit-exact throughout.
      - Resets, Clock-domain bridge, DR4, R3
    * - carrier_loss (carrier_loss)
      - 14 blocks at SF 16, carrier low from sample 2760 to 4707; ``sym_ready``
@@ -166,6 +193,20 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
      - the bench's own channel, the loop closed through the phase steps
      - the loop steps toward the path and stays within 2 sixteenths of it
      - Delay-lock loop
+   * - test_mode (core_reset)
+     - ``test_mode`` is high from time zero. ``rst_n`` is released first, and
+       a read of ``ID`` starts on the first ring edge after ``ring_rst_n``
+       rises. ``rst_n`` is then low for 8 cycles, followed by a read from the
+       first ring edge after it rises, and the case runs with its own core
+       reset. Both resets are applied again with ``test_mode`` low, and
+       segment 1 of the case is played once more from a carrier rise 320
+       cycles before its first block.
+     - Both reads are answered and return ``ID``, and a register written
+       before the core reset reads its reset value. Both segments are
+       bit-exact in test mode. After the return to functional mode every
+       register reads its reset value, segment 1 is bit-exact again and
+       ``SYMBOL_COUNT`` counts its symbols.
+     - Resets, Scan
 
 An estimate word is read two blocks after the block that wrote it. Its slot
 was written early in the previous block and is written again only early in the
@@ -173,6 +214,20 @@ third block after the read, so a readback that waits for a free cycle of the
 estimate SRAM still finds the same word. After a restart, slots 2 and 3 are
 not written again before live block 3 of the segment, so they still read zero
 in live blocks 1 and 2 if the restart cleared them.
+
+In the ring_reset run the estimate readback is decided 10 to 20 cycles after
+the carrier rises, so it waits about 240 cycles for the clearing. The read of
+``ID`` that follows the ring reset is decided at bit 17 of its frame and
+reaches the core about 100 cycles before the clearing ends, where a late
+acknowledge of the old readback could complete it. A write is decided at bit 50,
+so the write sent after the same kind of reset reaches the core after the
+clearing has ended. That write checks that the core side is free again once
+the old readback has ended, and that the write itself is not lost.
+
+The one-cycle core reset of the core_reset run leaves the core's side of the
+bridge in reset for less than one ``ring_clk`` period. The ring side can then
+see the core go down only because the core side holds its up flag low until
+the ring side has seen it.
 
 A symbol whose last chip is n is written into the FIFO 1040 edges after the
 edge that captured x(2n+TAPS-1) of its block. The carrier_loss run raises
@@ -241,6 +296,14 @@ Where the specification leaves room, the bench takes the reading below.
    * - ``SYMBOL_COUNT``
      - With the link ready it runs at most one symbol ahead of the symbols
        that have moved.
+   * - test mode
+     - With ``test_mode`` high and ``scan_en`` low the block works as in the
+       functional mode, except that each domain leaves reset as its pin
+       rises. The first cycle after a reset is then the one closed by the
+       first rising edge after the pin rises.
+   * - short core reset
+     - A ``rst_n`` pulse of one cycle is a complete core reset, and an access
+       that it overlaps ends with the error status.
 
 Figures
 -------

@@ -68,6 +68,8 @@ def branches(taps):
 def cases(taps):
     centre = taps // 2
     loop = dict(dll_enable=1, err_shift=12, ki_shift=2, threshold=0x200)
+    # the scaled error is only a few lsb here, so its lowest bits decide the steps
+    fine_loop = dict(dll_enable=1, err_shift=23, ki_shift=1, threshold=2)
     return [
         Case(
             "workload_sf8", 12,
@@ -77,7 +79,7 @@ def cases(taps):
         Case(
             "workload_sf64", 10,
             Config(sf_code=3, weight_shift=4, sum_shift=3, sym_shift=13, ref_tap=centre,
-                   pilot_seed=0x0A5, data_seed=0x3C1, **loop),
+                   pilot_seed=0x0A5, data_seed=0x3C1, **fine_loop),
             seed=64,
         ),
         Case(

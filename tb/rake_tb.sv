@@ -341,6 +341,9 @@ module rake_tb;
   always @(negedge clk_core) begin
     #(period_ns / 8.0);
     if (monitor_armed) begin
+      if (phs_valid !== 1'b1 && {phs_b0_step, phs_b1_step, phs_b2_step, phs_b3_step} !== 8'h00)
+        fail($sformatf("phase step codes %b %b %b %b without phs_valid", phs_b0_step, phs_b1_step, phs_b2_step,
+                       phs_b3_step));
       if (!rst_n) begin
         if (sym_valid !== 1'b0)
           fail("sym_valid is not low during the core reset");
@@ -414,13 +417,18 @@ module rake_tb;
       register_write(12'(n + 1), config_word[n]);
   endtask
 
-  // t0 moves by whole blocks to keep the cadence of smp_first
-  task automatic begin_traffic(input int source, input int mode, input bit carrier = 1'b1);
-    while (t0 < cycle + CARRIER_LEAD + 16)
+  // t0 moves by whole blocks to keep the cadence of smp_first. with carrier_with_first set, the
+  // carrier rises together with the smp_first of the block before the case, which must be lost.
+  bit carrier_with_first = 1'b0;
+
+  task automatic begin_traffic(input int source, input int mode, input bit carrier = 1'b1, input int margin = 16);
+    int lead;
+    lead = carrier_with_first ? 1024 : CARRIER_LEAD;
+    while (t0 < cycle + lead + margin)
       t0 += 1024;
     sample_source = source;
     ready_mode = mode;
-    carrier_rise = -CARRIER_LEAD / 2;
+    carrier_rise = -lead / 2;
     if (source == SOURCE_VECTORS) begin
       carrier_fall = case_word[1];
       carrier_return = case_word[2];
@@ -432,6 +440,55 @@ module rake_tb;
     end
     carrier_enabled = carrier;
     segment = 0;
+  endtask
+
+  // carrier for 840 cycles from just after a block start, so that no smp_first is accepted
+  longint burst_rise_edge = -1;
+  longint burst_fall_edge = -1;
+
+  task automatic carrier_burst(input int margin);
+    longint start;
+    start = t0;
+    while (start < cycle + margin)
+      start += 1024;
+    carrier_rise = (start - t0) / 2 + 4;
+    carrier_fall = carrier_rise + 420;
+    carrier_return = samples_end;
+    burst_rise_edge = t0 + 2 * carrier_rise;
+    burst_fall_edge = t0 + 2 * carrier_fall;
+    carrier_enabled = 1'b1;
+  endtask
+
+  task automatic carrier_rest();
+    while (burst_fall_edge >= 0 && cycle < burst_fall_edge + 2400)
+      @(negedge clk_core);
+  endtask
+
+  // the pulse starts 1 to 5.5 ns after a ring_clk edge and ends before the next one, so the ring
+  // side learns of this core reset only through the bridge's handshake
+  task automatic short_core_reset();
+    realtime ring_edge;
+    forever begin
+      @(posedge ring_clk);
+      ring_edge = $realtime;
+      @(negedge clk_core);
+      if ($realtime - ring_edge >= 1.0 && $realtime - ring_edge <= 5.5)
+        break;
+    end
+    rst_n = 1'b0;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+  endtask
+
+  // the address is decided 10 to 20 cycles after the carrier rises, early in the restart's
+  // clearing, and ring_rst_n falls four ring cycles later while the readback still waits
+  task automatic readback_cut_by_ring_reset(input longint rise_edge, input logic [15:0] address);
+    longint first;
+    if (cycle > rise_edge - 80)
+      fail("readback before the restart started too late");
+    while (cycle < rise_edge - 80)
+      @(negedge clk_core);
+    ring_send(1'b0, address, 32'h0, first, 1'b0, 22);
   endtask
 
   function automatic bit traffic_complete();
@@ -542,6 +599,8 @@ module rake_tb;
         fail($sformatf("latency measured on %0d of %0d blocks", latency_blocks, live_blocks[0]));
       note($sformatf("first symbol of each of %0d blocks left %0d edges after its newest sample (expected %0d, bound %0d)",
                      latency_blocks, latency_worst, LATENCY_EXPECTED, LATENCY_BOUND));
+      if (carrier_with_first)
+        note("the block whose smp_first came with the carrier gave no symbol and no phase step");
       $display("FIGURE latency_edges %0d", latency_worst);
     end else begin
       last = live_blocks[0] - 1;
@@ -577,6 +636,39 @@ module rake_tb;
     $display("FIGURE idle_to_ns %.1f", edge_time_ns(cycle));
     register_expect(STATUS, 32'h0, 32'h7FF, "STATUS after the idle window");
     note($sformatf("%0d cycles without carrier: no symbol, no phase step, %0d register checks", cycle, register_checks));
+  endtask
+
+  // a one-cycle core reset while the bridge waits on a readback that the restart holds back
+  task automatic readback_across_short_reset();
+    logic [15:0] address;
+    logic [1:0] status;
+    logic [31:0] value;
+    longint first;
+    address = 16'h1800 | 16'(2 << 8) | 16'(128 + TAPS / 2);
+    carrier_burst(16);
+    while (cycle < burst_rise_edge + 12)
+      @(negedge clk_core);
+    fork
+      ring_send(1'b0, address, 32'h0, first);
+      begin
+        while (cycle < burst_rise_edge + 150)
+          @(negedge clk_core);
+        short_core_reset();
+      end
+    join
+    ring_collect(first, 1'b1, address, 32'h0, status, value);
+    if (status !== BUSY || value !== 32'h0)
+      fail($sformatf("first frame of a readback during the restart answered %b with %h", status, value));
+
+    // the access that the reset overlapped ends with the error status, and a new one is served
+    ring_read(address, status, value, 1'b0);
+    if (status !== ERROR || value !== 32'h0)
+      fail($sformatf("readback overlapped by a one-cycle core reset answered %b with %h, expected error", status, value));
+    ring_read(address, status, value);
+    if (status !== OK || value !== 32'h0)
+      fail($sformatf("fresh readback after a one-cycle core reset answered %b with %h, expected ok with 0", status, value));
+    else
+      note("readback overlapped by a one-cycle core reset answered error, a fresh one ok with the cleared word");
   endtask
 
   task automatic run_core_reset();
@@ -615,9 +707,11 @@ module rake_tb;
       fail($sformatf("ID after the core reset: %b, %h", status, value));
     core_reset_edge = -1;
     register_expect(DLL_THRESHOLD, REGISTER_RESET[7], 32'hFFFF_FFFF, "DLL_THRESHOLD after a core reset during its write");
+    readback_across_short_reset();
 
     // the pulse lands two ring cycles after the readback's address, while the branch may still serve it
     write_config();
+    carrier_rest();
     begin_traffic(SOURCE_VECTORS, READY_HIGH);
     address = 16'h1800 | 16'(TAPS / 2);
     while (cycle < core_reset_edge - 100)
@@ -688,14 +782,50 @@ module rake_tb;
                      reset_at));
   endtask
 
+  localparam logic [31:0] COUNT_WRITTEN = 32'h0004_0000;
+
   task automatic run_ring_reset();
     longint first;
     logic [1:0] status;
     logic [31:0] value;
+    logic [15:0] waiting;
     load_case();
     start_up();
+
+    // a read of ID whose request reaches the core while the cut readback still waits there
+    waiting = 16'h1800 | 16'(1 << 8) | 16'(32 * 3 + TAPS / 2);
+    carrier_burst(120);
+    readback_cut_by_ring_reset(burst_rise_edge, waiting);
+    ring_send(1'b0, 16'h1000, 32'h0, first);
+    ring_collect(first, 1'b1, 16'h1000, 32'h0, status, value);
+    if (status !== BUSY || value !== 32'h0)
+      fail($sformatf("read of ID from the first ring cycle after the ring reset answered %b with %h", status, value));
+    ring_read(16'h1000, status, value, 1'b0);
+    if (status !== OK || value !== ID_VALUE)
+      fail($sformatf("ID after a ring reset that cut a waiting readback: %b, %h", status, value));
+    else
+      note("read of ID behind a readback cut by a ring reset returned ID");
     write_config();
-    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+    carrier_rest();
+
+    // a write from the first ring cycle after the same kind of ring reset
+    begin_traffic(SOURCE_VECTORS, READY_HIGH, 1'b1, 120);
+    readback_cut_by_ring_reset(t0 + 2 * carrier_rise, waiting);
+    ring_send(1'b1, 16'h1000 | 16'(SYMBOL_COUNT), COUNT_WRITTEN, first);
+    ring_collect(first, 1'b1, 16'h1000 | 16'(SYMBOL_COUNT), COUNT_WRITTEN, status, value);
+    if (status === BUSY)
+      ring_write(16'h1000 | 16'(SYMBOL_COUNT), COUNT_WRITTEN, status);
+    if (status !== OK)
+      fail($sformatf("write from the first ring cycle after a ring reset that cut a waiting readback answered %b", status));
+    register_expect(SYMBOL_COUNT, COUNT_WRITTEN, 32'hFFFF_FFFF, "SYMBOL_COUNT written after a ring reset that cut a readback");
+    offset_low = COUNT_WRITTEN;
+    offset_high = COUNT_WRITTEN + 1;
+    ring_read(waiting, status, value);
+    if (status !== OK || value !== 32'h0)
+      fail($sformatf("fresh readback after the ring reset answered %b with %h, expected ok with 0", status, value));
+    else
+      note("write after a ring reset that cut a waiting readback took effect, a fresh readback returned the cleared word");
+
     while (cycle < t0 + 2048)
       @(negedge clk_core);
     aborted_write(32'h5A5A_A5A5, 51);
@@ -792,6 +922,100 @@ module rake_tb;
     report_traffic();
     note($sformatf("segment 0 delivered %0d of %0d symbols, the rest were dropped by the full FIFO", symbol_pointer[0],
                    symbol_count[0]));
+  endtask
+
+  task automatic run_test_mode();
+    longint first;
+    longint release_ring_cycle;
+    longint traffic_end;
+    logic [1:0] status;
+    logic [31:0] value;
+    load_case();
+    symbols_whole[0] = 1'b0;
+    steps_whole[0] = 1'b0;
+    test_mode = 1'b1;
+
+    // the core first, then the ring with a start bit on its first edge after the release
+    repeat (4) @(negedge ring_clk);
+    ring_armed = 1'b1;
+    @(negedge clk_core);
+    monitor_armed = 1'b1;
+    rst_n = 1'b1;
+    t0 = cycle + 64;
+    cadence_on = 1'b1;
+    @(negedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    release_ring_cycle = ring_cycle;
+    ring_send(1'b0, 16'h1000, 32'h0, first, 1'b1);
+    if (first != release_ring_cycle + 1)
+      fail($sformatf("start bit taken at ring edge %0d, the release came before edge %0d", first, release_ring_cycle + 1));
+    ring_collect(first, 1'b1, 16'h1000, 32'h0, status, value);
+    if (status !== BUSY || value !== 32'h0)
+      fail($sformatf("read of ID from the first ring edge after the release answered %b with %h", status, value));
+    ring_read(16'h1000, status, value, 1'b0);
+    if (status !== OK || value !== ID_VALUE)
+      fail($sformatf("ID read from the first ring edge after the release: %b, %h", status, value));
+    else
+      note("test mode: a frame from the first ring edge after ring_rst_n rose was answered");
+
+    // core reset, then a read whose start bit is taken by the first ring edge after rst_n rises
+    register_write(DLL_THRESHOLD, 32'h0000_7777);
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    rst_n = 1'b1;
+    release_ring_cycle = ring_cycle;
+    ring_send(1'b0, 16'h1000, 32'h0, first, 1'b1);
+    if (first != release_ring_cycle + 1)
+      fail($sformatf("start bit taken at ring edge %0d, rst_n rose before edge %0d", first, release_ring_cycle + 1));
+    ring_collect(first, 1'b1, 16'h1000, 32'h0, status, value);
+    note($sformatf("test mode: read from the first ring edge after rst_n rose answered %b", status));
+    for (int attempt = 0; attempt < RETRIES && status !== OK; attempt++)
+      ring_read(16'h1000, status, value, 1'b0);
+    if (status !== OK || value !== ID_VALUE)
+      fail($sformatf("ID after a core reset in test mode: %b, %h", status, value));
+    register_expect(DLL_THRESHOLD, REGISTER_RESET[7], 32'hFFFF_FFFF, "DLL_THRESHOLD after a core reset in test mode");
+
+    // traffic with the case's core reset
+    write_config();
+    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+    wait_traffic_end();
+    report_traffic();
+    register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT in test mode");
+    traffic_end = t0 + 2 * samples_end;
+    while (cycle < traffic_end + 2400)
+      @(negedge clk_core);
+
+    // both resets with test_mode low again, the ring released first
+    ring_in = 1'b0;
+    ring_in_checked = 1'b1;
+    ring_rst_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    test_mode = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    repeat (8) @(negedge ring_clk);
+    for (int n = 0; n < 10; n++)
+      register_expect(12'(n), REGISTER_RESET[n], 32'hFFFF_FFFF, "reset value after leaving test mode");
+
+    // segment 1 once more, from the carrier rise before its first block
+    symbol_pointer[1] = 0;
+    step_pointer[1] = 0;
+    core_reset_edge = -1;
+    while (t0 + 1024 * first_block[1] < cycle + CARRIER_LEAD + 16)
+      t0 += 1024;
+    carrier_rise = 512 * first_block[1] - CARRIER_LEAD / 2;
+    carrier_fall = samples_end;
+    carrier_return = samples_end;
+    segment = 1;
+    note("functional mode again, segment 1 played once more");
+    wait_traffic_end();
+    report_traffic();
+    register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT after leaving test mode");
   endtask
 
   logic [11:0] unmapped [4] = '{12'h00A, 12'h7FF, 12'hC00, 12'hFFF};
@@ -951,6 +1175,7 @@ module rake_tb;
       "workload": run_workload();
       "latency": begin
         check_latency = 1'b1;
+        carrier_with_first = 1'b1;
         run_workload();
       end
       "idle": run_idle();
@@ -959,6 +1184,7 @@ module rake_tb;
       "carrier_loss": run_carrier_loss();
       "registers": run_registers();
       "dll_loop": run_dll_loop();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
