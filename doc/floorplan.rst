@@ -10,7 +10,7 @@ root clock gate sit.
 
 The outlines are computed by the floorplan scripts from the synthesized
 netlist each time they run. The figures below are those of the first
-synthesis at ``TAPS`` = 16.
+synthesis at ``TAPS`` = 12.
 
 Partition
 ---------
@@ -30,24 +30,24 @@ an allowance of 18% is added before the outline is sized.
    * - quantity
      - value
    * - cells after scan replacement
-     - 573,274 um2
+     - 439,740 um2
    * - with the 18% allowance
-     - 676,463 um2
+     - 518,893 um2
    * - SRAMs, 3 x 416.64 x 118.78 um
      - 148,465 um2
    * - core area at 52%
-     - 1,586,400 um2
+     - 1,283,381 um2
    * - margins, west and east
      - 10.08 um (21 sites)
    * - margins, south and north
      - 11.34 um (3 rows)
    * - outline
-     - 1,570.56 x 1,047.06 um
+     - 1,417.44 x 945.00 um
    * - core
-     - 1,550.40 x 1,024.38 um (271 rows)
+     - 1,397.28 x 922.32 um (244 rows)
 
 The core is rounded up to whole rows and sites, so the planned utilization is
-51.9%. The placed partition reads about 48%, and the rest comes with the tree
+51.8%. The placed partition reads about 47%, and the rest comes with the tree
 and repair.
 
 SRAMs
@@ -143,7 +143,7 @@ Top
 Die
 ~~~
 
-The die holds the four partitions in two columns with a 30.24 um channel
+The die holds the four partitions in two columns with a 29.76 um channel
 between them and the spine between the two rows. The margins to the die edge
 are 20.16 um (west and east) and 18.90 um (south and north). The spine holds
 the top's cells at 50% density after the same 18% allowance, over the die
@@ -155,15 +155,15 @@ width inside the margins.
    * - quantity
      - value
    * - top cells after scan replacement
-     - 174,986 um2
+     - 173,279 um2
    * - spine length
-     - 3,171.36 um
-   * - spine height, 174,986 x 1.18 / 0.5 / 3,171.36 rounded up to rows
-     - 132.30 um (35 rows)
-   * - die width, 2 x 1,570.56 + 30.24 + 2 x 20.16
-     - 3,211.68 um
-   * - die height, 2 x 1,047.06 + 132.30 + 2 x 18.90
-     - 2,264.22 um
+     - 2,864.64 um
+   * - spine height, 173,279 x 1.18 / 0.5 / 2,864.64 rounded up to rows
+     - 143.64 um (38 rows)
+   * - die width, 2 x 1,417.44 + 29.76 + 2 x 20.16
+     - 2,904.96 um
+   * - die height, 2 x 945.00 + 143.64 + 2 x 18.90
+     - 2,071.44 um
 
 The margins hold no rows, rows are cut under the partitions, and placement
 blockages keep the channel between the columns free outside the spine. The
@@ -193,12 +193,13 @@ channel and the margins are plain routing channels.
      - south-east
      - R180
 
-``sample_capture`` is fenced at the west end of the spine and
-``symbol_fifo`` at its east end, each fence sized for its registers at the
-spine density. The adder, despreader, delay-lock loop and register file are
-not fenced, because a fence also keeps other cells out. They are drawn to the
-centre by the four port clusters and the root gate. ``u_root_gate`` is placed
-at the centre of the spine.
+The units of the spine are placed by their connections, with no fence,
+because a fence in the placer also keeps every other cell out of its area.
+The sample ports draw ``sample_capture`` to the west end, the symbol ports
+draw ``symbol_fifo`` to the east end, and the four port clusters and the
+root gate draw the adder, despreader, delay-lock loop and register file to
+the centre. The floorplan check holds each group to its part of the spine.
+``u_root_gate`` is placed at the centre of the spine.
 
 Ports
 ~~~~~
@@ -222,7 +223,7 @@ Ports
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - the channel between ``u_branch2`` and ``u_branch3``
 
-The 42 south ports fit the 30 um channel on two vertical layers (Metal2 and
+The 42 south ports fit the 29.76 um channel on two vertical layers (Metal2 and
 Metal4) at two tracks apart. Signals route on Metal2 to TopMetal1.
 
 Power grid
@@ -296,7 +297,7 @@ fails.
    * - partition
      - outline 3:2 within 1%
    * - partition
-     - utilization (cells and SRAMs over the core) 46 to 55% once placed
+     - utilization (cells and SRAMs over the core) 44 to 55% once placed
    * - partition
      - ``u_buf0`` and ``u_buf1`` R0 on the north core edge, ``u_buf1`` at the
        east core edge, ``u_est`` R90 at the north-west core corner, all fixed

@@ -1,0 +1,165 @@
+source flow/rake_top/setup.tcl
+foreach lef $lefs {
+  read_lef $lef
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_verilog $::env(NETLIST)
+link_design $design
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# scan flops before anything is sized or gridded
+source flow/scan/replace.tcl
+
+# partitions and the top's own cells
+set partitions {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "rake_branch"} {
+    lappend partitions [$inst getName]
+    set partition_width [expr {[$master getWidth] / double($dbu)}]
+    set partition_height [expr {[$master getHeight] / double($dbu)}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+if {[lsort $partitions] ne {u_branch0 u_branch1 u_branch2 u_branch3}} {
+  utl::error FLW 30 "expected u_branch0 to u_branch3, found $partitions"
+}
+
+# The spine holds the top's cells at half density after the tree and timing
+# repair, over the die's width inside the margins.
+set site_width 0.48
+set row_height 3.78
+set channel 29.76
+set margin_x [expr {42 * $site_width}]
+set margin_y [expr {5 * $row_height}]
+set growth 1.18
+set spine_density 0.5
+set die_width [expr {2.0 * $partition_width + $channel + 2.0 * $margin_x}]
+set spine_length [expr {$die_width - 2.0 * $margin_x}]
+set spine_rows [expr {int(ceil($cell_area * $growth / $spine_density / $spine_length / $row_height))}]
+set spine [expr {$spine_rows * $row_height}]
+set die_height [expr {2.0 * $partition_height + $spine + 2.0 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+puts [format "die %.2f x %.2f um, partitions %.2f x %.2f um, spine %.2f um, channel %.2f um, cells %.0f um2" \
+  $die_width $die_height $partition_width $partition_height $spine $channel $cell_area]
+
+# tracks on the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Partitions in a 2x2 array around the spine. The mirrored copies put every
+# port cluster at the die centre, facing the spine.
+set west $margin_x
+set east [expr {$margin_x + $partition_width + $channel}]
+set south $margin_y
+set north [expr {$margin_y + $partition_height + $spine}]
+foreach {name orient x y} [list u_branch0 R0 $west $north u_branch1 MY $east $north \
+    u_branch2 MX $west $south u_branch3 R180 $east $south] {
+  place_macro -macro_name $name -orientation $orient -location [list $x $y] -exact
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# rows in the spine, the channel between the columns kept plain
+set spine_bottom [expr {$south + $partition_height}]
+set spine_top $north
+cut_rows -halo_width_x 0 -halo_width_y 0
+set channel_left [expr {$west + $partition_width}]
+set channel_right $east
+create_blockage -region [list $channel_left $margin_y $channel_right $spine_bottom]
+create_blockage -region [list $channel_left $spine_top $channel_right [expr {$die_height - $margin_y}]]
+
+# ports by edge, the ring and scan through the channel between the columns
+set pins_west {}
+set pins_east {}
+set pins_north {}
+set pins_south {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  switch -glob $name {
+    sym_* { lappend pins_east $name }
+    ring_* { lappend pins_north $name }
+    scan_* - test_mode { lappend pins_south $name }
+    default { lappend pins_west $name }
+  }
+}
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_bottom + 5.0}] [expr {$spine_top - 5.0}]] -pin_names $pins_west
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$spine_bottom + 5.0}] [expr {$spine_top - 5.0}]] -pin_names $pins_east
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$channel_left + 2.0}] [expr {$channel_right - 2.0}]] -pin_names $pins_north
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$channel_left + 2.0}] [expr {$channel_right - 2.0}]] -pin_names $pins_south
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# root clock gate at the spine centre
+set gate ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match *u_root_gate* [$inst getName]]} {
+    set gate $inst
+  }
+}
+if {$gate eq ""} {
+  utl::error FLW 31 "no $clock_gate_cell under u_root_gate"
+}
+set gate_x [expr {round(($die_width / 2.0 - $margin_x) / $site_width) * $site_width + $margin_x}]
+set gate_y [expr {$spine_bottom + floor($spine_rows / 2) * $row_height}]
+set gate_orient R0
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == round($gate_y * $dbu)} { set gate_orient [$row getOrient] }
+}
+place_inst -name [$gate getName] -location [list $gate_x $gate_y] -orientation $gate_orient -status FIRM
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TopMetal2 straps across the die carry the supply pins, and TopMetal1 straps
+# feed the spine's rails. The TopMetal1 phase puts the die centre midway
+# between a VDD and a VSS strap, so that a pair fits in the channel between
+# the columns. That pair joins the TopMetal2 straps of the north half, the
+# spine and the south half, which the partitions' own pins do not.
+set centre_offset [expr {$die_width / 2.0 - $margin_x - 18.9}]
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 \
+  -offset [expr {$centre_offset - 75.6 * floor($centre_offset / 75.6)}] -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 9.8 -pitch [expr {$die_width / 2.0}] \
+  -offset [expr {$die_width / 2.0 - $margin_x - 6.0}] -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 20.0 -starts_with POWER \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions joined from TopMetal2 at their TopMetal1 pins
+define_pdn_grid -macro -name partitions -cells rake_branch -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# grid checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      utl::error FLW 32 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+
+file mkdir build/$design
+write_db build/$design/floorplan.odb

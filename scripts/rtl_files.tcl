@@ -1,0 +1,2 @@
+source flow/common/design.tcl
+puts [join [design_files [lindex $argv 0]]]
