@@ -12,7 +12,7 @@ SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_
 EARLY_rake_branch := build/rake_branch/placed.odb
 EARLY_rake_top := build/rake_top/synth.v
 
-.PHONY: all synth grade bench early check FORCE
+.PHONY: all synth grade bench early check model-check cases FORCE
 all: synth place-rake_branch abstract-rake_branch place-rake_top
 
 # grade set-up, printed alone
@@ -48,16 +48,26 @@ early: early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
-# testbench on the RTL
+# testbench on the RTL, with the mutants drawn over it
+JOBS := 12
+
 define bench_level
 bench-$(1):
-	signoff run -j $(THREADS) signoff/$(1).toml --only lock,design,bench
+	signoff run -j $(JOBS) --out build/signoff/$(1).bench signoff/$(1).toml --only lock,design,bench,mutants
 
 bench: bench-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call bench_level,$(level))))
 
+# model self-checks
+model-check:
+	python3 model/test_model.py
+
+# regenerate the vectors from the model
+cases:
+	python3 model/make_cases.py
+
 # what CI runs at every landing
-check: bench early check-floorplan-rake_branch check-floorplan-refuses
+check: model-check bench early check-floorplan-rake_branch check-floorplan-refuses
 
 FORCE:
