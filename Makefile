@@ -67,7 +67,14 @@ model-check:
 cases:
 	python3 model/make_cases.py
 
-# what CI runs at every landing
-check: model-check bench early check-floorplan-rake_branch check-floorplan-refuses
+# what CI runs at every landing; make stops at the first that fails
+CHECKS := model-check bench-rake_branch bench-rake_top early-rake_branch early-rake_top \
+	check-floorplan-rake_branch check-floorplan-refuses
+
+check: $(CHECKS)
+	@echo "check: $(words $(CHECKS)) passed, 0 failed"
 
 FORCE:
+
+include flow/back.mk
+include flow/checks.mk

@@ -83,4 +83,5 @@ check-floorplan-refuses: build/rake_branch/placed.odb
 	    > build/rake_branch/refused/check.log 2>&1; then \
 	  echo "check_floorplan passed a partition with an upright estimate SRAM"; exit 1; \
 	fi
+	@echo "check_floorplan refused the upright estimate SRAM, as it must:"
 	grep FAIL build/rake_branch/refused/check.log
