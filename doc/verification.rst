@@ -175,7 +175,9 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
        the symbol that meets the full FIFO as the head leaves is dropped;
        exactly 8 symbols leave when the link opens; readback answers error in
        idle; a readback whose request meets the restart's clearing returns
-       zero; write 1 clears the overflow flag; estimate slots 2 and 3 read zero
+       zero; the overflow flag and the saturation flags of segment 0 read
+       and cleared by write 1 before segment 1 plays; estimate slots 2 and 3
+       read zero
        after the restart; segment 1 bit-exact
      - Carrier, restart and idle, Symbol link, Requests that meet, DR2, DR3,
        R6
@@ -186,8 +188,8 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
        answer error with data zero; frames for other nodes pass unchanged;
        a write between the two frames of a read leaves the read's result;
        ``STATUS`` during traffic and after the drain; 18 estimate words of
-       the four branches against ``seg0_estimates.hex``; write 1 clears the
-       saturation flags; ``SYMBOL_COUNT`` against the symbols received
+       the four branches against ``seg0_estimates.hex``; ``SYMBOL_COUNT``
+       against the symbols received
      - Registers, Estimate readback, Requests that meet, DR8
    * - dll_loop (none)
      - the bench's own channel, the loop closed through the phase steps
@@ -207,6 +209,17 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
        register reads its reset value, segment 1 is bit-exact again and
        ``SYMBOL_COUNT`` counts its symbols.
      - Resets, Scan
+
+Every run that plays a case ends by reading ``STATUS`` bits 4 to 1, which must
+equal ``seg<N>_saturated.hex`` of the segment played last, and then clears
+them by write 1 and reads zero. The flags are sticky and a set wins over the
+clearing write, so they are cleared only while no delayed block plays. The
+runs from reset need no clearing write before the case. In ``workload_sf8``
+the partial sums of branch 0 clip often in both directions on I and Q,
+branch 2 clips a few times and branches 1 and 3 never clip, so a flag that is
+stuck, lost or set for the wrong branch fails the workload, latency,
+ring_reset and registers runs. The negative clip of Q and the weight rounding
+at ``weight_shift`` 3 reach the symbols of the same runs.
 
 An estimate word is read two blocks after the block that wrote it. Its slot
 was written early in the previous block and is written again only early in the
@@ -291,8 +304,9 @@ Where the specification leaves room, the bench takes the reading below.
        ``rst_n`` rises. The first ring cycle after it is the one whose closing
        edge is the first rising edge of ``ring_clk`` after that.
    * - saturation flags
-     - The vectors do not give them, so ``STATUS`` bits 4 to 1 are only
-       cleared and read back.
+     - Bit b + 1 of ``STATUS`` is set if a partial sum of branch b was clipped
+       in any delayed block since the flags were last cleared, the last
+       delayed block of a segment included.
    * - ``SYMBOL_COUNT``
      - With the link ready it runs at most one symbol ahead of the symbols
        that have moved.
@@ -304,6 +318,42 @@ Where the specification leaves room, the bench takes the reading below.
    * - short core reset
      - A ``rst_n`` pulse of one cycle is a complete core reset, and an access
        that it overlaps ends with the error status.
+
+Mutant survivors
+----------------
+
+The ``rake_branch`` mutants below survive every run. No test at the ports can
+catch them, because the design hides their effect before it reaches an
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no port shows it
+   * - ``live_previous`` stuck at 1 in ``correlate_on``
+       (``branch_control``), ``operand_on`` of lane 0 stuck at 1
+       (``pilot_correlator``)
+     - The correlator then also finishes the windows of a block that was not
+       live, in the first chips of the next block. That estimate reaches only
+       the history registers beside the correlator and the weight increments.
+       The estimate SRAM schedule of the same block writes nothing, because
+       the block before it was not live, and reloads the history registers
+       from the SRAM before their first use. The delayed block of a block
+       that was not live is not played, and the weights are loaded afresh at
+       chip 0 of the next delayed block.
+   * - ``psum_first`` without reset (``lane_combiner``)
+     - The flag keeps a 1 through a core reset only when the reset starts in
+       its one cycle. The partition clock is gated during the reset and
+       ``psum_valid`` is reset, and the top uses ``psum_first`` only together
+       with ``psum_valid``.
+   * - condition of ``prep_slot`` inverted (``branch_control``)
+     - ``prep_slot`` then follows ``current_slot`` in every cycle instead of
+       being taken at the start of the schedule. With the cadence that the
+       interface requires, the two differ only while a schedule that started
+       before the first live block after a restart still runs. The schedule of
+       that block starts again from tap 0 and rewrites everything that the
+       earlier one prepared.
 
 Figures
 -------

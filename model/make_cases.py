@@ -73,7 +73,8 @@ def cases(taps):
     return [
         Case(
             "workload_sf8", 12,
-            Config(sf_code=0, weight_shift=4, sum_shift=3, sym_shift=11, ref_tap=centre, **loop),
+            # weights twice those of the other cases, so that branch 0 clips often and branches 1 and 3 never
+            Config(sf_code=0, weight_shift=3, sum_shift=3, sym_shift=12, ref_tap=centre, **loop),
             seed=8,
         ),
         Case(
@@ -161,6 +162,7 @@ def make_case(case, taps, out):
                 [steps[0] << 6 | steps[1] << 4 | steps[2] << 2 | steps[3] for steps in segment.steps],
                 8,
             )
+        write(folder / f"seg{index}_saturated.hex", [segment.saturated_branches], 4)
         write(
             folder / f"seg{index}_estimates.hex",
             [word for block in segment.blocks for image in block.images for word in image],
@@ -198,7 +200,8 @@ def summary(case, segments, sent, clipped, n_samples):
     return (
         f"{case.name}: segments {[(s.first_block, len(s.blocks), len(s.symbols)) for s in segments]}, "
         f"clipped samples {clipped}/{2 * 4 * n_samples}, "
-        f"saturated psums {sum(s.saturated for s in segments)}/{psums}, "
+        f"saturated psums {sum(s.saturated for s in segments)}/{psums} "
+        f"(branches {[f'{s.saturated_branches:04b}' for s in segments]}), "
         f"symbols {min(values)}..{max(values)}, at limit {sum(v in (-128, 127) for v in values)}/{len(values)}, "
         f"sign errors {errors}/{compared}, "
         f"nonzero steps {sum(step != 0 for step in steps)}/{len(steps)}"

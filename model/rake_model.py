@@ -279,6 +279,7 @@ class SegmentResult:
     first_block: int
     blocks: list = field(default_factory=list)
     saturated: int = 0
+    saturated_branches: int = 0
 
     @property
     def symbols(self):
@@ -346,6 +347,8 @@ def run_segment(streams, config, first_block, n_blocks, taps):
                     assert last == 256 * sums[tap][part]
             sums_previous[branch] = sums
             result.saturated += saturated
+            if saturated:
+                result.saturated_branches |= 1 << branch
 
             block_raw.append(raw)
             block_smoothed.append(smoothed)

@@ -29,6 +29,7 @@ module rake_tb;
   localparam logic [31:0] STATUS_GATES = 32'h200;
   localparam logic [31:0] STATUS_RESTART = 32'h400;
   localparam logic [31:0] STATUS_OVERFLOW = 32'h1;
+  localparam logic [31:0] STATUS_SATURATED = 32'h1E;
 
   // ports
   real period_ns = 7.5;
@@ -159,6 +160,7 @@ module rake_tb;
   logic [7:0] steps1 [64];
   logic [31:0] estimates0 [16384];
   logic [31:0] estimates1 [16384];
+  logic [3:0] saturated_word [1];
 
   function automatic bit file_exists(string name);
     int descriptor;
@@ -187,6 +189,7 @@ module rake_tb;
   int step_pointer [2] = '{0, 0};
   int spreading [2] = '{8, 8};
   bit loop_enabled [2] = '{1'b0, 1'b0};
+  logic [3:0] saturated [2] = '{4'h0, 4'h0};
   bit symbols_whole [2] = '{1'b1, 1'b1};
   bit steps_whole [2] = '{1'b1, 1'b1};
   bit symbols_known = 1'b1;
@@ -254,6 +257,10 @@ module rake_tb;
           $readmemh(name, steps1);
       end else if (file_exists(name))
         fail($sformatf("%s gives steps for a segment in which the loop is disabled", name));
+      name = $sformatf("%s/seg%0d_saturated.hex", case_dir, n);
+      need_file(name);
+      $readmemh(name, saturated_word);
+      saturated[n] = saturated_word[0];
     end
     name = {case_dir, "/seg0_estimates.hex"};
     need_file(name);
@@ -546,6 +553,19 @@ module rake_tb;
       note($sformatf("estimate readback %s answered error", when));
   endtask
 
+  // saturation flags of the branches, then write 1 to clear. a set wins over the clearing
+  // write, so this runs only where no delayed block plays.
+  task automatic check_saturation(input int n, input string when);
+    logic [31:0] value;
+    register_read(STATUS, value);
+    if (value[4:1] !== saturated[n])
+      fail($sformatf("STATUS saturation flags %b %s, expected %b from seg%0d_saturated.hex", value[4:1], when, saturated[n], n));
+    else
+      note($sformatf("STATUS saturation flags %b %s, as in seg%0d_saturated.hex", value[4:1], when, n));
+    register_write(STATUS, STATUS_SATURATED);
+    register_expect(STATUS, 32'h0, STATUS_SATURATED, {"saturation flags after write 1 to clear ", when});
+  endtask
+
   // slots 2 and 3 are written again only early in live blocks 3 and 4 of a segment, so until
   // then they must still read as cleared by the restart
   task automatic check_restart_clear(input int n);
@@ -594,6 +614,7 @@ module rake_tb;
     begin_traffic(SOURCE_VECTORS, check_latency ? READY_HIGH : READY_STALLS);
     wait_traffic_end();
     report_traffic();
+    check_saturation(0, "at the end");
     if (check_latency) begin
       if (latency_blocks != live_blocks[0])
         fail($sformatf("latency measured on %0d of %0d blocks", latency_blocks, live_blocks[0]));
@@ -743,6 +764,7 @@ module rake_tb;
     if (symbol_pointer[0] < 2 * 256 / spreading[0])
       fail($sformatf("only %0d symbols of segment 0 left before the core reset", symbol_pointer[0]));
     register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT counts from the core reset");
+    check_saturation(1, "after the core reset");
   endtask
 
   // SYMBOL_COUNT runs at most one symbol ahead of the transfers, so it reads as the transfers plus
@@ -853,6 +875,7 @@ module rake_tb;
     register_read(SYMBOL_COUNT, value);
     if (longint'(value) - symbols_total < offset_low || longint'(value) - symbols_total > offset_high)
       fail($sformatf("SYMBOL_COUNT %h at the end, %0d symbols after the last write", value, symbols_total));
+    check_saturation(0, "at the end");
     note($sformatf("%0d ring frames, ring_out forwarded two cycles behind ring_in outside replaced fields", ring_frames));
   endtask
 
@@ -914,12 +937,16 @@ module rake_tb;
     else
       note("readback during the restart answered ok with the cleared word");
 
-    register_write(STATUS, STATUS_OVERFLOW);
-    register_expect(STATUS, 32'h0, STATUS_OVERFLOW, "STATUS overflow flag after write 1 to clear");
+    register_read(STATUS, value);
+    if (value[4:1] !== saturated[0] || (value & STATUS_OVERFLOW) == 0)
+      fail($sformatf("STATUS %h before segment 1 plays, expected the overflow flag and saturation flags %b", value, saturated[0]));
+    register_write(STATUS, STATUS_OVERFLOW | STATUS_SATURATED);
+    register_expect(STATUS, 32'h0, STATUS_OVERFLOW | STATUS_SATURATED, "STATUS overflow and saturation flags after write 1 to clear");
     check_restart_clear(1);
 
     wait_traffic_end();
     report_traffic();
+    check_saturation(1, "after segment 1");
     note($sformatf("segment 0 delivered %0d of %0d symbols, the rest were dropped by the full FIFO", symbol_pointer[0],
                    symbol_count[0]));
   endtask
@@ -983,6 +1010,7 @@ module rake_tb;
     wait_traffic_end();
     report_traffic();
     register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT in test mode");
+    check_saturation(1, "in test mode");
     traffic_end = t0 + 2 * samples_end;
     while (cycle < traffic_end + 2400)
       @(negedge clk_core);
@@ -1016,6 +1044,7 @@ module rake_tb;
     wait_traffic_end();
     report_traffic();
     register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT after leaving test mode");
+    check_saturation(1, "after leaving test mode");
   endtask
 
   logic [11:0] unmapped [4] = '{12'h00A, 12'h7FF, 12'hC00, 12'hFFF};
@@ -1124,8 +1153,8 @@ module rake_tb;
     wait_gates_closed(value);
     if ((value & (STATUS_CARRIER | STATUS_RESTART | STATUS_OVERFLOW)) != 0)
       fail($sformatf("STATUS %h after the drain", value));
-    register_write(STATUS, 32'h1E);
-    register_expect(STATUS, 32'h0, 32'h7FF, "STATUS after write 1 to clear of the saturation flags");
+    check_saturation(0, "after the drain");
+    register_expect(STATUS, 32'h0, 32'h7FF, "STATUS after the drain and the clearing write");
     register_expect(SYMBOL_COUNT, 32'(symbols_total), 32'hFFFF_FFFF, "SYMBOL_COUNT after the drain");
     expect_estimate_error("after the drain");
     note($sformatf("%0d register reads checked", register_checks));
