@@ -331,7 +331,7 @@ module estimate_store
 
   // the schedule never overlaps the history updates of a finishing block
   always @(posedge clk) begin
-    if (prep_valid)
+    if (rst_n && prep_valid)
       assert (raw_update == '0 && !sum_update)
         else $error("estimate prep overlaps a history update");
   end

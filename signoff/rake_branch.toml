@@ -37,3 +37,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are added in the layout flow"
+
+# rst_n is released by the top on clk_core and timed as a synchronous input,
+# so the partition has no crossing to list.
+
+# workload power, over the blocks with traffic
+[power]
+workload = "+test=workload +case=tests/cases/workload_sf8"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
+mode = "func"
