@@ -377,3 +377,176 @@ Figures
    * - ``idle_from_ns``, ``idle_to_ns``
      - idle
      - window without carrier and without ring traffic, for idle power
+
+Own checks
+----------
+
+The checks below cover what the sign-off command does not measure. Each is a
+short script under ``scripts/`` with a make target in ``flow/checks.mk``, and
+``make own-checks`` runs all of them and fails if any one fails. Every check
+prints one line that starts with its name and PASS or FAIL and gives its
+figure. A check that cannot run (a missing file or tool, a build or run that
+stops, a report line that is not found) fails.
+
+A level's final views are read once ``build/LEVEL/final.odb`` exists, with the
+netlist and SPEF in ``build/LEVEL/final/``. Before that the checks read the
+placed database and ``placed.v``, and the flat checks keep the placed views
+until both levels are final. The flat checks link both levels in OpenSTA, read
+the top's SPEF and the partition's SPEF once for each of ``u_branch0`` to
+``u_branch3`` (``read_spef -path``), and take the derates from
+``constraints/grade.tcl``: aged at the slow corner and unaged at the fast one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 16 28
+
+   * - check (target)
+     - what it measures
+     - limit
+     - bad input in ``tests/cases`` and how it fails
+   * - scan shift (``scan-shift-rake_branch``, ``scan-shift-rake_top``)
+     - Verilator on the scan-stitched netlist, cells from Liberty by Yosys
+       ``read_liberty`` and ``scripts/clock_gate_model.v`` for
+       ``sg13g2_slgcp_1``. ``test_mode`` and ``scan_en`` high, both resets
+       high, both clocks at 50 ns. A random pattern enters every
+       ``scan_in`` bit and its delay to ``scan_out`` is found.
+     - delay equal to the chain's length in ``scan_chains.txt``, for the
+       partition's 4 chains and the top's 20 (partitions included)
+     - ``scan_reset_in_shift``: the core reset bypass has its select tied
+       low, so shifting resets the core domain and chains lose the pattern
+   * - four-state reset (``reset-x``, ``reset-x-synth``)
+     - Icarus from X with the kit's cell and SRAM models, on the RTL or on
+       the synthesized netlists. Both resets are held for two ring cycles,
+       then the block idles for 300 cycles, runs 4096 cycles with the carrier
+       and drains for 3000. ``sym_valid``, ``phs_valid``, ``ring_out`` and
+       each partition's ``psum_valid``, ``psum_first``, ``dll_valid``,
+       ``est_ack`` and ``sts_saturated`` are read in every cycle from the
+       reset on.
+     - no unknown value, and the run must give partial sums and symbols
+     - ``reset_x_psum_first``: a patch removes the reset of ``psum_first``,
+       which stays unknown until the partition clocks start
+   * - flat timing (``flat-timing``)
+     - worst setup and hold slack of both levels linked flat, modes ``func``
+       and ``shift``, slow and fast corners, one session each
+     - no negative slack
+     - ``flat_timing_margin``: 5 ns of setup uncertainty on ``clk_core``
+   * - clock trunks (``clock-trunks-rake_branch``, ``clock-trunks-rake_top``)
+     - routed wires of every trunk net in the level's database: from
+       ``clk_core`` through buffers to ``u_root_gate`` and on to the four
+       partition pins in the top, from ``clk_core`` to ``u_branch_gate`` in
+       the partition
+     - Every segment is on a trunk layer of the grade set-up (Metal4 and up)
+       at its trunk width, and the net's rule spacing is at least the trunk
+       spacing. Below Metal4 only pin access is allowed, at most 2 um long
+       and touching a pin.
+     - ``clock_trunk_metal2``: a drawn trunk with a 30 um run on Metal2
+   * - insertion delay and skew (``clock-latency``)
+     - clock arrival at every register clock pin of both levels (SRAMs
+       included), flat, slow corner with the derates, propagated clocks.
+       Skew is the largest late arrival at one register less the early
+       arrival at another, less the late-early spread of their common clock
+       path.
+     - insertion at most 5.1 ns from the clock pin, skew at most 0.7 ns
+     - ``clock_latency_derate``: late cell delays doubled. A netlist
+       without a clock tree fails with "no clock tree".
+   * - utilization (``utilization``)
+     - standard cells (fill and decap left out) and SRAMs over the core of
+       the partition's database
+     - 52% within 2 points
+     - ``utilization_missing_sram``: the estimate SRAM removed
+   * - read to despreader (``read-latency``)
+     - the testbench's latency run on the RTL with a probe bound into
+       ``rake_top``: edges from the launch of the ping-pong read of word
+       ``TAPS``/2-1 (the newest word of chip 0) in ``u_branch0`` to the edge
+       at which the despreader input register takes chip 0 of the same
+       block, over every block
+     - at most 13
+     - ``read_latency_three_stages``: a patch delays the adder's valid and
+       first flags by three cycles
+   * - idle power (``idle-power``)
+     - the testbench's idle and workload runs on the netlists (Verilator,
+       SAIF over the ``idle_`` and ``load_`` windows that the RTL runs print),
+       ``report_power`` at the typical corner. Standard-cell power is the
+       total less macros and pads.
+     - idle at most 15% of the workload
+     - ``idle_power_root_gate_open``: the root gate's enable tied high
+
+``make own-checks-refuse`` runs every check on its bad input and passes only
+when each check fails there. The patches apply to a copy of the RTL, and the
+edits to a copy of the placed database, under ``build/own_checks``.
+
+The scan shift runs in Verilator because Icarus, with the kit's models and
+no delays, loses bits behind a clock tree. The Liberty models keep every
+flop and latch of the kit except the clock gate, which read_liberty leaves
+out. A domain reset during shift clears its flops, so a pattern that arrives
+intact also shows that the reset synchronizers pass their pins through in
+test mode.
+
+For the idle power, Verilator counts the SAIF duration and the time at 0 from
+time zero although tracing starts at the window, so the script moves both to
+the window before OpenSTA reads the file. At least 95% of the pins must get
+their activity from the runs. The windows come from the RTL runs, whose cycles
+the netlist runs repeat.
+
+Results
+~~~~~~~
+
+Both levels had final views when the checks below were run, except where the
+table names the placed ones. The placed netlists carry no clock tree, no hold
+repair and no extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - check
+     - result
+     - figure and views
+   * - scan shift, partition
+     - PASS
+     - 4 of 4 chains (949 to 950 flops) arrive after exactly their length, on
+       the partition's final netlist
+   * - scan shift, top
+     - PASS
+     - 20 of 20 chains (164 to 950 flops) on the final netlists of both
+       levels
+   * - four-state reset
+     - PASS
+     - no unknown control output in 7,396 cycles, with 1,024 partial sums and
+       128 symbols, on the RTL and on the synthesized netlists
+   * - flat timing
+     - PASS
+     - Setup slack is 0.131 ns (func, slow), 2.550 ns (func, fast), 1.089 ns
+       (shift, slow) and 5.050 ns (shift, fast). Hold slack is 0.014 ns at
+       the slow corner and 0.041 ns at the fast one in both modes.
+   * - clock trunks, partition
+     - FAIL
+     - ``clk_core`` runs 12.4 um on Metal4 and then 2.6 um on Metal3 at
+       single width into the ``u_branch_gate`` pin.
+   * - clock trunks, top
+     - FAIL
+     - 2 of 7 trunk nets meet the rule. The tree's nets from ``u_root_gate``
+       to the partition pins carry no trunk rule (0.2 um on Metal4) and run
+       70 um on Metal3 and up to 33 um on Metal2. ``clk_core`` has 17.4 um
+       on Metal3 and 1.7 um on Metal2 besides 1,455 um on Metal5.
+   * - insertion delay and skew
+     - FAIL
+     - Insertion delay is 2.900 ns and skew 0.722 ns, between a register of
+       ``u_branch2/u_estimates`` (late) and one of ``u_symbol_fifo`` (early).
+       ``ring_clk`` has 0.812 ns and 0.077 ns.
+   * - utilization
+     - FAIL
+     - 49.7% (47.0% once placed)
+   * - read to despreader
+     - PASS
+     - 11 cycles at most over 12 blocks, and the latency run passes with
+       1041 edges port to port
+   * - idle power
+     - PASS
+     - Idle takes 2.65 mW against 104.9 mW, or 2.5%, on the placed netlists
+       without clock tree or wires, with every pin annotated.
+
+The idle power has not yet been run on the final netlists. Its bad input
+is not refused: with only the root gate held open, the final netlists gave
+6.6% (17.8 mW idle against 271.4 mW), under the limit, because the partition
+gates still close. ``make idle-power-refuses`` therefore fails.

@@ -1,0 +1,141 @@
+OWN := build/own_checks
+OWN_OPENROAD := openroad -exit -no_init -threads 3
+OWN_STA := sta -no_init -no_splash -exit
+OWN_NOISE := ^grade:\|^OpenROAD \|^Features \|license\|^\[INFO
+
+# final views once the back end has written them, else the placed ones
+define own_views
+STAGE_$(1) := $$(if $$(wildcard build/$(1)/final.odb),final,placed)
+DATABASE_$(1) := $$(if $$(wildcard build/$(1)/final.odb),build/$(1)/final.odb,build/$(1)/placed.odb)
+NETLIST_$(1) := $$(if $$(wildcard build/$(1)/final.odb),build/$(1)/final/$(1).v,build/$(1)/placed.v)
+SPEF_$(1) := $$(if $$(wildcard build/$(1)/final.odb),build/$(1)/final/$(1).spef)
+endef
+$(foreach level,$(LEVELS),$(eval $(call own_views,$(level))))
+
+# Flat views mix no stages: the placed ones serve until both levels are final.
+FLAT_FINAL := $(and $(SPEF_rake_top),$(SPEF_rake_branch))
+FLAT_VIEWS := NETLIST_rake_top=$(NETLIST_rake_top) NETLIST_rake_branch=$(NETLIST_rake_branch) \
+	$(if $(FLAT_FINAL),SPEF_rake_top=$(SPEF_rake_top) SPEF_rake_branch=$(SPEF_rake_branch))
+
+.PHONY: own-checks own-checks-refuse scan-shift scan-shift-rake_branch scan-shift-rake_top reset-x reset-x-synth
+.PHONY: flat-timing clock-trunks clock-trunks-rake_branch clock-trunks-rake_top clock-latency
+.PHONY: utilization read-latency idle-power
+.PHONY: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses
+.PHONY: utilization-refuses read-latency-refuses idle-power-refuses
+
+# Every check runs, so one miss hides no other, and the target fails after
+# the last if any check failed.
+OWN_CHECKS := scan-shift-rake_branch scan-shift-rake_top reset-x reset-x-synth flat-timing \
+	clock-trunks-rake_branch clock-trunks-rake_top clock-latency utilization read-latency idle-power
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
+
+own-checks-refuse: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses \
+	utilization-refuses read-latency-refuses idle-power-refuses
+
+# scan shift through every chain
+scan-shift: scan-shift-rake_branch scan-shift-rake_top
+
+scan-shift-rake_branch:
+	tclsh scripts/scan_shift.tcl rake_branch $(STAGE_rake_branch) $(NETLIST_rake_branch)
+
+scan-shift-rake_top:
+	tclsh scripts/scan_shift.tcl rake_top $(STAGE_rake_top) $(NETLIST_rake_top) $(NETLIST_rake_branch)
+
+# four-state reset
+reset-x:
+	tclsh scripts/reset_x.tcl rtl
+
+reset-x-synth:
+	tclsh scripts/reset_x.tcl synth
+
+# flat timing, one session for each mode and corner
+FLAT_RUNS := func.slow func.fast shift.slow shift.fast
+flat-timing:
+	@mkdir -p $(OWN); failed=0; for run in $(FLAT_RUNS); do \
+	  $(FLAT_VIEWS) MODE=$${run%.*} CORNER=$${run#*.} $(OWN_STA) scripts/flat_timing.tcl \
+	    > $(OWN)/flat_timing.$$run.log 2>&1 || failed=1; \
+	  grep -h "^flat timing" $(OWN)/flat_timing.$$run.log || { echo "flat timing FAIL ($$run): no result"; failed=1; }; \
+	done; exit $$failed
+
+# clock trunks from the routed wires, insertion delay and skew flat
+clock-trunks: clock-trunks-rake_branch clock-trunks-rake_top
+
+clock-trunks-rake_branch:
+	LEVEL=rake_branch DATABASE=$(DATABASE_rake_branch) $(OWN_OPENROAD) scripts/clock_trunks.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+
+clock-trunks-rake_top:
+	LEVEL=rake_top DATABASE=$(DATABASE_rake_top) $(OWN_OPENROAD) scripts/clock_trunks.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+
+clock-latency:
+	$(FLAT_VIEWS) $(OWN_STA) scripts/clock_latency.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+
+# targets that sign-off does not measure
+utilization:
+	DATABASE=$(DATABASE_rake_branch) $(OWN_OPENROAD) scripts/utilization.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+
+read-latency:
+	tclsh scripts/read_latency.tcl
+
+idle-power:
+	$(FLAT_VIEWS) tclsh scripts/idle_power.tcl
+
+# Each check must refuse its bad input from tests/cases.
+scan-shift-refuses:
+	@mkdir -p $(OWN)/refuse
+	DATABASE=$(DATABASE_rake_top) EDIT=tests/cases/scan_reset_in_shift/edit.tcl OUT=$(OWN)/refuse/scan_rake_top.v \
+	  $(OWN_OPENROAD) scripts/edited_netlist.tcl > $(OWN)/refuse/scan_edit.log 2>&1
+	if tclsh scripts/scan_shift.tcl rake_top edited $(OWN)/refuse/scan_rake_top.v $(NETLIST_rake_branch) \
+	    > $(OWN)/refuse/scan.log 2>&1; then echo "scan shift passed a reset bypass without its select"; exit 1; fi
+	grep "wrong" $(OWN)/refuse/scan.log
+
+reset-x-refuses:
+	@mkdir -p $(OWN)/refuse
+	if tclsh scripts/reset_x.tcl rtl tests/cases/reset_x_psum_first/lane_combiner.patch > $(OWN)/refuse/reset_x.log 2>&1; then \
+	  echo "reset X passed a psum_first without reset"; exit 1; fi
+	grep "with an unknown control output" $(OWN)/refuse/reset_x.log
+
+flat-timing-refuses:
+	@mkdir -p $(OWN)/refuse
+	if $(FLAT_VIEWS) MODE=func CORNER=slow EXTRA_SDC=tests/cases/flat_timing_margin/margin.sdc $(OWN_STA) \
+	    scripts/flat_timing.tcl > $(OWN)/refuse/flat_timing.log 2>&1; then \
+	  echo "flat timing passed a 5 ns setup margin"; exit 1; fi
+	grep "^flat timing FAIL.*setup -" $(OWN)/refuse/flat_timing.log
+
+clock-trunks-refuses:
+	@mkdir -p $(OWN)/refuse
+	DESIGN=rake_branch EDIT=tests/cases/clock_trunk_metal2/route.tcl OUT=$(OWN)/refuse/trunk.odb \
+	  $(OWN_OPENROAD) flow/common/edit.tcl > $(OWN)/refuse/trunk_edit.log 2>&1
+	if LEVEL=rake_branch DATABASE=$(OWN)/refuse/trunk.odb $(OWN_OPENROAD) scripts/clock_trunks.tcl \
+	    > $(OWN)/refuse/trunk.log 2>&1; then echo "clock trunks passed a trunk on Metal2"; exit 1; fi
+	grep "on Metal2" $(OWN)/refuse/trunk.log
+
+clock-latency-refuses:
+	@mkdir -p $(OWN)/refuse
+	if $(FLAT_VIEWS) EXTRA_SDC=tests/cases/clock_latency_derate/derate.sdc $(OWN_STA) scripts/clock_latency.tcl \
+	    > $(OWN)/refuse/clock_latency.log 2>&1; then echo "clock latency passed tripled late cell delays"; exit 1; fi
+	grep "^clock latency FAIL: clk_core insertion" $(OWN)/refuse/clock_latency.log
+
+utilization-refuses:
+	@mkdir -p $(OWN)/refuse
+	DESIGN=rake_branch EDIT=tests/cases/utilization_missing_sram/edit.tcl OUT=$(OWN)/refuse/utilization.odb \
+	  $(OWN_OPENROAD) flow/common/edit.tcl > $(OWN)/refuse/utilization_edit.log 2>&1
+	if DATABASE=$(OWN)/refuse/utilization.odb $(OWN_OPENROAD) scripts/utilization.tcl > $(OWN)/refuse/utilization.log 2>&1; then \
+	  echo "utilization passed a partition without its estimate SRAM"; exit 1; fi
+	grep "^utilization FAIL: partition" $(OWN)/refuse/utilization.log
+
+read-latency-refuses:
+	@mkdir -p $(OWN)/refuse
+	if tclsh scripts/read_latency.tcl tests/cases/read_latency_three_stages/partial_adder.patch > $(OWN)/refuse/read_latency.log 2>&1; then \
+	  echo "read latency passed three more stages"; exit 1; fi
+	grep "^read latency FAIL: ping-pong" $(OWN)/refuse/read_latency.log
+
+idle-power-refuses:
+	@mkdir -p $(OWN)/refuse
+	DATABASE=$(DATABASE_rake_top) EDIT=tests/cases/idle_power_root_gate_open/edit.tcl OUT=$(OWN)/refuse/power_rake_top.v \
+	  $(OWN_OPENROAD) scripts/edited_netlist.tcl > $(OWN)/refuse/power_edit.log 2>&1
+	if $(FLAT_VIEWS) NETLIST_rake_top=$(OWN)/refuse/power_rake_top.v OWN_POWER=$(OWN)/refuse/power \
+	    tclsh scripts/idle_power.tcl > $(OWN)/refuse/idle_power.log 2>&1; then \
+	  echo "idle power passed a root gate that never closes"; exit 1; fi
+	grep "^idle power FAIL: idle" $(OWN)/refuse/idle_power.log

@@ -1,0 +1,3 @@
+read_db $::env(DATABASE)
+source $::env(EDIT)
+write_verilog $::env(OUT)
