@@ -133,9 +133,9 @@ read-latency-refuses:
 
 idle-power-refuses:
 	@mkdir -p $(OWN)/refuse
-	DATABASE=$(DATABASE_rake_top) EDIT=tests/cases/idle_power_root_gate_open/edit.tcl OUT=$(OWN)/refuse/power_rake_top.v \
+	DATABASE=$(DATABASE_rake_top) EDIT=tests/cases/idle_power_gates_open/edit.tcl OUT=$(OWN)/refuse/power_rake_top.v \
 	  $(OWN_OPENROAD) scripts/edited_netlist.tcl > $(OWN)/refuse/power_edit.log 2>&1
 	if $(FLAT_VIEWS) NETLIST_rake_top=$(OWN)/refuse/power_rake_top.v OWN_POWER=$(OWN)/refuse/power \
 	    tclsh scripts/idle_power.tcl > $(OWN)/refuse/idle_power.log 2>&1; then \
-	  echo "idle power passed a root gate that never closes"; exit 1; fi
+	  echo "idle power passed clock gates that never close"; exit 1; fi
 	grep "^idle power FAIL: idle" $(OWN)/refuse/idle_power.log

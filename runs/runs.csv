@@ -4,3 +4,12 @@ synth_first,rake_top,synthesis,,,,,,153072,10920,synth_first.rst
 synth_taps12,rake_branch,synthesis,,,,,,356118,23004,place_first.rst
 place_first,rake_branch,placement,0.313,0.000,,,,605959,,place_first.rst
 place_first,rake_top,placement,0.813,0.000,,,,,,place_first.rst
+cts_spacing100,rake_branch,clock tree,-0.421,-16.1,0.051,,,,,backend_branch.rst
+cts_root_buf8,rake_branch,clock tree,0.146,0.000,0.055,,,,30391,backend_branch.rst
+grt_branch,rake_branch,global route,0.086,0.000,0.038,0,,,,backend_branch.rst
+routed_branch,rake_branch,sign-off,0.021,,-0.018,0,0,492655,30440,backend_branch.rst
+renamed_branch,rake_branch,sign-off,0.021,,0.019,0,0,492655,30440,backend_branch.rst
+grt_adjust_high,rake_top,global route,-1.043,,-0.042,0,,,,backend_top.rst
+grt_adjust_low,rake_top,global route,0.214,,-0.027,0,,,,backend_top.rst
+routed_top,rake_top,sign-off,0.412,,0.074,0,4,208280,13126,backend_top.rst
+rows_cut_top,rake_top,sign-off,0.337,,0.025,0,0,207359,13048,backend_top.rst

@@ -6,6 +6,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [files]
 synth = "build/rake_branch/synth.v"
+odb = "build/rake_branch/final.odb"
+gds = "build/rake_branch/final.gds"
 
 [[mode]]
 name = "func"

@@ -6,10 +6,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [files]
 synth = "build/rake_top/synth.v"
+odb = "build/rake_top/final.odb"
+gds = "build/rake_top/final.gds"
 
 [[macro]]
 name = "rake_branch"
 lef = "build/rake_branch/abstract/rake_branch.lef"
+gds = "build/rake_branch/final.gds"
 lib = { slow = "build/rake_branch/abstract/rake_branch_slow.lib", typical = "build/rake_branch/abstract/rake_branch_typ.lib", fast = "build/rake_branch/abstract/rake_branch_fast.lib" }
 
 [[mode]]

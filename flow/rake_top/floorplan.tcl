@@ -75,7 +75,9 @@ foreach {name orient x y} [list u_branch0 R0 $west $north u_branch1 MY $east $no
 # rows in the spine, the channel between the columns kept plain
 set spine_bottom [expr {$south + $partition_height}]
 set spine_top $north
-cut_rows -halo_width_x 0 -halo_width_y 0
+# The rows next to a partition are cut too, since the Metal1 rail on their
+# outer edge would overhang the partition's obstruction by half its width.
+cut_rows -halo_width_x 0 -halo_width_y 1.0
 set channel_left [expr {$west + $partition_width}]
 set channel_right $east
 create_blockage -region [list $channel_left $margin_y $channel_right $spine_bottom]

@@ -1,0 +1,86 @@
+BACK_THREADS := 8
+BACK_OPENROAD := openroad -exit -no_init -threads $(BACK_THREADS)
+SETUP_rake_branch := $(BRANCH_SETUP)
+SETUP_rake_top := $(TOP_SETUP)
+SDC_rake_branch := $(BRANCH_SDC)
+SDC_rake_top := $(TOP_SDC)
+
+# GDS merged by KLayout on the kit's layer map
+LYT := $(KIT)/sg13g2.lyt
+LAYER_MAP := $(KIT)/sg13g2.map
+GDS_LEF_rake_branch := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_IN_rake_branch := $(KIT)/gds/sg13g2_stdcell.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+GDS_LEF_rake_top := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef build/rake_branch/abstract/rake_branch.lef
+GDS_IN_rake_top := $(KIT)/gds/sg13g2_stdcell.gds build/rake_branch/final.gds
+export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+.PHONY: signoff $(foreach level,$(LEVELS),cts-$(level) grouted-$(level) routed-$(level) final-$(level) views-$(level))
+
+define back_level
+cts-$(1): build/$(1)/cts.odb
+grouted-$(1): build/$(1)/grouted.odb
+routed-$(1): build/$(1)/routed.odb
+final-$(1): build/$(1)/final.gds
+
+build/$(1)/cts.hash: build/$(1)/placed.odb FORCE
+	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+
+build/$(1)/cts.odb: build/$(1)/cts.hash
+	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/cts.log; exit 1; }
+
+build/$(1)/grouted.hash: build/$(1)/cts.odb FORCE
+	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+
+build/$(1)/grouted.odb: build/$(1)/grouted.hash
+	DESIGN=$(1) STAGE=global $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/grouted.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/grouted.log; exit 1; }
+
+build/$(1)/routed.hash: build/$(1)/grouted.odb FORCE
+	@$(STAMP) $$@ build/$(1)/grouted.odb flow/common/route.tcl $$(SETUP_$(1))
+
+build/$(1)/routed.odb: build/$(1)/routed.hash
+	DESIGN=$(1) STAGE=detail $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/routed.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/routed.log; exit 1; }
+
+build/$(1)/final.hash: build/$(1)/routed.odb FORCE
+	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/finish.tcl $$(wildcard flow/$(1)/eco.tcl) $$(SETUP_$(1)) $$(SDC_$(1)) \
+	  $$(GDS_LEF_$(1)) $$(GDS_IN_$(1))
+
+build/$(1)/final.gds: build/$(1)/final.hash
+	DESIGN=$(1) $(BACK_OPENROAD) flow/common/finish.tcl > build/$(1)/logs/final.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/final.log; exit 1; }
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LYT) --output build/$(1)/final/klayout.lyt \
+	  --lef-files $$(GDS_LEF_$(1)) --reference-dir build/$(1)/final --map-files $(LAYER_MAP)
+	klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final/$(1).def -rd in_files="$$(GDS_IN_$(1))" \
+	  -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/final/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/gds.log; exit 1; }
+	! grep -E '^\[ERROR\]|[Ww]arning.*(not found|[Cc]ould not)' build/$(1)/logs/gds.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call back_level,$(level))))
+
+# The routed partition's views replace the quick-tree views of the placed
+# one, one corner a session, so the top is built against them.
+views-rake_branch: build/rake_branch/views.hash
+
+# The quick views' stamp is settled first, so that their own rule does not
+# write over the routed views afterwards.
+build/rake_branch/views.hash: build/rake_branch/final.gds
+	$(MAKE) build/rake_branch/abstract.hash
+	for corner in $(CORNERS); do \
+	  DESIGN=rake_branch CORNER=$$corner VIEW_DIR=build/rake_branch/abstract $(BACK_OPENROAD) flow/common/finish.tcl \
+	    > build/rake_branch/logs/views_$$corner.log 2>&1 || { tail -30 build/rake_branch/logs/views_$$corner.log; exit 1; }; \
+	done
+	$(STAMP) $@ build/rake_branch/final.gds $(BRANCH_VIEWS)
+
+# every level from a clean checkout to GDS, then sign-off
+signoff:
+	$(MAKE) synth
+	$(MAKE) final-rake_branch
+	$(MAKE) views-rake_branch
+	$(MAKE) final-rake_top
+	signoff run -j $(BACK_THREADS) --out build/signoff/rake_branch signoff/rake_branch.toml
+	signoff run -j $(BACK_THREADS) --out build/signoff/rake_top signoff/rake_top.toml

@@ -1,0 +1,130 @@
+source flow/$::env(DESIGN)/setup.tcl
+set stage_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
+read_db build/$design/placed.odb
+set block [ord::get_db_block]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+set_dont_use $dont_use
+
+# Scan enable and test mode are left free in the flow, so that their nets
+# are buffered and the shift paths get hold repair. Both modes hold them by
+# case analysis at sign-off, so no path from them is timed there either.
+read_sdc $sdc(func)
+set_false_path -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# trunk rule
+source constraints/grade.tcl
+set trunk_width {}
+set trunk_spacing {}
+dict for {layer rule} $grade_trunk {
+  if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} continue
+  lappend trunk_width $layer [lindex $rule 0]
+  lappend trunk_spacing $layer [lindex $rule 1]
+}
+create_ndr -name trunk -width $trunk_width -spacing $trunk_spacing
+
+# nets from a clock pin back through buffers to a port or a clock gate
+proc trunk_nets {iterm} {
+  set nets {}
+  while 1 {
+    set net [$iterm getNet]
+    lappend nets $net
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match sg13g2_inv_* [[$cell getMaster] getName]]} break
+    set iterm [$cell findITerm A]
+  }
+  return $nets
+}
+
+proc assign_trunk {nets} {
+  set rule [[ord::get_db_block] findNonDefaultRule trunk]
+  foreach net [lsort -unique $nets] {
+    $net setNonDefaultRule $rule
+    utl::info FLW 60 "trunk rule on [$net getName]"
+  }
+}
+
+# tree
+source flow/$design/clock.tcl
+
+# The tree builder can give a root more branches than the kit's fanout limit
+# allows, where the upper levels of its H-tree fall together. Such a net is
+# split by x into groups under new buffers.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
+  set count [llength $loads]
+  if {$count <= $grade_fanout} continue
+  set groups [expr {int(ceil(double($count) / $grade_fanout))}]
+  set keyed [lsort -integer -index 0 [lmap pin $loads { list [lindex [$pin getAvgXY] 1] $pin }]]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  for {set index 0} {$index < $groups} {incr index} {
+    set group [lmap item [lrange $keyed [expr {$index * $count / $groups}] [expr {($index + 1) * $count / $groups - 1}]] { lindex $item 1 }]
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex [$pin getAvgXY] 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex [$pin getAvgXY] 2 }]] / [llength $group]}]
+    set name [$net getName]_split$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set split [odb::dbNet_create $block $name]
+    $split setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $split
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 63 "[$net getName] split into $groups groups"
+}
+
+# Port budgets count from the built tree, so the constraints are read again
+# with propagated clocks before any repair.
+set ::clock_tree_built 1
+read_sdc $sdc(func)
+set_false_path -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+
+# repair at the slow aged and fast corners
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Repair buffers on nets that cross a partition are put where the net runs,
+# up to a partition's height from the nearest row.
+detailed_placement -max_displacement {1200 1200}
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+file mkdir $stage_dir/reports
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $stage_dir/reports/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $stage_dir/reports/cts_hold.rpt
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $stage_dir/cts.odb

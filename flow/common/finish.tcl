@@ -1,0 +1,92 @@
+source flow/$::env(DESIGN)/setup.tcl
+set stage_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
+set final_dir $stage_dir/final
+file mkdir $final_dir
+
+# Views are written one corner a session. With several corners loaded, every
+# view would carry the slow corner's clock-to-output and hide hold misses.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  read_db $stage_dir/final.odb
+  define_corners $corner
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+  source $platform_dir/setRC.tcl
+
+  # Port drivers would be counted into every arc of the view, so the
+  # constraints are read without them.
+  set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+  set ::clock_tree_built 1
+  rename set_driving_cell set_driving_cell_kept
+  proc set_driving_cell {args} {}
+  read_sdc $sdc(func)
+  rename set_driving_cell ""
+  rename set_driving_cell_kept set_driving_cell
+  set_propagated_clock [all_clocks]
+  read_spef $final_dir/$design.spef
+  report_clock_latency -digits 3
+
+  set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$final_dir/views"}]
+  file mkdir $view_dir
+  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  }
+  exit
+}
+
+read_db $stage_dir/routed.odb
+set block [ord::get_db_block]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+define_process_corner -ext_model_index 0 nominal
+if {[file exists flow/$design/eco.tcl]} {
+  source flow/$design/eco.tcl
+}
+global_connect
+
+# The scan port buffers carry a bus index inside their names, which a SPEF
+# reader takes for a bus bit (scan_in[0]_buffer), so they are renamed.
+foreach inst [$block getInsts] {
+  if {[regexp {^(scan_(?:in|out))\[(\d+)\](_buffer)$} [$inst getName] - port bit suffix]} {
+    $inst rename ${port}_$bit$suffix
+  }
+}
+
+# database, netlist and layout exchange
+set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+write_db $stage_dir/final.odb
+write_def $final_dir/$design.def
+write_verilog -remove_cells $fill_masters $final_dir/$design.v
+write_verilog -remove_cells $fill_masters -include_pwr_gnd $final_dir/${design}_power.v
+
+# The kit's extraction rules hold one model, so the same SPEF serves every
+# corner, and the corners differ by their Liberty alone.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $final_dir/$design.spef
+
+# timing at each corner on the extracted wires
+set ::clock_tree_built 1
+read_sdc $sdc(func)
+set_propagated_clock [all_clocks]
+read_spef $final_dir/$design.spef
+write_sdc -no_timestamp $final_dir/$design.sdc
+file mkdir $stage_dir/reports
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $stage_dir/reports/final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $stage_dir/reports/final_hold.rpt
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area

@@ -1,0 +1,17 @@
+set root_gate [$block findInst u_root_gate.u_cell]
+if {$root_gate eq "NULL"} {
+  utl::error FLW 62 "no u_root_gate.u_cell"
+}
+
+# The spine is 2.9 mm long, so the tree's wires are buffered every 100 um
+# within the tree. Long-wire repair after the tree would add buffers to some
+# leaves only and spread the arrivals.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
+
+# trunk from the port through u_root_gate to each partition
+assign_trunk [trunk_nets [$root_gate findITerm CLK]]
+foreach name {u_branch0 u_branch1 u_branch2 u_branch3} {
+  assign_trunk [trunk_nets [[$block findInst $name] findITerm clk_core]]
+}
