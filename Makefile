@@ -48,12 +48,12 @@ early: early-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_level,$(level))))
 
-# testbench on the RTL, with the mutants drawn over it
+# testbench on the RTL, with the mutants drawn over it and its coverage
 JOBS := 12
 
 define bench_level
 bench-$(1):
-	signoff run -j $(JOBS) --out build/signoff/$(1).bench signoff/$(1).toml --only lock,design,bench,mutants
+	signoff run -j $(JOBS) --out build/signoff/$(1).bench signoff/$(1).toml --only lock,design,bench,mutants,coverage
 
 bench: bench-$(1)
 endef

@@ -469,11 +469,13 @@ the top's SPEF and the partition's SPEF once for each of ``u_branch0`` to
        ``report_power`` at the typical corner. Standard-cell power is the
        total less macros and pads.
      - idle at most 15% of the workload
-     - ``idle_power_root_gate_open``: the root gate's enable tied high
+     - ``idle_power_gates_open``: the enable of the root gate and the
+       ``ctl_enable`` input of every partition tied high, so no gated clock
+       stops in idle
 
 ``make own-checks-refuse`` runs every check on its bad input and passes only
 when each check fails there. The patches apply to a copy of the RTL, and the
-edits to a copy of the placed database, under ``build/own_checks``.
+edits to a copy of the level's database, under ``build/own_checks``.
 
 The scan shift runs in Verilator because Icarus, with the kit's models and
 no delays, loses bits behind a clock tree. The Liberty models keep every
@@ -543,10 +545,11 @@ repair and no extracted wires.
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 2.65 mW against 104.9 mW, or 2.5%, on the placed netlists
-       without clock tree or wires, with every pin annotated.
+     - Idle takes 5.96 mW against 271.6 mW, or 2.2%, on the final netlists
+       of both levels with their SPEF, with every pin annotated. The placed
+       netlists gave 2.5% (2.65 mW against 104.9 mW).
 
-The idle power has not yet been run on the final netlists. Its bad input
-is not refused: with only the root gate held open, the final netlists gave
-6.6% (17.8 mW idle against 271.4 mW), under the limit, because the partition
-gates still close. ``make idle-power-refuses`` therefore fails.
+The idle power fails on its bad input, with 180.5 mW idle against 271.6 mW
+(66.4%) on the final netlists. Holding only the root gate open gave 6.6%,
+under the limit, because the partition gates still closed, so the bad input
+holds every clock gate open.

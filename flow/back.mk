@@ -82,5 +82,8 @@ signoff:
 	$(MAKE) final-rake_branch
 	$(MAKE) views-rake_branch
 	$(MAKE) final-rake_top
-	signoff run -j $(BACK_THREADS) --out build/signoff/rake_branch signoff/rake_branch.toml
-	signoff run -j $(BACK_THREADS) --out build/signoff/rake_top signoff/rake_top.toml
+	status=0; \
+	signoff run -j $(BACK_THREADS) --out build/signoff/rake_branch signoff/rake_branch.toml || status=1; \
+	signoff run -j $(BACK_THREADS) --out build/signoff/rake_top signoff/rake_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -35,8 +35,8 @@ module rake_tb;
   real period_ns = 7.5;
   logic clk_core = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b1;
-  logic ring_rst_n = 1'b1;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
   logic smp_valid = 1'b0;
   logic smp_first = 1'b0;
   logic smp_carrier = 1'b0;
@@ -407,11 +407,6 @@ module rake_tb;
 
   // common sequences
   task automatic start_up();
-    // a power-on pulse with a falling edge, so that every asynchronous reset
-    // sees an event whatever the flops held at time zero
-    repeat (3) @(negedge clk_core);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
     repeat (4) @(negedge ring_clk);
     ring_armed = 1'b1;
     @(negedge ring_clk);
