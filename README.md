@@ -10,42 +10,57 @@ SG13G2 at 133.33 MHz for a 20-year aged grade, in two levels: `rake_branch`,
 a hardened partition with three 256x32 SRAMs, placed four times, and
 `rake_top`.
 
-![rake_branch placed](doc/images/rake_branch.png)
+![rake_branch routed](doc/images/rake_branch.png)
 
-The partition after placement (`make place-rake_branch`): the two ping-pong
+The partition after routing (`make final-rake_branch`): the two ping-pong
 SRAMs along the north edge, the estimate SRAM turned in the north-west corner,
 the ports on the south edge at the east end.
 
 ## Targets
 
-Figures come from the runs named; the runs are listed in [runs/](runs/).
-The design is **not signed off**: the levels are placed, not yet routed.
+Figures come from the runs named, on the final databases of both levels built
+from this commit's scripts; the runs are listed in [runs/](runs/), and the
+own checks in doc/verification.rst (Own checks). The design is **not signed off**: both levels
+are routed to GDS and have had a full `signoff run`, and the misses below
+stand in signoff/pending.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | +0.313 ns worst setup (partition), +0.813 ns (top), placed, ideal clocks | runs/place_first.rst |
-| trial timing at placement | no worse than -0.375 ns | met at both levels | runs/place_first.rst |
-| throughput | 4 cycles a chip | 4.0 cycles a chip | testbench run workload |
-| branch-buffer read to despreader input | 13 cycles | 11 cycles (first symbol 1041 edges after its newest sample, bound 1043) | testbench run latency |
-| cells per branch | about 17,000 | 23,004 after synthesis at 12 taps (buffers and ties aside) | runs/synth_first.rst |
-| partition utilization | 52% | 51.8% planned, 47.0% placed | runs/place_first.rst |
-| max transition | 0.9 ns data, 0.45 ns clock | set by the grade set-up; not yet measured | |
-| clock trunks | Metal4 and above, double width and spacing | not built yet | |
-| skew, insertion | 0.7 ns, 5.1 ns | not built yet | |
-| idle power | 15% of full load | not measured yet | |
-| static IR drop | 3% per rail (1.5% a level) | not measured yet | |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.021 ns, hold +0.019 ns (partition); +0.337 ns, +0.025 ns (top, partitions by their views) | full signoff run, runs/signoff_first.rst |
+| flat timing across the hierarchy | no negative slack | setup +0.131 ns, hold +0.014 ns slow; hold +0.041 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | 4 pins at up to 0.993 ns (partition), 2 at 0.977 ns (top); clocks met | full signoff run |
+| clock trunks | Metal4 and above, double width and spacing | **missed**: the last stretch into each partition gate runs on Metal2 and Metal3 | `make clock-trunks-rake_branch clock-trunks-rake_top` |
+| insertion delay | 5.1 ns | 2.900 ns | `make clock-latency` |
+| skew over all registers | 0.7 ns | **0.722 ns** | `make clock-latency` |
+| idle power | 15% of full load | 2.2% (5.96 mW against 271.6 mW, typical corner) | `make idle-power` |
+| branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
+| throughput | 4 cycles a chip | 4.0 | testbench run workload |
+| static IR drop | 1.5% a level | passed at both levels | full signoff run (ir) |
+| partition utilization | 52% | **49.7%** after routing (51.8% planned) | `make utilization` |
+| cells per branch | about 17,000 | 23,004 after synthesis at 12 taps (buffers and ties aside), 30,440 placed | runs/synth_first.rst, runs/backend_branch.rst |
 
-The testbench passes all ten runs at both levels, and the mutants check
-catches 28 of 30 drawn over all modules (bar 26) and 16 of 20 in control
-logic (bar 14) at the top, and passes at the partition.
+The testbench passes all ten runs at both levels, coverage is 99.6% of lines
+and 98.8% of branches in the partition and 99.0% and 98.6% at the top, and the
+mutants check catches 28 of 30 drawn over all modules at both levels.
 
 ## What is open
 
-Clock trees, routing, GDS, the hand-off views and a full sign-off run of each
-level are the next stage, with the project's own scripts for scan shift,
-four-state reset, flat timing, clock trunks, skew, insertion and idle power.
-The cell count per branch stays above the plan's estimate at every accepted
-`TAPS`; the smallest, 12, is used.
+* One antenna net in the partition and six pins over the data slew limit
+  (partition and top) want an ECO on the routed databases.
+* The trunk rule is broken on the last stretch of each trunk into the
+  partition gates, and the skew is 22 ps over its limit.
+* The partition's routed utilization is below 52%, because the outline was
+  sized with an allowance for the tree and repair that the design did not use.
+* Gate-level simulation of the top's synthesized netlist fails from two
+  random starts (signoff/pending gives the cause); every run on the final
+  netlist passes.
+
+## RTL freeze
+
+The RTL is frozen at the commit that declares it here. No sign-off run or own
+check called for an RTL change: timing is met at both levels and flat, and
+the misses above are physical. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Tools
 
@@ -61,8 +76,8 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the model's self-checks, `signoff run --only lock,design,bench,mutants`
-for both levels, synthesis and placement of `rake_branch` (which fails on an
+It runs the model's self-checks,
+`signoff run --only lock,design,bench,mutants,coverage` for both levels, synthesis and placement of `rake_branch` (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), `signoff run --early` on both levels, and the
 floorplan check with its deliberate failure.
@@ -73,7 +88,10 @@ Other targets:
 | --- | --- |
 | `make synth` | synthesizes both levels into `build/<level>/synth.v` |
 | `make place-rake_branch`, `make place-rake_top` | floorplan, scan replacement, grid and placement |
-| `make abstract-rake_branch` | the partition's LEF and timing views for the top |
+| `make abstract-rake_branch` | the partition's LEF and timing views from the placed partition |
+| `make final-rake_branch`, `make views-rake_branch`, `make final-rake_top` | clock tree, routing, fill, GDS and hand-off views |
+| `make own-checks` | the project's own checks (scan shift, four-state reset, flat timing, trunks, insertion and skew, utilization, read latency, idle power) |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks |
 | `make grade` | prints what the grade set-up derives from the kit |
 | `make cases` | regenerates the test vectors from the reference model |
 | `make images` | pictures of the placed levels |
