@@ -14,3 +14,4 @@ grt_adjust_low,rake_top,global route,0.214,,-0.027,0,,,,backend_top.rst
 routed_top,rake_top,sign-off,0.412,,0.074,0,4,208280,13126,backend_top.rst
 rows_cut_top,rake_top,sign-off,0.337,,0.025,0,0,207359,13048,backend_top.rst
 signoff_first,rake_branch,sign-off,0.021,,0.019,0,0,492650,30440,signoff_first.rst
+signoff_first,rake_top,sign-off,0.337,,0.025,0,,207359,13048,signoff_first.rst

@@ -40,9 +40,10 @@ crossings, equiv, parasitics, slack, corners, exceptions, constrained,
 clocks, routing, sdc, macros, coverage, bench, power, ir, rtl and mutants.
 It failed electrical (two pins at 0.977 ns against 0.9 ns) and its gatesim is
 open (signoff/pending: nine runs of the synthesized netlist fail from two
-random starts, every run of the final netlist passes). Its drc, lvs and
-levels results are in the table of runs/runs.csv once the run ends; levels
-cannot pass before the partition's own run does.
+random starts, every run of the final netlist passes). Its drc and lvs
+checks had been running for 45 minutes in the kit's KLayout deck when this
+record was written, so their result is not known; levels cannot pass before
+the partition's own run does.
 
 What follows
 ------------
