@@ -16,23 +16,24 @@ GDS_LEF_rake_top := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef bui
 GDS_IN_rake_top := $(KIT)/gds/sg13g2_stdcell.gds build/rake_branch/final.gds
 export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: signoff $(foreach level,$(LEVELS),cts-$(level) grouted-$(level) routed-$(level) final-$(level) views-$(level))
+.PHONY: signoff $(foreach level,$(LEVELS),cts-$(level) grouted-$(level) routed-$(level) eco-$(level) final-$(level) views-$(level))
 
 define back_level
 cts-$(1): build/$(1)/cts.odb
 grouted-$(1): build/$(1)/grouted.odb
 routed-$(1): build/$(1)/routed.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: build/$(1)/placed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/trunk.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/cts.log; exit 1; }
 
 build/$(1)/grouted.hash: build/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl flow/common/trunk.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/grouted.odb: build/$(1)/grouted.hash
 	DESIGN=$(1) STAGE=global $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/grouted.log 2>&1 \
@@ -45,8 +46,18 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 	DESIGN=$(1) STAGE=detail $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/routed.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/routed.log; exit 1; }
 
-build/$(1)/final.hash: build/$(1)/routed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/finish.tcl $$(wildcard flow/$(1)/eco.tcl) $$(SETUP_$(1)) $$(SDC_$(1)) \
+# ECO: slew, capacitance and antenna misses left on the routed database
+build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
+	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	DESIGN=$(1) ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco_extract.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/eco_extract.log; exit 1; }
+	DESIGN=$(1) $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/eco.log; exit 1; }
+
+build/$(1)/final.hash: build/$(1)/eco.odb FORCE
+	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
 	  $$(GDS_LEF_$(1)) $$(GDS_IN_$(1))
 
 build/$(1)/final.gds: build/$(1)/final.hash

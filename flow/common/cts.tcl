@@ -20,42 +20,9 @@ set_false_path -from [get_ports {scan_en test_mode}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # trunk rule
+source flow/common/trunk.tcl
 source constraints/grade.tcl
-set trunk_width {}
-set trunk_spacing {}
-dict for {layer rule} $grade_trunk {
-  if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} continue
-  lappend trunk_width $layer [lindex $rule 0]
-  lappend trunk_spacing $layer [lindex $rule 1]
-}
-create_ndr -name trunk -width $trunk_width -spacing $trunk_spacing
-
-# nets from a clock pin back through buffers to a port or a clock gate
-proc trunk_nets {iterm} {
-  set nets {}
-  while 1 {
-    set net [$iterm getNet]
-    lappend nets $net
-    if {[llength [$net getBTerms]]} break
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} { set driver $pin }
-    }
-    if {$driver eq ""} break
-    set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match sg13g2_inv_* [[$cell getMaster] getName]]} break
-    set iterm [$cell findITerm A]
-  }
-  return $nets
-}
-
-proc assign_trunk {nets} {
-  set rule [[ord::get_db_block] findNonDefaultRule trunk]
-  foreach net [lsort -unique $nets] {
-    $net setNonDefaultRule $rule
-    utl::info FLW 60 "trunk rule on [$net getName]"
-  }
-}
+create_trunk_rule $grade_trunk
 
 # tree
 source flow/$design/clock.tcl
@@ -103,7 +70,7 @@ report_clock_latency -digits 3
 report_clock_skew -digits 3
 
 # repair at the slow aged and fast corners
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 

@@ -36,7 +36,7 @@ if {[info exists ::env(CORNER)]} {
   exit
 }
 
-read_db $stage_dir/routed.odb
+read_db $stage_dir/eco.odb
 set block [ord::get_db_block]
 define_corners {*}$corners
 foreach corner $corners {
@@ -47,9 +47,6 @@ foreach corner $corners {
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 define_process_corner -ext_model_index 0 nominal
-if {[file exists flow/$design/eco.tcl]} {
-  source flow/$design/eco.tcl
-}
 global_connect
 
 # The scan port buffers carry a bus index inside their names, which a SPEF

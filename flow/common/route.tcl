@@ -35,6 +35,17 @@ dict for {layer adjustment} $adjustments {
 }
 
 if {$stage eq "global"} {
+  # The trunk rule goes again on every trunk net, since repair after the
+  # tree can split a net.
+  source flow/common/trunk.tcl
+  source constraints/grade.tcl
+  create_trunk_rule $grade_trunk
+  set trunks [level_trunk_nets]
+  assign_trunk $trunks
+
+  set trunk_guides [route_trunks_high $trunks $max_routing_layer]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+
   global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
@@ -42,7 +53,7 @@ if {$stage eq "global"} {
 
   # repair on the routed estimate
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.03 -repair_tns 100
   repair_timing -hold -hold_margin 0.03
 
@@ -70,6 +81,7 @@ if {$stage eq "global"} {
   report_tns -max -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
+  restore_trunk_guides $trunk_guides
   write_db $stage_dir/grouted.odb
 } else {
   detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
@@ -77,14 +89,17 @@ if {$stage eq "global"} {
 
   # Long nets that the router changed can break the antenna rule again. The
   # fill leaves no room for diodes, so it is taken out around the repair.
-  if {[check_antennas]} {
+  # A repair's own rerouting can break the rule on another net, so it is
+  # repeated, up to three rounds.
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    utl::info FLW 70 "antenna repair after detailed routing, round $round"
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
       -droute_end_iter 64 -verbose 1
-    check_antennas
   }
+  check_antennas
   write_db $stage_dir/routed.odb
 }

@@ -1,9 +1,5 @@
 # trunk from the port to u_branch_gate
-set gate [$block findInst u_branch_gate.u_cell]
-if {$gate eq "NULL"} {
-  utl::error FLW 61 "no u_branch_gate.u_cell"
-}
-assign_trunk [trunk_nets [$gate findITerm CLK]]
+assign_trunk [level_trunk_nets]
 
 # tree below the gate
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \

@@ -29,9 +29,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The clock tree, hold buffers and timing repair add 15 to 20% to the cell area
-# after placement, so the outline is sized for the routed partition.
-set growth 1.18
+# The clock tree, hold buffers and timing repair add to the cell area after
+# placement, so the outline is sized for the routed partition. The first
+# routed partition grew by 11.8% over the floorplan's cell area (runs/
+# backend_branch.rst), and an allowance of 18% left it at 49.7%.
+set growth 1.12
 set utilization 0.52
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 
@@ -137,7 +139,21 @@ set gate_orient R0
 foreach row [$block getRows] {
   if {[lindex [$row getOrigin] 1] == round($core_bottom * $dbu)} { set gate_orient [$row getOrient] }
 }
+place_inst -name [$gate getName] -location [list $gate_x $core_bottom] -orientation $gate_orient -status PLACED
+
+# The gate is moved by whole sites until its CLK pin stands under the
+# clk_core pin, so that the trunk drops from Metal4 straight onto it
+# without a jog on a lower layer.
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_centre [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set clk_box [[$gate findITerm CLK] getBBox]
+set clk_centre [expr {([$clk_box xMin] + [$clk_box xMax]) / 2.0 / $dbu}]
+set gate_x [expr {$gate_x + round(($port_centre - $clk_centre) / $site_width) * $site_width}]
 place_inst -name [$gate getName] -location [list $gate_x $core_bottom] -orientation $gate_orient -status FIRM
+set clk_box [[$gate findITerm CLK] getBBox]
+puts [format "u_branch_gate CLK pin %.3f-%.3f um, clk_core pin %.3f-%.3f um" \
+  [expr {[$clk_box xMin] / double($dbu)}] [expr {[$clk_box xMax] / double($dbu)}] \
+  [expr {[$port_box xMin] / double($dbu)}] [expr {[$port_box xMax] / double($dbu)}]]
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -11,7 +11,4 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
   -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
 # trunk from the port through u_root_gate to each partition
-assign_trunk [trunk_nets [$root_gate findITerm CLK]]
-foreach name {u_branch0 u_branch1 u_branch2 u_branch3} {
-  assign_trunk [trunk_nets [[$block findInst $name] findITerm clk_core]]
-}
+assign_trunk [level_trunk_nets]

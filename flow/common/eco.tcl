@@ -1,0 +1,134 @@
+# ECO on the routed database: data pins near the slew or capacitance limit
+# after extraction, setup or hold slack under the margin, and antenna misses
+# that the router's rounds left. A level with none is written through
+# unchanged.
+source flow/$::env(DESIGN)/setup.tcl
+set stage_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
+read_db $stage_dir/routed.odb
+set block [ord::get_db_block]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
+set_dont_use $dont_use
+define_process_corner -ext_model_index 0 nominal
+
+set ::clock_tree_built 1
+read_sdc $sdc(func)
+set_false_path -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+# Sign-off extracts its slow corner about 12% above the kit's nominal rules,
+# so pins are counted against 85% of the limits on the nominal extraction.
+source constraints/grade.tcl
+set eco_share 0.85
+# The extraction runs in a session of its own (ECO_STEP=extract), since
+# the extractor reorders the wires that it reads and the router then finds
+# diagonal segments (DRT-1010) in them. This session reads its SPEF, which
+# also gives every corner the same parasitics, as in the finish stage.
+file mkdir $stage_dir/reports
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $stage_dir/reports/eco_input.spef
+  exit
+}
+read_spef $stage_dir/reports/eco_input.spef
+set_max_transition [expr {$eco_share * $grade_data_transition}] [current_design]
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+report_check_types -max_slew -max_capacitance -violators
+set_max_transition $grade_data_transition [current_design]
+set antenna_nets [check_antennas]
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set slack_margin 0.02
+utl::info FLW 80 [format "ECO input: %d pins over %d%% of the slew limit, %d over the capacitance limit, %d antenna nets, setup %.3f ns, hold %.3f ns (nominal extraction)" \
+  $slew_pins [expr {round(100 * $eco_share)}] $cap_pins $antenna_nets $setup_slack $hold_slack]
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+set timing_repair [expr {$setup_slack < $slack_margin || $hold_slack < $slack_margin}]
+if {$slew_pins || $cap_pins || $timing_repair} {
+  # Repair reads the extracted wires, and the global routes of the nets it
+  # changes. The slew margin covers the same 15%, and routes that run longer
+  # than their guides.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 25 -cap_margin 20
+  if {$timing_repair} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.04
+  }
+  # new buffers over a partition move to the nearest row
+  detailed_placement -max_displacement {1200 1200}
+
+  # Nets of new, resized or moved cells, and nets whose pins changed (a
+  # buffer inserted on them), are routed again.
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 81 "[dict size $changed] nets routed again"
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  if {[dict size $changed]} {
+    detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+}
+
+# A round of diodes can send another net a longer way, so rounds go on until
+# the check is clean, three at most.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  utl::info FLW 82 "ECO antenna round $round"
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {[check_antennas]} {
+  utl::warn FLW 83 "antenna violations remain after the ECO"
+}
+
+# Repair that takes a buffer out leaves its net without pins, and the SPEF
+# writer then gives it an empty connection list that no reader accepts.
+set empty 0
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+utl::info FLW 84 "$empty nets without pins removed"
+write_db $stage_dir/eco.odb

@@ -1,0 +1,122 @@
+# Trunk rule and trunk nets of a level: the nets from the clk_core port
+# through buffers to the clock gate, and at the top from u_root_gate on to
+# each partition's clk_core pin (doc/floorplan.rst, Clock).
+
+# nets from a clock pin back through buffers and inverters to a port or a gate
+proc trunk_nets {iterm} {
+  set nets {}
+  while 1 {
+    set net [$iterm getNet]
+    lappend nets $net
+    if {[llength [$net getBTerms]]} break
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match sg13g2_inv_* [[$cell getMaster] getName]]} break
+    set iterm [$cell findITerm A]
+  }
+  return $nets
+}
+
+proc level_trunk_nets {} {
+  set block [ord::get_db_block]
+  if {$::design eq "rake_top"} {
+    set root [$block findInst u_root_gate.u_cell]
+    if {$root eq "NULL"} {
+      utl::error FLW 62 "no u_root_gate.u_cell"
+    }
+    set nets [trunk_nets [$root findITerm CLK]]
+    foreach name {u_branch0 u_branch1 u_branch2 u_branch3} {
+      lappend nets {*}[trunk_nets [[$block findInst $name] findITerm clk_core]]
+    }
+  } else {
+    set gate [$block findInst u_branch_gate.u_cell]
+    if {$gate eq "NULL"} {
+      utl::error FLW 61 "no u_branch_gate.u_cell"
+    }
+    set nets [trunk_nets [$gate findITerm CLK]]
+  }
+  return [lsort -unique $nets]
+}
+
+# double width and spacing on the trunk layers of the grade set-up
+proc create_trunk_rule {grade_trunk} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule trunk] ne "NULL"} return
+  set trunk_width {}
+  set trunk_spacing {}
+  dict for {layer rule} $grade_trunk {
+    if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} continue
+    lappend trunk_width $layer [lindex $rule 0]
+    lappend trunk_spacing $layer [lindex $rule 1]
+  }
+  create_ndr -name trunk -width $trunk_width -spacing $trunk_spacing
+}
+
+proc assign_trunk {nets} {
+  set rule [[ord::get_db_block] findNonDefaultRule trunk]
+  foreach net [lsort -unique $nets] {
+    $net setNonDefaultRule $rule
+    utl::info FLW 60 "trunk rule on [$net getName]"
+  }
+}
+
+# The global router keeps a clock net on the clock layers only where it
+# drives no register clock pin, so a trunk net into a partition's clk_core,
+# whose view has a register clock, is routed on the signal layers, Metal2
+# and Metal3 too. The trunk nets are therefore routed once alone, every
+# other net hidden as special and every layer below Metal4 closed, and their
+# guides are kept: the pin-access guides down to each pin, and the rest on
+# Metal4 and above. Incremental routing after a layer change reroutes
+# nothing, so the whole router is run.
+proc route_trunks_high {nets high} {
+  set block [ord::get_db_block]
+  set hidden {}
+  foreach net [$block getNets] {
+    if {[lsearch -exact $nets $net] >= 0 || [$net isSpecial]} continue
+    if {[lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} continue
+    $net setSpecial
+    lappend hidden $net
+  }
+  set_routing_layers -signal Metal4-$high -clock Metal4-$high
+  global_route -allow_congestion
+  set kept {}
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set kept $net [list [llength [$net getITerms]] [llength [$net getBTerms]] $guides]
+  }
+  foreach net $hidden {
+    $net clearSpecial
+  }
+  return $kept
+}
+
+# The kept guides replace the trunk nets' guides of the full run, once the
+# last global routing step has written its own.
+proc restore_trunk_guides {kept} {
+  dict for {net entry} $kept {
+    lassign $entry iterms bterms guides
+    # A net whose pins changed since (a diode from the antenna repair) keeps
+    # the full run's guides, which are on the clock layers where the net
+    # drives no register clock pin.
+    if {[llength [$net getITerms]] != $iterms || [llength [$net getBTerms]] != $bterms} {
+      utl::warn FLW 71 "trunk net [$net getName] changed its pins after its own routing and keeps the guides of the full run"
+      continue
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested term
+      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $made setIsConnectedToTerm $term
+    }
+    set layers [lsort -unique [lmap guide $guides {[lindex $guide 0] getName}]]
+    utl::info FLW 72 "trunk net [$net getName]: [llength $guides] guides kept on [join $layers {, }]"
+  }
+}
