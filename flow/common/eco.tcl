@@ -38,6 +38,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   exit
 }
 read_spef $stage_dir/reports/eco_input.spef
+source flow/common/trunk.tcl
 set_max_transition [expr {$eco_share * $grade_data_transition}] [current_design]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
@@ -103,6 +104,7 @@ if {$slew_pins || $cap_pins || $timing_repair} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   if {[dict size $changed]} {
+    release_trunk_wires
     detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
 }
@@ -115,6 +117,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  release_trunk_wires
   detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 if {[check_antennas]} {

@@ -84,6 +84,7 @@ if {$stage eq "global"} {
   restore_trunk_guides $trunk_guides
   write_db $stage_dir/grouted.odb
 } else {
+  source flow/common/trunk.tcl
   detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 
@@ -97,6 +98,7 @@ if {$stage eq "global"} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    release_trunk_wires
     detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
       -droute_end_iter 64 -verbose 1
   }

@@ -120,3 +120,17 @@ proc restore_trunk_guides {kept} {
     utl::info FLW 72 "trunk net [$net getName]: [llength $guides] guides kept on [join $layers {, }]"
   }
 }
+
+# The router, run again on a routed database, rewrites a net with a
+# non-default rule without its trunk segment (seen on the partition's
+# clk_core: the Metal4 wire from the pin to the gate was lost, leaving the
+# gate open). Ahead of every such run the trunk nets' wires are taken up,
+# so that they are routed again from their guides as in the first run.
+proc release_trunk_wires {} {
+  foreach net [level_trunk_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 73 "trunk net [$net getName] taken up for rerouting"
+    }
+  }
+}
