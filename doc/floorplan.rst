@@ -249,6 +249,25 @@ through each
 routed on Metal4 and above at double width and double spacing. Below the last
 gate the tree is built normally with a fanout of 8 at most.
 
+The flow (``flow/common/trunk.tcl``) gives the trunk nets a non-default rule
+of double width and spacing on Metal4 to TopMetal2 and routes them in a
+global routing run of their own, every other net hidden and every layer
+below Metal4 closed. Their guides from that run replace those of the full
+run, since the global router keeps a clock net on the clock layers only where
+it drives no register clock pin, and a partition's ``clk_core`` is a register
+clock in the partition's view: without this, the two nets into the
+partitions ran 101 um on Metal3 and 43 um on Metal2. ``u_branch_gate`` is
+moved by whole sites until its ``CLK`` pin stands under the partition's
+``clk_core`` pin, so that the trunk drops from Metal4 straight onto it.
+Before every later run of the detailed router on a routed database (antenna
+rounds, the ECO stage) the trunk nets' wires are taken up and routed again
+from their guides: the router, run again, rewrote a net with a non-default
+rule without its trunk segment.
+
+Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
+``make clock-trunks-<level>`` accepts such a stretch only where it touches a
+pin and is at most 2 um long.
+
 .. list-table::
    :header-rows: 1
 

@@ -57,9 +57,8 @@ proc net_pins {net} {
 
 set timing_repair [expr {$setup_slack < $slack_margin || $hold_slack < $slack_margin}]
 if {$slew_pins || $cap_pins || $timing_repair} {
-  # Repair reads the extracted wires, and the global routes of the nets it
-  # changes. The slew margin covers the same 15%, and routes that run longer
-  # than their guides.
+  # The slew margin covers the same 15%, and routes that run longer than
+  # their guides.
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -68,8 +67,14 @@ if {$slew_pins || $cap_pins || $timing_repair} {
   foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
+  # The global routes give the parasitics of every net that repair changes,
+  # and the extraction those of every other net. Without the first, changed
+  # nets were estimated without wires (EST-0027) and one scan-enable net
+  # came out of the ECO at 1.31 ns.
   remove_fillers
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef $stage_dir/reports/eco_input.spef
   repair_design -slew_margin 25 -cap_margin 20
   if {$timing_repair} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
