@@ -21,8 +21,11 @@ Outline
 The outline is a 3:2 rectangle whose core holds the standard cells and the
 three SRAMs at 52% utilization after routing. The cell area is taken from the
 netlist after every flop has been replaced by its scan twin. The clock tree,
-hold buffers and timing repair add 15 to 20% to the cell area on this kit, so
-an allowance of 18% is added before the outline is sized.
+hold buffers and timing repair add to the cell area after placement: the
+first routed partition grew by 11.8% over this figure and ended at 49.7%
+with an allowance of 18% (runs/backend_branch.rst), so the allowance is now
+12%. The figures below are those of the floorplan run recorded in
+runs/backend_second.rst.
 
 .. list-table::
    :header-rows: 1
@@ -30,25 +33,25 @@ an allowance of 18% is added before the outline is sized.
    * - quantity
      - value
    * - cells after scan replacement
-     - 439,740 um2
-   * - with the 18% allowance
-     - 518,893 um2
+     - 440,079 um2
+   * - with the 12% allowance
+     - 492,888 um2
    * - SRAMs, 3 x 416.64 x 118.78 um
      - 148,465 um2
    * - core area at 52%
-     - 1,283,381 um2
+     - 1,233,366 um2
    * - margins, west and east
      - 10.08 um (21 sites)
    * - margins, south and north
      - 11.34 um (3 rows)
    * - outline
-     - 1,417.44 x 945.00 um
+     - 1,389.12 x 926.10 um
    * - core
-     - 1,397.28 x 922.32 um (244 rows)
+     - 1,368.96 x 903.42 um (239 rows)
 
 The core is rounded up to whole rows and sites, so the planned utilization is
-51.8%. The placed partition reads about 47%, and the rest comes with the tree
-and repair.
+51.9%. The placed partition reads 49%, 52% after global routing, and 52.0%
+once routed (``make utilization``).
 
 SRAMs
 ~~~~~
@@ -146,7 +149,7 @@ Die
 The die holds the four partitions in two columns with a 29.76 um channel
 between them and the spine between the two rows. The margins to the die edge
 are 20.16 um (west and east) and 18.90 um (south and north). The spine holds
-the top's cells at 50% density after the same 18% allowance, over the die
+the top's cells at 50% density after an allowance of 18% for the tree and repair, over the die
 width inside the margins.
 
 .. list-table::
@@ -157,15 +160,16 @@ width inside the margins.
    * - top cells after scan replacement
      - 173,279 um2
    * - spine length
-     - 2,864.64 um
-   * - spine height, 173,279 x 1.18 / 0.5 / 2,864.64 rounded up to rows
-     - 143.64 um (38 rows)
-   * - die width, 2 x 1,417.44 + 29.76 + 2 x 20.16
-     - 2,904.96 um
-   * - die height, 2 x 945.00 + 143.64 + 2 x 18.90
-     - 2,071.44 um
+     - 2,808.00 um
+   * - spine height, 173,279 x 1.18 / 0.5 / 2,808.00 rounded up to rows
+     - 147.42 um (39 rows)
+   * - die width, 2 x 1,389.12 + 29.76 + 2 x 20.16
+     - 2,848.32 um
+   * - die height, 2 x 926.10 + 147.42 + 2 x 18.90
+     - 2,037.42 um
 
-The margins hold no rows, rows are cut under the partitions, and placement
+The margins hold no rows, rows are cut under the partitions and in the
+first and last row of the spine beside them (37 spine rows stay), and placement
 blockages keep the channel between the columns free outside the spine. The
 channel and the margins are plain routing channels.
 
