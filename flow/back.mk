@@ -98,3 +98,12 @@ signoff:
 	signoff run -j $(BACK_THREADS) --out build/signoff/rake_top signoff/rake_top.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# pictures of the routed levels, shrunk for doc/images (ImageMagick)
+.PHONY: images-final
+images-final: build/rake_branch/final.gds build/rake_top/final.gds
+	for level in rake_branch rake_top; do \
+	  DESIGN=$$level STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -gui flow/common/image.tcl \
+	    > build/$$level/logs/image_final.log 2>&1 || { tail build/$$level/logs/image_final.log; exit 1; }; \
+	  convert build/$$level/final.png -resize 480x -colors 24 PNG8:doc/images/$$level.png; \
+	done

@@ -15,3 +15,8 @@ routed_top,rake_top,sign-off,0.412,,0.074,0,4,208280,13126,backend_top.rst
 rows_cut_top,rake_top,sign-off,0.337,,0.025,0,0,207359,13048,backend_top.rst
 signoff_first,rake_branch,sign-off,0.021,,0.019,0,0,492650,30440,signoff_first.rst
 signoff_first,rake_top,sign-off,0.337,,0.025,0,,207359,13048,signoff_first.rst
+grt_second,rake_branch,global route,0.069,0.000,0.029,0,,494530,,backend_second.rst
+eco_second,rake_branch,ECO,0.254,,0.057,0,0,494693,30527,backend_second.rst
+signoff_second,rake_branch,sign-off,0.184,,0.068,0,0,494693,30527,signoff_second.rst
+grt_second,rake_top,global route,0.033,0.000,0.035,0,,206586,,backend_second.rst
+eco_second,rake_top,ECO,0.516,,0.040,0,0,207088,13092,backend_second.rst
