@@ -260,7 +260,8 @@ below Metal4 closed. Their guides from that run replace those of the full
 run, since the global router keeps a clock net on the clock layers only where
 it drives no register clock pin, and a partition's ``clk_core`` is a register
 clock in the partition's view: without this, the two nets into the
-partitions ran 101 um on Metal3 and 43 um on Metal2. ``u_branch_gate`` is
+partitions ran up to 72 um on Metal3 and 31 um on Metal2 in the first pass
+(runs/signoff_first.rst). ``u_branch_gate`` is
 moved by whole sites until its ``CLK`` pin stands under the partition's
 ``clk_core`` pin, so that the trunk drops from Metal4 straight onto it.
 Before every later run of the detailed router on a routed database (antenna
@@ -270,7 +271,12 @@ rule without its trunk segment.
 
 Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 ``make clock-trunks-<level>`` accepts such a stretch only where it touches a
-pin and is at most 2 um long.
+pin and is at most 2 um long. The partition meets the rule; the top does not
+yet (runs/backend_second.rst): a trunk net that takes a diode in an antenna
+round gets new guides from the incremental global router on the signal
+layers, the router joins trunk pins that stand within one routing cell on
+Metal2 and Metal3, and it narrows the trunk to 0.2 um for the last 2.2 um
+into each partition pin.
 
 .. list-table::
    :header-rows: 1
@@ -293,8 +299,12 @@ pin and is at most 2 um long.
 The insertion delay limit is 5.1 ns and the skew limit 0.7 ns at the slow
 corner with all derates. Of the skew, about 0.5 ns is taken by the derates
 over the 3.2 ns of clock path that an always-on register and a partition
-register do not share, so the always-on group and the top's gated tree are
-balanced by hand against the latency that the partition views report.
+register do not share. The top's tree builder balances the always-on
+registers against the partition pins with the clock tree path that the
+partition views give (16 delay buffers in the second pass); no hand balancing
+is applied. The worst pair of the second pass lies inside the partitions,
+between a flop and an SRAM clock pin, which the partition's tree builder puts
+on a macro tree of its own (doc/verification.rst, Own checks).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

@@ -493,9 +493,9 @@ the netlist runs repeat.
 Results
 ~~~~~~~
 
-Both levels had final views when the checks below were run, except where the
-table names the placed ones. The placed netlists carry no clock tree, no hold
-repair and no extracted wires.
+The checks below were run by ``make own-checks`` on the final views of both
+levels from the second pass (runs/backend_second.rst). The figures of the
+first pass are in runs/signoff_first.rst.
 
 .. list-table::
    :header-rows: 1
@@ -506,50 +506,55 @@ repair and no extracted wires.
      - figure and views
    * - scan shift, partition
      - PASS
-     - 4 of 4 chains (949 to 950 flops) arrive after exactly their length, on
+     - 4 of 4 chains (up to 950 flops) arrive after exactly their length, on
        the partition's final netlist
    * - scan shift, top
      - PASS
-     - 20 of 20 chains (164 to 950 flops) on the final netlists of both
-       levels
+     - 20 of 20 chains (up to 950 flops) on the final netlists of both levels
    * - four-state reset
      - PASS
      - no unknown control output in 7,396 cycles, with 1,024 partial sums and
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.131 ns (func, slow), 2.550 ns (func, fast), 1.089 ns
-       (shift, slow) and 5.050 ns (shift, fast). Hold slack is 0.014 ns at
-       the slow corner and 0.041 ns at the fast one in both modes.
+     - Setup slack is 0.254 ns (func, slow), 2.498 ns (func, fast), 1.383 ns
+       (shift, slow) and 5.168 ns (shift, fast). Hold slack is 0.138 ns at
+       the slow corner and 0.074 ns at the fast one in both modes.
    * - clock trunks, partition
-     - FAIL
-     - ``clk_core`` runs 12.4 um on Metal4 and then 2.6 um on Metal3 at
-       single width into the ``u_branch_gate`` pin.
+     - PASS
+     - ``clk_core`` runs 12.4 um on Metal4 alone, from the pin straight onto
+       the ``u_branch_gate`` pin.
    * - clock trunks, top
      - FAIL
-     - 2 of 7 trunk nets meet the rule. The tree's nets from ``u_root_gate``
-       to the partition pins carry no trunk rule (0.2 um on Metal4) and run
-       70 um on Metal3 and up to 33 um on Metal2. ``clk_core`` has 17.4 um
-       on Metal3 and 1.7 um on Metal2 besides 1,455 um on Metal5.
+     - 1 of 7 trunk nets meets the rule. The nets into the partitions run on
+       Metal4 and Metal5 with the trunk rule, but ``clk_core`` has 209 um on
+       Metal3 after four diodes from an antenna round, one net into the
+       partitions 44 um on Metal3 after the ECO's antenna rounds, the nets
+       at the root gate up to 17.5 um on Metal2 and Metal3 between pins in one
+       routing cell, and the trunk narrows to 0.2 um for 2.2 um into each
+       partition pin (runs/backend_second.rst).
    * - insertion delay and skew
      - FAIL
-     - Insertion delay is 2.900 ns and skew 0.722 ns, between a register of
-       ``u_branch2/u_estimates`` (late) and one of ``u_symbol_fifo`` (early).
-       ``ring_clk`` has 0.812 ns and 0.077 ns.
+     - Insertion delay is 3.124 ns and skew 0.755 ns, between a register of
+       ``u_branch0`` (late) and the clock pin of the SRAM ``u_buf1`` of
+       ``u_branch3`` (early): the partition's SRAMs sit on a macro tree of
+       their own, about 0.6 ns ahead of its latest flops. ``ring_clk`` has
+       0.988 ns and 0.157 ns.
    * - utilization
-     - FAIL
-     - 49.7% (47.0% once placed)
+     - PASS
+     - 52.0% (49% once placed)
    * - read to despreader
      - PASS
      - 11 cycles at most over 12 blocks, and the latency run passes with
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 5.96 mW against 271.6 mW, or 2.2%, on the final netlists
-       of both levels with their SPEF, with every pin annotated. The placed
-       netlists gave 2.5% (2.65 mW against 104.9 mW).
+     - Idle takes 5.72 mW against 273.07 mW, or 2.1%, in standard cells on
+       the final netlists of both levels with their SPEF, with every pin
+       annotated.
 
 The idle power fails on its bad input, with 180.5 mW idle against 271.6 mW
-(66.4%) on the final netlists. Holding only the root gate open gave 6.6%,
+(66.4%) on the first pass's final netlists (``make own-checks-refuse`` was
+not run again on the second pass). Holding only the root gate open gave 6.6%,
 under the limit, because the partition gates still closed, so the bad input
 holds every clock gate open.

@@ -17,15 +17,22 @@ rake_branch,setup_slack_ns,0.184475
 rake_branch,synth_cells,26972
 rake_branch,timed_endpoints,15926
 rake_branch,wire_length_um,1.28972e+06
-rake_top,cell_area_um2,207359
-rake_top,core_area_um2,5.82565e+06
-rake_top,die_area_um2,6.01745e+06
+rake_top,bench_cycles_per_chip,4
+rake_top,bench_idle_from_ns,37256.2
+rake_top,bench_idle_to_ns,67961.2
+rake_top,bench_latency_edges,1041
+rake_top,bench_load_from_ns,31391.2
+rake_top,bench_load_to_ns,115871
+rake_top,cell_area_um2,207088
+rake_top,core_area_um2,5.61493e+06
+rake_top,die_area_um2,5.80322e+06
 rake_top,excepted_endpoints,800
 rake_top,exceptions,12
-rake_top,hold_slack_ns,0.025088
+rake_top,hold_slack_ns,0.090092
 rake_top,max_delays_ns,7.5
 rake_top,period_ns,7.5
-rake_top,power_mw,279.614
-rake_top,setup_slack_ns,0.336968
+rake_top,power_mw,281.161
+rake_top,setup_slack_ns,0.28811
+rake_top,synth_cells,10707
 rake_top,timed_endpoints,7692
-rake_top,wire_length_um,882430
+rake_top,wire_length_um,877339

@@ -12,48 +12,56 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_branch routed](doc/images/rake_branch.png)
 
-The partition after routing (`make final-rake_branch`): the two ping-pong
+The partition after routing (`make final-rake_branch`, picture by `make images-final`): the two ping-pong
 SRAMs along the north edge, the estimate SRAM turned in the north-west corner,
 the ports on the south edge at the east end.
 
 ## Targets
 
 Figures come from the runs named, on the final databases of both levels built
-from this commit's scripts; the runs are listed in [runs/](runs/), and the
-own checks in doc/verification.rst (Own checks). The design is **not signed off**: both levels
-are routed to GDS and have had a full `signoff run`, and the misses below
-stand in signoff/pending.
+by this commit's scripts (commit cca611c onwards; later commits change
+records, documents and pending rows only); the runs are recorded in
+[runs/](runs/) (runs/backend_second.rst, runs/signoff_second.rst), and the own
+checks in doc/verification.rst (Own checks). **`rake_branch` is signed off**
+(SIGNOFF PASS). `rake_top` is **not**: its full run is SIGNOFF OPEN (30 passed, gatesim
+open on a `tool:` row), and two own checks miss their targets; every miss
+stands in signoff/pending.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.021 ns, hold +0.019 ns (partition); +0.337 ns, +0.025 ns (top, partitions by their views) | full signoff run, runs/signoff_first.rst |
-| flat timing across the hierarchy | no negative slack | setup +0.131 ns, hold +0.014 ns slow; hold +0.041 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | 4 pins at up to 0.993 ns (partition), 2 at 0.977 ns (top); clocks met | full signoff run |
-| clock trunks | Metal4 and above, double width and spacing | **missed**: the last stretch into each partition gate runs on Metal2 and Metal3 | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 2.900 ns | `make clock-latency` |
-| skew over all registers | 0.7 ns | **0.722 ns** | `make clock-latency` |
-| idle power | 15% of full load | 2.2% (5.96 mW against 271.6 mW, typical corner) | `make idle-power` |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.184 ns, hold +0.068 ns (partition); +0.288 ns, +0.090 ns (top, partitions by their views) | full signoff runs, runs/signoff_second.rst |
+| flat timing across the hierarchy | no negative slack | setup +0.254 ns, hold +0.138 ns slow; hold +0.074 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels (electrical) | full signoff runs |
+| clock trunks | Metal4 and above, double width and spacing | partition met; **top missed**: 1 of 7 trunk nets clean, `clk_core` 209 um on Metal3 after antenna diodes, short Metal2/3 joins at the root gate, 0.2 um taper into each partition pin | `make clock-trunks-rake_branch clock-trunks-rake_top` |
+| insertion delay | 5.1 ns | 3.124 ns | `make clock-latency` |
+| skew over all registers | 0.7 ns | **0.755 ns**, partition SRAM clock pins early | `make clock-latency` |
+| idle power | 15% of full load | 2.1% (5.72 mW against 273.07 mW, typical corner) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level | passed at both levels | full signoff run (ir) |
-| partition utilization | 52% | **49.7%** after routing (51.8% planned) | `make utilization` |
-| cells per branch | about 17,000 | 23,004 after synthesis at 12 taps (buffers and ties aside), 30,440 placed | runs/synth_first.rst, runs/backend_branch.rst |
+| static IR drop | 1.5% a level | passed at both levels | full signoff runs (ir) |
+| partition utilization | 52% | 52.0% after routing | `make utilization` |
+| cells per branch | about 17,000 | 23,004 after synthesis at 12 taps (buffers and ties aside), 30,527 placed | runs/synth_first.rst, runs/backend_second.rst |
 
-The testbench passes all ten runs at both levels, coverage is 99.6% of lines
-and 98.8% of branches in the partition and 99.0% and 98.6% at the top, and the
-mutants check catches 28 of 30 drawn over all modules at both levels.
+In the second full sign-off runs the testbench passes all ten runs at both
+levels, coverage is 99.5% of lines and 98.8% of branches in the partition and
+99.0% and 98.5% at the top, and the mutants check catches 28 of 30 drawn over
+all modules at both levels.
 
 ## What is open
 
-* One antenna net in the partition and six pins over the data slew limit
-  (partition and top) want an ECO on the routed databases.
-* The trunk rule is broken on the last stretch of each trunk into the
-  partition gates, and the skew is 22 ps over its limit.
-* The partition's routed utilization is below 52%, because the outline was
-  sized with an allowance for the tree and repair that the design did not use.
-* Gate-level simulation of the top's synthesized netlist fails from two
-  random starts (signoff/pending gives the cause); every run on the final
-  netlist passes.
+* The trunk rule is met in the partition and missed at the top, where trunk
+  nets that take a diode in an antenna round lose their Metal4 guides, pins
+  within one routing cell are joined on Metal2 and Metal3, and the router
+  narrows the trunk into each partition pin (runs/backend_second.rst).
+* The skew is 55 ps over its limit: the partition's SRAM clock pins sit on a
+  macro tree of their own, about 0.6 ns ahead of its latest flops.
+* Gate-level simulation of the top fails from random starts inside the
+  partition RTL copies that gatesim runs in the netlist (signoff/pending gives
+  the cause, a `tool:` row); every run passes from the all-ones start and the
+  partition's own gatesim passes whole. The four-state reset simulation
+  (`make reset-x reset-x-synth`, Icarus, RTL and synthesized netlists) stands
+  in for the reset behaviour that this leaves unjudged: no control output is
+  unknown after reset.
 
 ## RTL freeze
 
@@ -89,7 +97,8 @@ Other targets:
 | `make synth` | synthesizes both levels into `build/<level>/synth.v` |
 | `make place-rake_branch`, `make place-rake_top` | floorplan, scan replacement, grid and placement |
 | `make abstract-rake_branch` | the partition's LEF and timing views from the placed partition |
-| `make final-rake_branch`, `make views-rake_branch`, `make final-rake_top` | clock tree, routing, fill, GDS and hand-off views |
+| `make final-rake_branch`, `make views-rake_branch`, `make final-rake_top` | clock tree, routing, ECO (`make eco-<level>`), GDS and hand-off views |
+| `make images-final` | pictures of the routed levels into doc/images |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, flat timing, trunks, insertion and skew, utilization, read latency, idle power) |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks |
 | `make grade` | prints what the grade set-up derives from the kit |
