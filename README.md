@@ -55,6 +55,12 @@ all modules at both levels.
   narrows the trunk into each partition pin (runs/backend_second.rst).
 * The skew is 55 ps over its limit: the partition's SRAM clock pins sit on a
   macro tree of their own, about 0.6 ns ahead of its latest flops.
+* The ECO's antenna rounds do not always converge. `make signoff` from a
+  clean checkout (runs/signoff_clean.rst) built a top with one net over the
+  antenna ratio (`scan_in[7]`, 263.59 against 200) that the working build does
+  not have: the builds part at the partition's ECO, whose extraction gave
+  0.255 ns for 0.254 ns on the same routed database, so builds at a fixed
+  thread count do not repeat exactly from that stage on.
 * Gate-level simulation of the top fails from random starts inside the
   partition RTL copies that gatesim runs in the netlist (signoff/pending gives
   the cause, a `tool:` row); every run passes from the all-ones start and the
