@@ -59,5 +59,8 @@ Own checks of the clone (``make own-checks``, on its final databases):
    utilization PASS: partition 52.0%
    read latency PASS: 11 cycles at most over 12 blocks (limit 13), 1041 edges port to port
 
-The idle power check, the last of the own checks, was still running when this
-record was written; its result in this clone is not known here.
+   idle power PASS: idle 5.932 mW is 2.2% of full load 273.288 mW in standard cells (limit 15%)
+   own checks FAIL: clock-trunks-rake_top clock-latency
+
+``make signoff`` exited with status 2 (make's code for the failed sign-off
+runs and own checks above). The whole run took about 3 hours 20 minutes.
