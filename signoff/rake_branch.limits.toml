@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# partition outline at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1290000

@@ -74,3 +74,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_cycles_per_chip"
 max = 4.0
+
+# die outline: four partitions, spine and channels, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5820000
