@@ -26,21 +26,21 @@ eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: build/$(1)/placed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/trunk.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/cts.log; exit 1; }
 
 build/$(1)/grouted.hash: build/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl flow/common/trunk.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/grouted.odb: build/$(1)/grouted.hash
 	DESIGN=$(1) STAGE=global $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/grouted.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/grouted.log; exit 1; }
 
 build/$(1)/routed.hash: build/$(1)/grouted.odb FORCE
-	@$(STAMP) $$@ build/$(1)/grouted.odb flow/common/route.tcl flow/common/trunk.tcl $$(SETUP_$(1))
+	@$(STAMP) $$@ build/$(1)/grouted.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1))
 
 build/$(1)/routed.odb: build/$(1)/routed.hash
 	DESIGN=$(1) STAGE=detail $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/routed.log 2>&1 \
@@ -48,7 +48,7 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 
 # ECO: slew, capacitance and antenna misses left on the routed database
 build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/trunk.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	DESIGN=$(1) ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco_extract.log 2>&1 \

@@ -18,7 +18,7 @@ place-rake_top: build/rake_top/placed.odb
 
 # partition
 build/rake_branch/floorplan.hash: build/rake_branch/synth.v FORCE
-	@$(STAMP) $@ build/rake_branch/synth.v flow/rake_branch/floorplan.tcl flow/scan/replace.tcl $(BRANCH_SETUP)
+	@$(STAMP) $@ build/rake_branch/synth.v flow/rake_branch/floorplan.tcl flow/scan/replace.tcl constraints/grade.tcl $(BRANCH_SETUP)
 
 build/rake_branch/floorplan.odb: build/rake_branch/floorplan.hash
 	@mkdir -p build/rake_branch/logs
@@ -26,7 +26,7 @@ build/rake_branch/floorplan.odb: build/rake_branch/floorplan.hash
 	  || { tail -30 build/rake_branch/logs/floorplan.log; exit 1; }
 
 build/rake_branch/placed.hash: build/rake_branch/floorplan.odb FORCE
-	@$(STAMP) $@ build/rake_branch/floorplan.odb flow/common/place.tcl flow/scan/stitch.tcl $(BRANCH_SETUP) $(BRANCH_SDC)
+	@$(STAMP) $@ build/rake_branch/floorplan.odb flow/common/place.tcl flow/common/diodes.tcl flow/scan/stitch.tcl $(BRANCH_SETUP) $(BRANCH_SDC)
 
 build/rake_branch/placed.odb: build/rake_branch/placed.hash
 	DESIGN=rake_branch $(OPENROAD) flow/common/place.tcl > build/rake_branch/logs/place.log 2>&1 \
@@ -52,7 +52,7 @@ build/rake_top/floorplan.odb: build/rake_top/floorplan.hash
 	  || { tail -30 build/rake_top/logs/floorplan.log; exit 1; }
 
 build/rake_top/placed.hash: build/rake_top/floorplan.odb FORCE
-	@$(STAMP) $@ build/rake_top/floorplan.odb flow/common/place.tcl flow/scan/stitch.tcl $(TOP_SETUP) $(TOP_SDC)
+	@$(STAMP) $@ build/rake_top/floorplan.odb flow/common/place.tcl flow/common/diodes.tcl flow/scan/stitch.tcl $(TOP_SETUP) $(TOP_SDC)
 
 build/rake_top/placed.odb: build/rake_top/placed.hash
 	DESIGN=rake_top $(OPENROAD) flow/common/place.tcl > build/rake_top/logs/place.log 2>&1 \

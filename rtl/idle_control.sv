@@ -67,7 +67,10 @@ module idle_control (
     if (!rst_n) begin
       carrier <= 1'b0;
       state <= STATE_IDLE;
-      gate_enable <= 1'b0;
+      // The root gate stands open while the core reset is asserted, so that
+      // every register behind it sees clock edges in reset; it closes at the
+      // first edge after the reset ends, since the state is then idle.
+      gate_enable <= 1'b1;
       restart <= 1'b0;
       start_count <= '0;
     end else begin

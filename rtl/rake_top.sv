@@ -154,12 +154,13 @@ module rake_top
     .gate_enable_next (gate_enable_next)
   );
 
-  // partition gate enables, one always-on register beside each partition
+  // partition gate enables, one always-on register beside each partition;
+  // open in reset like the root gate
   for (genvar b = 0; b < 4; b++) begin : gen_branch_enable
     (* keep *)
     always_ff @(posedge clk_core or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        branch_enable[b] <= 1'b0;
+        branch_enable[b] <= 1'b1;
       end else begin
         branch_enable[b] <= gate_enable_next;
       end

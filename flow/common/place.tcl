@@ -66,6 +66,11 @@ if {$messages ne ""} {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
+# A diode on every input port net, beside the cell that the port drives,
+# legalized with the rest (flow/common/diodes.tcl).
+source flow/common/diodes.tcl
+port_diodes $clock_ports
+
 # The port buffers of the ring and scan ports start in the top's plain
 # channel, a partition's height from the nearest row of the spine, so the
 # legalizer may move a cell that far.

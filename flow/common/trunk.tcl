@@ -1,3 +1,5 @@
+source flow/common/diodes.tcl
+
 # Trunk rule and trunk nets of a level: the nets from the clk_core port
 # through buffers to the clock gate, and at the top from u_root_gate on to
 # each partition's clk_core pin (doc/floorplan.rst, Clock).
@@ -133,4 +135,116 @@ proc release_trunk_wires {} {
       utl::info FLW 73 "trunk net [$net getName] taken up for rerouting"
     }
   }
+}
+
+# Two pins of a trunk net in one routing cell are joined on Metal2 and
+# Metal3, below the trunk layers. The tree's buffers on trunk nets are
+# therefore moved apart along their row until every pair of pins on a trunk
+# net stands at least trunk_gap apart in x or in y, about two routing cells
+# (7.2 um) with room for legalization. Fixed cells (clock gates,
+# partitions) and ports stay.
+set trunk_gap 15.0
+set trunk_step 21.6
+
+proc trunk_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set movable [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] \
+      && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}}]
+    lappend pins [list $inst {*}[term_centre $iterm] $movable]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list "" {*}[term_centre $bterm] 0]
+  }
+  return $pins
+}
+
+proc spread_trunk_cells {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {round($::trunk_gap * $dbu)}]
+  set step [expr {round($::trunk_step * $dbu)}]
+  set moves 0
+  for {set pass 0} {$pass < 50} {incr pass} {
+    set moved 0
+    foreach net $nets {
+      set pins [trunk_pins $net]
+      for {set i 0} {$i < [llength $pins] && !$moved} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $pins] && !$moved} {incr j} {
+          lassign [lindex $pins $i] inst_i xi yi movable_i
+          lassign [lindex $pins $j] inst_j xj yj movable_j
+          if {$inst_i ne "" && $inst_i eq $inst_j} continue
+          if {abs($xi - $xj) >= $gap || abs($yi - $yj) >= $gap} continue
+          if {$movable_j} {
+            set inst $inst_j
+            set direction [expr {$xj >= $xi ? 1 : -1}]
+          } elseif {$movable_i} {
+            set inst $inst_i
+            set direction [expr {$xi > $xj ? 1 : -1}]
+          } else {
+            utl::error FLW 64 "trunk net [$net getName]: two fixed pins within [format %.1f $::trunk_gap] um"
+          }
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + $direction * $step}] $y
+          utl::info FLW 65 [format "trunk cell %s moved %.1f um from a pin of %s" [$inst getName] \
+            [expr {$direction * $::trunk_step}] [$net getName]]
+          incr moves
+          set moved 1
+        }
+      }
+    }
+    if {!$moved} {
+      return $moves
+    }
+  }
+  utl::error FLW 66 "trunk cells could not be spread in 50 passes"
+}
+
+# Every trunk net gets its antenna diode ahead of routing, so that no antenna
+# repair touches a trunk net afterwards (a repaired net is routed again by
+# the signal router, below the trunk layers). The diode stands at least
+# trunk_gap from every pin of its net, in the row of the net's sinks, so that
+# it is reached through the trunk layers like any other pin.
+proc trunk_diodes {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {round($::trunk_gap * $dbu)}]
+  set step [expr {round($::trunk_step * $dbu)}]
+  set count 0
+  foreach net $nets {
+    set pins [trunk_pins $net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} {
+      utl::error FLW 67 "trunk net [$net getName] has no sink"
+    }
+    set anchor [[lindex $sinks 0] getInst]
+    if {[[$anchor getMaster] isBlock]} {
+      lassign [term_centre [lindex $sinks 0]] ax ay
+    } else {
+      lassign [$anchor getLocation] ax ay
+    }
+    set core [[ord::get_db_block] getCoreArea]
+    set width [[[ord::get_db] findMaster $::diode_master] getWidth]
+    set placed 0
+    foreach k {1 -1 2 -2 3 -3 4 -4} {
+      set x [expr {$ax + $k * $step}]
+      set clear [expr {$x >= [$core xMin] && $x + $width <= [$core xMax]}]
+      foreach pin $pins {
+        lassign $pin - px py
+        if {abs($px - $x) < $gap && abs($py - $ay) < $gap} { set clear 0 }
+      }
+      if {$clear} {
+        make_diode [diode_name trunk_diode [$net getName]] $net $x $ay
+        set placed 1
+        incr count
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 68 "no place for the antenna diode of trunk net [$net getName]"
+    }
+  }
+  utl::info FLW 69 "$count trunk diodes placed"
 }

@@ -113,7 +113,11 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # port cluster at the east end of the south edge
 set pin_span 180.0
 set clock_x [expr {$die_width - 20.0}]
-place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x 0] -pin_size {0.3 1.0} -force_to_die_boundary
+# The clock pin is as wide as the trunk rule on Metal4 (grade set-up), so
+# that the top's trunk meets it at full width.
+source constraints/grade.tcl
+set clock_pin_width [lindex [dict get $grade_trunk Metal4] 0]
+place_pin -pin_name clk_core -layer Metal4 -location [list $clock_x 0] -pin_size [list $clock_pin_width 1.0] -force_to_die_boundary
 set others {}
 foreach port [get_ports *] {
   set name [get_full_name $port]

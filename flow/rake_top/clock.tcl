@@ -12,3 +12,13 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
 
 # trunk from the port through u_root_gate to each partition
 assign_trunk [level_trunk_nets]
+
+# The tree's buffers on trunk nets stand within a routing cell of the root
+# gate and of each other; they are moved apart, so that every trunk pin is
+# reached from the trunk layers by its own via stack. The legalization after
+# repair keeps them where they are put, within a site or a row.
+spread_trunk_cells [level_trunk_nets]
+
+# antenna diodes of the trunk nets and of the ring clock port
+trunk_diodes [level_trunk_nets]
+clock_port_diodes {ring_clk}
