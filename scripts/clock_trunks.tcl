@@ -107,15 +107,18 @@ foreach net $nets {
     }
     set pins {}
     foreach iterm [$net getITerms] {
-        lappend pins [$iterm getBBox]
+        lappend pins [list [$iterm getBBox] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getBBox]
+        lappend pins [list [$bterm getBBox] [$bterm getName]]
     }
 
     set rule [$net getNonDefaultRule]
     set lengths {}
     set misses {}
+    set widths {}
+    set spacings {}
+    set exempt {}
     set iterator [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set shape [odb::dbWirePathShape]
@@ -131,28 +134,46 @@ foreach net $nets {
             dict incr lengths $layer_name $length
 
             if {[$layer getRoutingLevel] < $lowest} {
-                set touches 0
+                set touched ""
                 foreach pin $pins {
-                    if {[$box xMin] <= [$pin xMax] && [$pin xMin] <= [$box xMax] \
-                            && [$box yMin] <= [$pin yMax] && [$pin yMin] <= [$box yMax]} {
-                        set touches 1
+                    lassign $pin pin_box pin_name
+                    if {[$box xMin] <= [$pin_box xMax] && [$pin_box xMin] <= [$box xMax] \
+                            && [$box yMin] <= [$pin_box yMax] && [$pin_box yMin] <= [$box yMax]} {
+                        set touched $pin_name
                     }
                 }
-                if {!$touches || $length - $width > $access} {
+                if {$touched eq "" || $length - $width > $access} {
                     lappend misses [format "%.2f um on %s" [expr {$length / $dbu}] $layer_name]
+                } else {
+                    dict set exempt "$layer_name at $touched" 1
                 }
                 continue
+            }
+            set spacing [expr {$rule eq "NULL" || [$rule getLayerRule $layer] eq "NULL" ? 0 : [[$rule getLayerRule $layer] getSpacing]}]
+            if {![dict exists $widths $layer_name] || $width < [dict get $widths $layer_name]} {
+                dict set widths $layer_name $width
+            }
+            if {![dict exists $spacings $layer_name] || $spacing < [dict get $spacings $layer_name]} {
+                dict set spacings $layer_name $spacing
             }
             if {$width < $rule_width($layer_name)} {
                 lappend misses [format "width %.3f um on %s" [expr {$width / $dbu}] $layer_name]
             }
-            set spacing [expr {$rule eq "NULL" || [$rule getLayerRule $layer] eq "NULL" ? 0 : [[$rule getLayerRule $layer] getSpacing]}]
             if {$spacing < $rule_spacing($layer_name)} {
                 lappend misses [format "rule spacing %.3f um on %s" [expr {$spacing / $dbu}] $layer_name]
             }
         }
     }
     set summary [join [lmap {layer length} $lengths {format "%s %.1f um" $layer [expr {$length / $dbu}]}] ", "]
+    set details {}
+    foreach {layer width} $widths {
+        lappend details [format "  %s %s: width %.3f um (rule %.3f), spacing %.3f um (rule %.3f)" $name $layer \
+            [expr {$width / $dbu}] [expr {$rule_width($layer) / $dbu}] \
+            [expr {[dict get $spacings $layer] / $dbu}] [expr {$rule_spacing($layer) / $dbu}]]
+    }
+    foreach stack [dict keys $exempt] {
+        lappend details "  $name: exempt $stack, pin access at most 2 um below the trunk layers"
+    }
     if {![dict size $lengths]} {
         puts "$name: no wire segment"
         incr failed
@@ -162,6 +183,7 @@ foreach net $nets {
     } else {
         puts "$name: $summary"
     }
+    puts [join $details \n]
 }
 
 set verdict [expr {$failed ? "FAIL" : "PASS"}]

@@ -39,6 +39,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 }
 read_spef $stage_dir/reports/eco_input.spef
 source flow/common/trunk.tcl
+hold_trunks [level_trunk_nets]
 set_max_transition [expr {$eco_share * $grade_data_transition}] [current_design]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]

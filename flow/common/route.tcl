@@ -43,6 +43,7 @@ if {$stage eq "global"} {
   set trunks [level_trunk_nets]
   assign_trunk $trunks
 
+  hold_trunks $trunks
   set trunk_guides [route_trunks_high $trunks $max_routing_layer]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 

@@ -248,3 +248,18 @@ proc trunk_diodes {nets} {
   }
   utl::info FLW 69 "$count trunk diodes placed"
 }
+
+# Trunk nets and their cells are held from repair and legalization once the
+# trunk has its own routes: a resized, moved or buffered trunk cell sends its
+# nets back to the signal router, below the trunk layers.
+proc hold_trunks {nets} {
+  foreach net $nets {
+    set_dont_touch [get_nets [$net getName]]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
+      set_dont_touch [get_cells [$inst getName]]
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
