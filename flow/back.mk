@@ -26,11 +26,13 @@ eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: build/$(1)/placed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/cts_mirror.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/cts.log; exit 1; }
+	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts_mirror.tcl > build/$(1)/logs/cts_mirror.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/cts_mirror.log; exit 1; }
 
 build/$(1)/grouted.hash: build/$(1)/cts.odb FORCE
 	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1)) $$(SDC_$(1))
@@ -87,16 +89,26 @@ build/rake_branch/views.hash: build/rake_branch/final.gds
 	done
 	$(STAMP) $@ build/rake_branch/final.gds $(BRANCH_VIEWS)
 
-# every level from a clean checkout to GDS, then sign-off
+# Every level from a clean checkout to GDS, then sign-off. The partition's
+# sign-off runs beside the top's layout, and the own checks beside the top's
+# sign-off; each keeps its own log, and the target fails after the last if
+# any failed.
+SIGNOFF_JOBS := 6
+
 signoff:
 	$(MAKE) synth
-	$(MAKE) final-rake_branch
 	$(MAKE) views-rake_branch
-	$(MAKE) final-rake_top
+	@mkdir -p build/signoff
 	status=0; \
-	signoff run -j $(BACK_THREADS) --out build/signoff/rake_branch signoff/rake_branch.toml || status=1; \
-	signoff run -j $(BACK_THREADS) --out build/signoff/rake_top signoff/rake_top.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) --out build/signoff/rake_branch signoff/rake_branch.toml \
+	  > build/signoff/rake_branch.log 2>&1 & branch=$$!; \
+	$(MAKE) final-rake_top || status=1; \
+	wait $$branch || status=1; \
+	cat build/signoff/rake_branch.log; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	signoff run -j $(SIGNOFF_JOBS) --out build/signoff/rake_top signoff/rake_top.toml || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own_checks.log; \
 	exit $$status
 
 # pictures of the routed levels, shrunk for doc/images (ImageMagick)

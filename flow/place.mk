@@ -26,11 +26,13 @@ build/rake_branch/floorplan.odb: build/rake_branch/floorplan.hash
 	  || { tail -30 build/rake_branch/logs/floorplan.log; exit 1; }
 
 build/rake_branch/placed.hash: build/rake_branch/floorplan.odb FORCE
-	@$(STAMP) $@ build/rake_branch/floorplan.odb flow/common/place.tcl flow/common/diodes.tcl flow/scan/stitch.tcl $(BRANCH_SETUP) $(BRANCH_SDC)
+	@$(STAMP) $@ build/rake_branch/floorplan.odb flow/common/place.tcl flow/common/place_mirror.tcl flow/common/diodes.tcl flow/scan/stitch.tcl $(BRANCH_SETUP) $(BRANCH_SDC)
 
 build/rake_branch/placed.odb: build/rake_branch/placed.hash
 	DESIGN=rake_branch $(OPENROAD) flow/common/place.tcl > build/rake_branch/logs/place.log 2>&1 \
 	  || { tail -30 build/rake_branch/logs/place.log; exit 1; }
+	DESIGN=rake_branch $(OPENROAD) flow/common/place_mirror.tcl > build/rake_branch/logs/place_mirror.log 2>&1 \
+	  || { tail -30 build/rake_branch/logs/place_mirror.log; exit 1; }
 
 # one session a corner, so no view takes another corner's delays
 build/rake_branch/abstract.hash: build/rake_branch/placed.odb FORCE
@@ -52,11 +54,13 @@ build/rake_top/floorplan.odb: build/rake_top/floorplan.hash
 	  || { tail -30 build/rake_top/logs/floorplan.log; exit 1; }
 
 build/rake_top/placed.hash: build/rake_top/floorplan.odb FORCE
-	@$(STAMP) $@ build/rake_top/floorplan.odb flow/common/place.tcl flow/common/diodes.tcl flow/scan/stitch.tcl $(TOP_SETUP) $(TOP_SDC)
+	@$(STAMP) $@ build/rake_top/floorplan.odb flow/common/place.tcl flow/common/place_mirror.tcl flow/common/diodes.tcl flow/scan/stitch.tcl $(TOP_SETUP) $(TOP_SDC)
 
 build/rake_top/placed.odb: build/rake_top/placed.hash
 	DESIGN=rake_top $(OPENROAD) flow/common/place.tcl > build/rake_top/logs/place.log 2>&1 \
 	  || { tail -30 build/rake_top/logs/place.log; exit 1; }
+	DESIGN=rake_top $(OPENROAD) flow/common/place_mirror.tcl > build/rake_top/logs/place_mirror.log 2>&1 \
+	  || { tail -30 build/rake_top/logs/place_mirror.log; exit 1; }
 
 images: build/rake_branch/placed.odb build/rake_top/placed.odb
 	for level in rake_branch rake_top; do \

@@ -2,8 +2,12 @@ proc fail {message} {
     puts "clock latency FAIL: $message"
     exit 1
 }
+# The limits are judged at the slow aged corner; the fast unaged corner is
+# reported beside it.
 set ::env(MODE) func
-set ::env(CORNER) slow
+if {![info exists ::env(CORNER)]} {
+    set ::env(CORNER) slow
+}
 source scripts/flat_read.tcl
 if {![info exists grade_fanout]} {
     fail "the grade set-up gave no fanout limit"
@@ -129,6 +133,10 @@ foreach port [lsort [dict keys $root]] {
         incr failed
     }
     lappend figures [format "%s insertion %.3f ns, skew %.3f ns" $port $latest $skew]
+}
+if {$::env(CORNER) ne "slow"} {
+    puts "clock latency at the $::env(CORNER) corner: [join $figures {; }] ([llength $sinks] register clock pins, not judged)"
+    exit 0
 }
 set verdict [expr {$failed ? "FAIL" : "PASS"}]
 puts "clock latency $verdict: [join $figures {; }] (limits $insertion_limit ns and $skew_limit ns, slow corner with derates, [llength $sinks] register clock pins)"

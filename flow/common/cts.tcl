@@ -77,21 +77,8 @@ repair_timing -hold -hold_margin 0.05
 # Repair buffers on nets that cross a partition are put where the net runs,
 # up to a partition's height from the nearest row.
 detailed_placement -max_displacement {1200 1200}
-optimize_mirroring
-check_placement -verbose
-
-global_connect
-estimate_parasitics -placement
-file mkdir $stage_dir/reports
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 3 > $stage_dir/reports/cts_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 3 > $stage_dir/reports/cts_hold.rpt
-report_clock_latency -digits 3
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
-
-write_db $stage_dir/cts.odb
+# The mirroring breaks ties between nets of equal length in the order of
+# their addresses in memory, which this session's repair leaves different
+# from build to build, so it runs in a session of its own on the database
+# read afresh (flow/common/cts_mirror.tcl).
+write_db $stage_dir/cts_legal.odb
