@@ -78,3 +78,5 @@ FORCE:
 
 include flow/back.mk
 include flow/checks.mk
+
+include flow/handoff.mk

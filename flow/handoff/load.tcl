@@ -1,0 +1,19 @@
+source flow/$::env(LEVEL)/setup.tcl
+set corner $::env(CORNER)
+
+# the top is timed with the partition's hand-off views
+if {$design eq "rake_top"} {
+  set libs($corner) [list $cell_lib($corner) $::env(PARTITION_VIEWS)/rake_branch_$corner.lib]
+}
+
+read_db $::env(DATABASE)
+define_corners $corner
+foreach lib $libs($corner) {
+  read_liberty -corner $corner $lib
+}
+
+# The wires are read before the constraints, so that the mean register
+# arrival that places the port budgets is measured on the extracted tree.
+read_spef $::env(SPEF)
+set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
+set ::clock_tree_built 1
