@@ -7,7 +7,9 @@ and estimate words are compared bit for bit with the vectors in
 ``tests/cases``, which are generated from the reference model
 (``model/rake_model.py``). The bench uses no signal inside the design. The
 same bench tests ``rake_branch`` where it stands, as the four instances
-``u_branch0`` to ``u_branch3`` of ``rake_top``.
+``u_branch0`` to ``u_branch3`` of ``rake_top``. A short partition bench
+``branch_reset_tb`` drives one ``rake_branch`` alone, for the partition ports
+in a core reset, which no port of ``rake_top`` shows.
 
 Testbench
 ---------
@@ -275,6 +277,50 @@ sixteenths or more off, each branch makes at least its start offset less 2
 steps toward the path, and every branch is within 2 sixteenths of its path
 after each block from the ninth on.
 
+Partition bench
+---------------
+
+``branch_reset_tb`` runs as an extra bench of the ``rake_branch`` sign-off
+configuration, with the single run ``+test=reset_at_first_chip``. The
+partition ports are judged here, where they are the ports of the design. The
+top-level bench cannot read them: the sign-off design check counts a checker
+bound to ``rake_branch`` as reaching inside the design, and the gate-level
+runs rename the partition instances (``u_u_branch0`` and so on), so
+hierarchical names would not resolve there.
+
+``clk_core`` takes its period from ``+period_ns``, ``ctl_enable`` is high and
+every other control input is static. Samples come every second cycle with
+random values, and ``ctl_pilot`` is random per chip. ``rst_n`` is low from
+time zero and released after eight cycles, and one ``smp_first`` follows, so
+one live block is taken and played as a delayed block. At the falling edge
+inside the cycle in which ``psum_first`` marks chip 0 of that delayed block,
+``rst_n`` falls for eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - when
+   * - ``psum_valid``, ``psum_first``, ``dll_valid``, ``est_ack`` and
+       ``sts_saturated`` are low
+     - 1 ns after ``rst_n`` falls, and at every falling edge of ``clk_core``
+       while ``rst_n`` is low once a rising edge has passed in the reset
+   * - ``psum_first`` rises with ``psum_valid`` within 1024 + 4 x TAPS + 64
+       cycles of ``smp_first``, and no partial sum comes before it
+     - before the reset
+   * - the same five strobes stay low
+     - for 1500 cycles after the reset, since no block follows
+
+The bad input ``tests/cases/partition_reset_psum_first`` moves ``psum_first``
+out of the reset of ``lane_combiner`` into a flop of its own. Applied with
+``patch -p1`` to a copy of the RTL and built with Verilator alone (the
+partition's RTL files, the kit's SRAM and clock gate models and the bench),
+the run fails with ``1 ns after rst_n fell: psum_valid 0 psum_first 1``, while
+the same build of the unpatched RTL passes, also from a random start
+(``+verilator+rand+reset+2``). The run also passes on the partition's
+synthesized and final netlists, as the gate-level runs flatten them, from all
+ones and from seeds 1 to 3.
+
 Reading of the specification
 ----------------------------
 
@@ -318,6 +364,11 @@ Where the specification leaves room, the bench takes the reading below.
    * - short core reset
      - A ``rst_n`` pulse of one cycle is a complete core reset, and an access
        that it overlaps ends with the error status.
+   * - partition ports in reset
+     - ``psum_valid``, ``psum_first``, ``dll_valid``, ``est_ack`` and
+       ``sts_saturated`` each mark an event of a running block, and no block
+       runs in a core reset, so all five are low from the moment ``rst_n`` of
+       the partition falls until it rises.
 
 Mutant survivors
 ----------------
@@ -342,11 +393,6 @@ output.
        from the SRAM before their first use. The delayed block of a block
        that was not live is not played, and the weights are loaded afresh at
        chip 0 of the next delayed block.
-   * - ``psum_first`` without reset (``lane_combiner``)
-     - The flag keeps a 1 through a core reset only when the reset starts in
-       its one cycle. The partition clock is gated during the reset and
-       ``psum_valid`` is reset, and the top uses ``psum_first`` only together
-       with ``psum_valid``.
    * - condition of ``prep_slot`` inverted (``branch_control``)
      - ``prep_slot`` then follows ``current_slot`` in every cycle instead of
        being taken at the start of the schedule. With the cadence that the
@@ -354,6 +400,110 @@ output.
        before the first live block after a restart still runs. The schedule of
        that block starts again from tap 0 and rewrites everything that the
        earlier one prepared.
+
+``psum_first`` without reset (``lane_combiner``) survives the top-level bench
+and is caught by the partition bench. The flag keeps a 1 into a core reset
+only when the reset starts in its one cycle, and only until the next rising
+edge, which reaches the partition because its gate is open in reset. The top
+uses ``psum_first`` only together with ``psum_valid``, which is reset, so no
+port of ``rake_top`` shows it, while ``psum_first`` of the partition is high
+1 ns after its ``rst_n`` falls.
+
+The figures below are from ``signoff run --only
+lock,design,bench,mutants,coverage`` with the default draw, on the RTL whose
+gates are open in reset. The partition bench counts only in the partition's
+configuration, and a release counts the design's own bench alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - own bench alone
+     - with the partition bench
+   * - ``rake_branch``
+     - all
+     - 28 of 30 (1 proved equivalent)
+     - 28 of 30
+   * - ``rake_branch``
+     - control logic
+     - 18 of 20 (1 equivalent, 1 set aside)
+     - 19 of 20
+
+The top catches 28 of 30 (1 equivalent, 1 set aside) and 15 of 20 in control
+logic. The control figure was 16 of 20 with the gates closed in reset.
+``acc_done`` of the despreader without reset was caught by the idle run then,
+and it survives now that the open root gate gives it a clock edge in reset.
+
+Gate-level simulation
+---------------------
+
+The sign-off command runs every bench run on the synthesized and on the final
+netlist, from three random starts (``+verilator+rand+reset+2`` with seeds 1
+to 3) and from all ones. At the top the four partitions are their RTL inside
+the top's netlist. The command gives every netlist flop with an asynchronous
+reset a power-on event, at which it takes its reset if its reset pin is low
+and its D input otherwise. The partition RTL keeps its random start until an
+edge of its ``rst_n`` or of its clock. The root and partition gates are open
+while the core reset is held, so the first rising edge of ``clk_core`` resets
+the partitions.
+
+``signoff run --only gatesim`` on the synthesized netlist of this RTL
+(``build/rake_top/synth.v``) ends as below. The final half was left out,
+because the routed database was still that of the RTL whose gates were closed
+in reset. Every failure is an assertion at the first rising edge (3.75 ns),
+while ``rst_n`` is still low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - runs that pass
+     - failure
+   * - all ones, seed3
+     - 10 of 10
+     -
+   * - seed2
+     - 9 of 10
+     - test_mode: ``weight_interpolator.sv`` line 227 in
+       ``u_u_branch1.u_weights``, tap 3
+   * - seed1
+     - 0 of 10
+     - every run: ``weight_interpolator.sv`` line 227 in
+       ``u_u_branch1.u_weights``, tap 10
+
+The hazard assertions of ``weight_interpolator.sv`` sample ``load``,
+``fresh`` and ``last_used`` at every rising edge, including the edge that
+applies the reset, so they judge the random start of registers that the same
+edge clears. From seed1, ``weight_load`` of ``branch_control`` starts at 1 and
+the tap's ``fresh`` or ``last_used`` at 0. The assertion of
+``estimate_store.sv`` is qualified by ``rst_n`` and stays quiet. With the same
+qualification on the block in ``weight_interpolator.sv``, in a copy of the
+RTL, all 40 runs pass on the same netlist files, in a Verilator build made as
+the command makes it.
+
+An earlier form of the bench held both resets high for three ``clk_core``
+edges and then pulled them low, so that every asynchronous reset saw a falling
+edge. On the final netlist of the RTL whose gates were closed in reset, that
+form fails from seed2 in every run, at the first rising edge on the assertion
+of ``estimate_store.sv`` in ``u_u_branch1``, and fails the test_mode run from
+every start. These runs were made outside the command, on the netlist files
+that it had written. With ``rst_n`` high at time zero, the power-on event
+loads each netlist flop that has a reset with its D input.
+``u_core_reset_sync.stage1_reg``
+then holds 1 and ``stage2_reg`` holds the random start of ``stage1_reg``.
+From seed2 that start is 1, so the partitions' ``rst_n`` is high from time
+zero, and ``gate_enable_reg`` and the ``branch_enable`` registers start at 1
+as well. The first rising edge then clocks partition RTL that has never been
+reset, about 19 ns before ``rst_n`` falls, and the assertion judges its random
+state. The test_mode run skips the common start-up, so in that form it had no
+reset at all before its first access. Which starts meet this depends only on
+how the random values fall on a netlist's flops. Gates that open in reset do
+not remove it, because no reset value acts before the first reset. On the
+synthesized netlist of the RTL with the gates open, that form fails from seed1
+and seed2 in every run in the same way. It is no design fault, since the
+design is defined from its first reset on, and the bench therefore holds both
+resets low from time zero.
 
 Figures
 -------

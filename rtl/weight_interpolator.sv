@@ -218,20 +218,23 @@ module weight_interpolator
         end
       end
 
+      // the hazard checks start once the reset has taken the flags
       always @(posedge clk) begin
-        if (increment_write)
-          assert (last_step[t] == 8'd255)
-            else $error("tap %0d: increment written before the last step of the previous block", l + LANES * t);
-        if (load)
-          assert (fresh[t] && last_used[t])
-            else $error("tap %0d: weight loaded before its final correlation or before the last use of the previous block", l + LANES * t);
-        if (step && weight_on && weight_window == 8'd255)
-          assert (base_i + WEIGHT_ACC_BITS'($signed(step_increment_i)) == {sum_i, 8'd0}
-                  && base_q + WEIGHT_ACC_BITS'($signed(step_increment_q)) == {sum_q, 8'd0})
-            else $error("tap %0d: A(255) differs from 256 S", l + LANES * t);
-        if (use_now && use_on && use_window == 8'd0)
-          assert (loaded[t])
-            else $error("tap %0d: first use of a block before its weight load", l + LANES * t);
+        if (rst_n) begin
+          if (increment_write)
+            assert (last_step[t] == 8'd255)
+              else $error("tap %0d: increment written before the last step of the previous block", l + LANES * t);
+          if (load)
+            assert (fresh[t] && last_used[t])
+              else $error("tap %0d: weight loaded before its final correlation or before the last use of the previous block", l + LANES * t);
+          if (step && weight_on && weight_window == 8'd255)
+            assert (base_i + WEIGHT_ACC_BITS'($signed(step_increment_i)) == {sum_i, 8'd0}
+                    && base_q + WEIGHT_ACC_BITS'($signed(step_increment_q)) == {sum_q, 8'd0})
+              else $error("tap %0d: A(255) differs from 256 S", l + LANES * t);
+          if (use_now && use_on && use_window == 8'd0)
+            assert (loaded[t])
+              else $error("tap %0d: first use of a block before its weight load", l + LANES * t);
+        end
       end
     end
   end

@@ -49,3 +49,9 @@ workload = "+test=workload +case=tests/cases/workload_sf8"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
 mode = "func"
+
+# partition ports through a core reset that cuts chip 0 of a delayed block
+[[extra_bench]]
+top = "branch_reset_tb"
+files = ["tb/branch_reset_tb.sv"]
+plusargs = ["+test=reset_at_first_chip"]
