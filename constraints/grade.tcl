@@ -6,6 +6,11 @@ set grade_max_clock_transition 0.45
 set grade_max_fanout 8
 set grade_trunk_from Metal4
 
+# requirement overrides, for make grade-refuses
+if {[info exists ::env(GRADE_OVERRIDE)]} {
+    source $::env(GRADE_OVERRIDE)
+}
+
 # corner role
 # A flow session holds its corners together and OpenSTA derates them alike, so
 # without a role the aged set is applied, which also covers the fast corner.
@@ -33,7 +38,11 @@ if {[info exists ::env(FLOW_HOME)]} {
 } else {
     set grade_platform /opt/orfs/flow/platforms/ihp-sg13g2
 }
-set grade_libs [glob $grade_platform/lib/sg13g2_stdcell_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib]
+if {[info exists ::env(GRADE_LIBS)]} {
+    set grade_libs $::env(GRADE_LIBS)
+} else {
+    set grade_libs [glob $grade_platform/lib/sg13g2_stdcell_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib]
+}
 set grade_tech_lef $grade_platform/lef/sg13g2_tech.lef
 
 # transition and fanout limits, tightened to the kit's

@@ -21,7 +21,7 @@ FLAT_VIEWS := NETLIST_rake_top=$(NETLIST_rake_top) NETLIST_rake_branch=$(NETLIST
 .PHONY: flat-timing clock-trunks clock-trunks-rake_branch clock-trunks-rake_top clock-latency
 .PHONY: utilization read-latency idle-power
 .PHONY: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses
-.PHONY: utilization-refuses read-latency-refuses idle-power-refuses
+.PHONY: utilization-refuses read-latency-refuses idle-power-refuses grade-refuses
 
 # Every check runs, so one miss hides no other, and the target fails after
 # the last if any check failed.
@@ -32,7 +32,7 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
 own-checks-refuse: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses \
-	utilization-refuses read-latency-refuses idle-power-refuses
+	utilization-refuses read-latency-refuses idle-power-refuses grade-refuses
 
 # scan shift through every chain
 scan-shift: scan-shift-rake_branch scan-shift-rake_top
@@ -69,7 +69,8 @@ clock-trunks-rake_top:
 	LEVEL=rake_top DATABASE=$(DATABASE_rake_top) $(OWN_OPENROAD) scripts/clock_trunks.tcl 2>&1 | grep -v "$(OWN_NOISE)"
 
 clock-latency:
-	$(FLAT_VIEWS) $(OWN_STA) scripts/clock_latency.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+	$(FLAT_VIEWS) CORNER=fast $(OWN_STA) scripts/clock_latency.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+	$(FLAT_VIEWS) CORNER=slow $(OWN_STA) scripts/clock_latency.tcl 2>&1 | grep -v "$(OWN_NOISE)"
 
 # targets that sign-off does not measure
 utilization:
@@ -139,3 +140,18 @@ idle-power-refuses:
 	    tclsh scripts/idle_power.tcl > $(OWN)/refuse/idle_power.log 2>&1; then \
 	  echo "idle power passed clock gates that never close"; exit 1; fi
 	grep "^idle power FAIL: idle" $(OWN)/refuse/idle_power.log
+
+# A kit without its transition limit stops the grade set-up, and a requirement
+# looser than the kit comes out at the kit's figure.
+grade-refuses:
+	@mkdir -p $(OWN)/refuse
+	if GRADE_LIBS=tests/cases/grade_no_transition/stdcell.lib tclsh constraints/grade.tcl > $(OWN)/refuse/grade_libs.log 2>&1; then \
+	  echo "grade passed a kit Liberty without max_transition"; exit 1; fi
+	grep "^grade: no transition or fanout limit" $(OWN)/refuse/grade_libs.log
+	GRADE_OVERRIDE=tests/cases/grade_loose_transition/requirement.tcl tclsh constraints/grade.tcl > $(OWN)/refuse/grade_loose.log 2>&1
+	@line=$$(grep "^grade: max transition" $(OWN)/refuse/grade_loose.log) || { echo "grade printed no transition line"; exit 1; }; \
+	  echo "$$line"; \
+	  data=$$(echo "$$line" | sed -n 's/^grade: max transition data \([0-9.]*\) ns, .*(kit \([0-9.]*\) ns)$$/\1/p'); \
+	  kit=$$(echo "$$line" | sed -n 's/^grade: max transition data \([0-9.]*\) ns, .*(kit \([0-9.]*\) ns)$$/\2/p'); \
+	  if [ -z "$$data" ] || [ "$$data" != "$$(printf %.3f "$$kit")" ]; then \
+	    echo "grade kept a 3.0 ns requirement above the kit's $$kit ns"; exit 1; fi

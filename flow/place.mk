@@ -46,7 +46,7 @@ build/rake_branch/abstract/rake_branch.lef: build/rake_branch/abstract.hash
 
 # top
 build/rake_top/floorplan.hash: build/rake_top/synth.v build/rake_branch/abstract/rake_branch.lef FORCE
-	@$(STAMP) $@ build/rake_top/synth.v $(BRANCH_VIEWS) flow/rake_top/floorplan.tcl flow/scan/replace.tcl $(TOP_SETUP)
+	@$(STAMP) $@ build/rake_top/synth.v $(BRANCH_VIEWS) flow/rake_top/floorplan.tcl flow/scan/replace.tcl constraints/grade.tcl $(TOP_SETUP)
 
 build/rake_top/floorplan.odb: build/rake_top/floorplan.hash
 	@mkdir -p build/rake_top/logs

@@ -94,9 +94,16 @@ foreach port [get_ports *] {
     sym_* { lappend pins_east $name }
     ring_* { lappend pins_north $name }
     scan_* - test_mode { lappend pins_south $name }
+    clk_core {}
     default { lappend pins_west $name }
   }
 }
+# The clock pin is a trunk pin: on Metal5 at the trunk width, level with the
+# root gate's row, so that the trunk leaves it on a trunk layer.
+source constraints/grade.tcl
+set clock_y [expr {$spine_bottom + (floor($spine_rows / 2) + 0.5) * $row_height}]
+place_pin -pin_name clk_core -layer Metal5 -location [list 0 $clock_y] \
+  -pin_size [list 1.0 [lindex [dict get $grade_trunk Metal5] 0]] -force_to_die_boundary
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_bottom + 5.0}] [expr {$spine_top - 5.0}]] -pin_names $pins_west
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$spine_bottom + 5.0}] [expr {$spine_top - 5.0}]] -pin_names $pins_east
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$channel_left + 2.0}] [expr {$channel_right - 2.0}]] -pin_names $pins_north

@@ -1,0 +1,1 @@
+set grade_max_transition 3.0
