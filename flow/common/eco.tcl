@@ -130,6 +130,8 @@ if {[check_antennas]} {
   utl::warn FLW 83 "antenna violations remain after the ECO"
 }
 
+widen_trunk_tapers [level_trunk_nets] $stage_dir/reports/trunk_taper.def
+
 # Repair that takes a buffer out leaves its net without pins, and the SPEF
 # writer then gives it an empty connection list that no reader accepts.
 set empty 0

@@ -104,5 +104,7 @@ if {$stage eq "global"} {
       -droute_end_iter 64 -verbose 1
   }
   check_antennas
+  source constraints/grade.tcl
+  widen_trunk_tapers [level_trunk_nets] $stage_dir/reports/trunk_taper.def
   write_db $stage_dir/routed.odb
 }

@@ -200,11 +200,16 @@ proc spread_trunk_cells {nets} {
   utl::error FLW 66 "trunk cells could not be spread in 50 passes"
 }
 
-# Every trunk net gets its antenna diode ahead of routing, so that no antenna
+# Trunk nets get their antenna diodes ahead of routing, so that no antenna
 # repair touches a trunk net afterwards (a repaired net is routed again by
-# the signal router, below the trunk layers). The diode stands at least
+# the signal router, below the trunk layers). A net on a port gets one,
+# since the wire outside the level is unknown, and so does a net whose pins
+# span more than trunk_diode_span; the shorter nets stay far under the
+# cumulative ratio of 200 at the trunk width. The diode stands at least
 # trunk_gap from every pin of its net, in the row of the net's sinks, so that
 # it is reached through the trunk layers like any other pin.
+set trunk_diode_span 200.0
+
 proc trunk_diodes {nets} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set gap [expr {round($::trunk_gap * $dbu)}]
@@ -212,6 +217,14 @@ proc trunk_diodes {nets} {
   set count 0
   foreach net $nets {
     set pins [trunk_pins $net]
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {![llength [$net getBTerms]] && $span <= $::trunk_diode_span} {
+      utl::info FLW 74 [format "trunk net %s spans %.1f um and takes no diode" [$net getName] $span]
+      continue
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { lappend sinks $iterm }
@@ -262,4 +275,117 @@ proc hold_trunks {nets} {
       $inst setPlacementStatus FIRM
     }
   }
+}
+
+# The detailed router tapers a non-default-rule net to the default width for
+# the last 2 um into each pin, and this release has no switch to keep a net
+# at full width. The pins that the trunk meets on trunk layers are
+# trunk-wide (the partition's clk_core, the top's clock port), so each
+# tapered path on a trunk layer is written again at the rule's width. The
+# wires are read back from a DEF of the block, since the decoder gives no
+# patch rectangles to a script.
+proc widen_trunk_tapers {nets def} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set rule [$block findNonDefaultRule trunk]
+  set lowest [[$tech findLayer $::grade_trunk_from] getRoutingLevel]
+  write_def $def
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  set widened 0
+  foreach net $nets {
+    set name [$net getName]
+    if {![regexp -line -indices "^\\s*- [string map {[ \\[ ] \\] . \\.} $name] " $text start]} {
+      utl::error FLW 75 "trunk net $name is not in $def"
+    }
+    set end [string first ";" $text [lindex $start 0]]
+    set statement [string range $text [lindex $start 0] $end]
+    set routed [string first "+ ROUTED" $statement]
+    if {$routed < 0} continue
+    set tokens [regexp -all -inline {\S+} [string range $statement [expr {$routed + 8}] end-1]]
+    set paths {}
+    set path {}
+    set state layer
+    set x 0
+    set y 0
+    for {set i 0} {$i < [llength $tokens]} {incr i} {
+      set token [lindex $tokens $i]
+      if {$token eq "NEW"} {
+        lappend paths $path
+        set path {}
+        set state layer
+        continue
+      }
+      if {$token eq "+"} break
+      if {$state eq "layer"} {
+        set path [list [$tech findLayer $token] 0]
+        set state items
+        continue
+      }
+      switch -- $token {
+        TAPER { lset path 1 1 }
+        ( {
+          set close [lsearch -start $i $tokens )]
+          set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+          if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+          if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+          lappend path [list POINT $x $y {*}[lrange $values 2 end]]
+          set i $close
+        }
+        RECT {
+          set close [lsearch -start $i $tokens )]
+          lappend path [list RECT {*}[lrange $tokens [expr {$i + 2}] [expr {$close - 1}]]]
+          set i $close
+        }
+        default {
+          set via [$tech findVia $token]
+          if {$via ne "NULL"} {
+            lappend path [list TECH_VIA $via]
+          } else {
+            set via [$block findVia $token]
+            if {$via eq "NULL"} {
+              utl::error FLW 76 "trunk net $name: unknown routing token $token"
+            }
+            lappend path [list VIA $via]
+          }
+        }
+      }
+    }
+    lappend paths $path
+    set changed 0
+    foreach index [lsearch -all $paths *] {
+      lassign [lindex $paths $index] layer taper
+      set points [llength [lsearch -all -index 0 [lindex $paths $index] POINT]]
+      if {$taper && $points >= 2 && [$layer getRoutingLevel] >= $lowest && [$rule getLayerRule $layer] ne "NULL"} {
+        lset paths $index 1 0
+        incr changed
+      }
+    }
+    if {!$changed} continue
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+      lassign $path layer taper
+      set layer_rule [$rule getLayerRule $layer]
+      if {$taper || $layer_rule eq "NULL"} {
+        $encoder newPath $layer ROUTED
+      } else {
+        $encoder newPath $layer ROUTED $layer_rule
+      }
+      foreach item [lrange $path 2 end] {
+        switch [lindex $item 0] {
+          POINT { $encoder addPoint {*}[lrange $item 1 end] }
+          RECT { $encoder addRect {*}[lrange $item 1 4] }
+          TECH_VIA { $encoder addTechVia [lindex $item 1] }
+          VIA { $encoder addVia [lindex $item 1] }
+        }
+      }
+    }
+    $encoder end
+    utl::info FLW 77 "trunk net $name: $changed tapered paths widened to the rule"
+    incr widened $changed
+  }
+  file delete $def
+  return $widened
 }
