@@ -116,20 +116,21 @@ if {$slew_pins || $cap_pins || $timing_repair} {
 }
 
 # A round of diodes can send another net a longer way, so rounds go on until
-# the check is clean, three at most.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+# the check is clean, five at most. A net that is still over after a round
+# gets a larger margin in the next: with 30% throughout, one top net stayed
+# over through three rounds.
+for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   utl::info FLW 82 "ECO antenna round $round"
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {20 + 10 * $round}]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   release_trunk_wires
   detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
-if {[check_antennas]} {
+if {[check_antennas -verbose]} {
   utl::warn FLW 83 "antenna violations remain after the ECO"
 }
-
 widen_trunk_tapers [level_trunk_nets] $stage_dir/reports/trunk_taper.def
 
 # Repair that takes a buffer out leaves its net without pins, and the SPEF

@@ -92,11 +92,11 @@ if {$stage eq "global"} {
   # Long nets that the router changed can break the antenna rule again. The
   # fill leaves no room for diodes, so it is taken out around the repair.
   # A repair's own rerouting can break the rule on another net, so it is
-  # repeated, up to three rounds.
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  # repeated, up to five rounds, with a larger margin each round.
+  for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     utl::info FLW 70 "antenna repair after detailed routing, round $round"
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {10 + 10 * $round}]
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     release_trunk_wires
