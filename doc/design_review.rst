@@ -193,3 +193,61 @@ Second reading
        estimates nor output.
      - run latency (carrier rising with ``smp_first``, first symbol timed from
        the next block); runs core_reset and carrier_loss
+
+Closure
+-------
+
+The rows below change the plan after the first layouts and sign-off runs.
+Each names the record in runs/ that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The root gate and the partition gates were closed while the core reset
+       was asserted, so no register behind them saw a clock edge in reset,
+       and a simulation of the partitions from a random start never reset
+       them (runs/signoff_second.rst).
+     - medium
+     - Both gates are held open while the core reset is asserted and close
+       at the first rising edge after it, since the state is then idle
+       (:doc:`specification`, Resets). Idle is not reset, so idle power is
+       unchanged.
+     - gatesim at the top; four-state reset simulation
+   * - C2
+     - The tree builder put the partition's SRAMs on a macro tree of their
+       own, 0.3 to 0.5 ns ahead of the registers, and long-wire repair after
+       the tree buffered some branches only; the skew over both levels was
+       0.755 ns (runs/backend_second.rst).
+     - medium
+     - The SRAM clock pins are hung on leaf nets of the register tree, and
+       the tree builder buffers its own wires every 100 um. The partition
+       tree is about 2.3 ns, over the planned 2.0 ns, and the insertion
+       stays within 5.1 ns (runs/closure.rst).
+     - clock latency check (insertion and skew, flat)
+   * - C3
+     - Antenna repair after routing gave trunk nets diodes and sent them back
+       to the signal layers, trunk pins within one routing cell were joined
+       on Metal2 and Metal3, and the router narrowed the trunk into each
+       partition pin (runs/backend_second.rst).
+     - medium
+     - Diodes by design on every input port inside each level and on each
+       trunk net on a port or longer than 200 um; trunk buffers moved at
+       least 15 um apart; trunk nets and cells held from later repair; the
+       partition's ``clk_core`` pin and the top's clock pin at the trunk
+       width on a trunk layer; tapered trunk paths widened to the rule after
+       routing (runs/closure.rst).
+     - clock trunk report at both levels
+   * - C4
+     - Two builds of one commit differed from the tree stage on, since the
+       mirroring step broke ties by memory address (runs/closure.rst).
+     - low
+     - The mirroring runs in a session of its own on the database read
+       afresh, after placement and after the tree.
+     - stage databases of two clean-checkout builds compared

@@ -32,11 +32,12 @@ setup +0.185 ns against the recorded +0.021 ns); the top's levels check
 followed from that. The top's electrical failure is the stale row.
 
 The top's antenna failure is a real miss of that build, which the working
-build (runs/signoff_second.rst) does not have. The two builds part at the
-partition's ECO stage: on the same routed database (global routing and
-detailed routing gave the same figures in both) the extraction session gave
-a setup slack of 0.255 ns for 0.254 ns, the repairs then differed slightly,
-and so did every later stage. In the clone's top ECO the three antenna rounds
+build (runs/signoff_second.rst) does not have. This record first put the
+parting at the partition's ECO extraction (0.255 ns for 0.254 ns), taking
+the routed databases for equal from their figures. A later comparison of
+the databases themselves (runs/closure.rst) found them parted already at
+the tree stage, where the mirroring step broke ties by memory address;
+the extraction repeats exactly. In the clone's top ECO the three antenna rounds
 did not converge (two nets after the second, one after the third) and the
 stage warned (FLW-0083) and went on. The antenna rounds are therefore not
 robust, and builds at a fixed thread count do not repeat exactly from the
