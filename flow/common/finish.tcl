@@ -57,6 +57,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The routing obstructions over the top's channel served the router only,
+# and the layout carries none.
+foreach obstruction [$block getObstructions] {
+  utl::info FLW 50 "routing obstruction on [[[$obstruction getBBox] getTechLayer] getName] removed"
+  odb::dbObstruction_destroy $obstruction
+}
+
 # database, netlist and layout exchange
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_db $stage_dir/final.odb

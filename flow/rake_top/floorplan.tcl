@@ -170,5 +170,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The ring and scan ports enter through the channel and run about 950 um to
+# their buffers in the spine. On Metal2 such a run is joined to the buffer's
+# gate before any diode, so every antenna round after routing left three
+# of them over the ratio. Metal2 is closed over the channel, outside the
+# port margin, and the runs take Metal4. The grid is built first, since
+# its channel repair counts the obstruction as a blocked Metal2.
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+foreach {bottom top} [list $margin_y [expr {$spine_bottom - 5.0}] [expr {$spine_top + 5.0}] [expr {$die_height - $margin_y}]] {
+  odb::dbObstruction_create $block $metal2 [expr {round($channel_left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($channel_right * $dbu)}] [expr {round($top * $dbu)}]
+}
+
 file mkdir build/$design
 write_db build/$design/floorplan.odb
