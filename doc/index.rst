@@ -7,5 +7,7 @@ Goulburn-RAKE
    specification
    interface
    floorplan
+   grade
+   integration
    verification
    design_review

@@ -295,6 +295,12 @@ and the first cycle after it is the one that follows that edge. With
 scan shift cannot reset a domain. Both reset pins are held inactive in shift
 mode.
 
+The root gate and the four partition gates are held open while the core
+reset is asserted, so every register behind them sees clock edges in reset.
+They close at the first rising edge after the reset ends, because the state
+is then idle. Idle is not reset. The gates stay closed in idle, so the rule
+does not change the idle power.
+
 Register ring
 -------------
 

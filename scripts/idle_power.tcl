@@ -48,8 +48,8 @@ foreach level {rake_top rake_branch} {
     lappend netlists $work/$level.v
 }
 set stage [expr {[info exists ::env(SPEF_rake_top)] && $::env(SPEF_rake_top) ne "" ? "final" : "placed"}]
-set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
-if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v" 2>@1} message]} {
+source flow/common/kit.tcl
+if {[catch {exec yosys -q -p "read_liberty -ignore_miss_func $cell_lib(typ); write_verilog -noattr $work/cells.v" 2>@1} message]} {
     fail "cell models: $message"
 }
 if {[catch {exec verilator {*}$flags --trace-saif --trace-underscore --Mdir $work/netlist --top-module power_tb {*}$models $work/cells.v \
@@ -67,14 +67,15 @@ dict for {run plusargs} $runs {
 
     # Verilator counts the file's duration, and each bit's time at 0, from
     # time zero although tracing starts at the window, so both are moved to the
-    # window here. The bench's package is a second root that sta cannot read.
+    # window here. The bench's packages are further roots that sta cannot
+    # read, so every root but power_tb is left out.
     set from_ps [expr {round($from($run) * 1000)}]
     set input [open $work/$run.saif]
     set output [open $work/${run}_window.saif w]
     set skipping 0
     while {[gets $input line] >= 0} {
-        if {[regexp {^ \(INSTANCE rake_pkg} $line]} {
-            set skipping 1
+        if {[regexp {^ \(INSTANCE (\S+)} $line - root]} {
+            set skipping [expr {$root ne "power_tb"}]
         }
         if {$skipping} {
             set skipping [expr {$line ne " )"}]
@@ -91,29 +92,51 @@ dict for {run plusargs} $runs {
     close $output
 }
 
-# standard-cell power of each window
+# standard-cell power of each window at the targets' corner and at typical
+set corners {slow typ}
 dict for {run plusargs} $runs {
-    if {[catch {exec env SAIF=$work/${run}_window.saif RUN=$run REPORT=$work/$run.rpt sta -no_init -no_splash -exit scripts/power_report.tcl \
-            > $work/power_$run.log 2>@1}]} {
-        fail "power of the $run window failed, see $work/power_$run.log"
+    foreach corner $corners {
+        if {[catch {exec env SAIF=$work/${run}_window.saif RUN=$run CORNER=$corner REPORT=$work/$run.$corner.rpt \
+                sta -no_init -no_splash -exit scripts/power_report.tcl > $work/power_$run.$corner.log 2>@1}]} {
+            fail "power of the $run window at the $corner corner failed, see $work/power_$run.$corner.log"
+        }
+        set log [read_text $work/power_$run.$corner.log]
+        if {![regexp -line "^POWER $run $corner total (\\S+) macro (\\S+) pad (\\S+) W, (\\S+)% of pins annotated\$" $log \
+                - total macro pad annotated]} {
+            fail "no power figure in $work/power_$run.$corner.log"
+        }
+        if {$annotated < 95.0} {
+            fail "only $annotated% of the pins have activity from the $run run"
+        }
+        set cells($run,$corner) [expr {$total - $macro - $pad}]
+        lappend coverage $annotated
     }
-    set log [read_text $work/power_$run.log]
-    if {![regexp -line {^POWER \S+ total (\S+) macro (\S+) pad (\S+) W, (\S+)% of pins annotated$} $log - total macro pad annotated]} {
-        fail "no power figure in $work/power_$run.log"
-    }
-    if {$annotated < 95.0} {
-        fail "only $annotated% of the pins have activity from the $run run"
-    }
-    set cells($run) [expr {$total - $macro - $pad}]
-    lappend coverage $annotated
 }
-if {$cells(load) <= 0} {
-    fail "no standard-cell power in the workload window"
+foreach corner $corners {
+    if {$cells(load,$corner) <= 0} {
+        fail "no standard-cell power in the workload window at the $corner corner"
+    }
+    set ratio($corner) [expr {100.0 * $cells(idle,$corner) / $cells(load,$corner)}]
 }
 
-set ratio [expr {100.0 * $cells(idle) / $cells(load)}]
-set verdict [expr {$ratio > 15.0 ? "FAIL" : "PASS"}]
+# figures for the hand-off, then the verdict on the slow corner
+set condition {}
+foreach corner $corners {
+    if {![regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner_name($corner) - volts decimals minus degrees]} {
+        fail "no voltage and temperature in the corner name $corner_name($corner)"
+    }
+    dict set condition $corner [format "%s.%s V, %s%s C" $volts $decimals [expr {$minus eq "m" ? "-" : ""}] $degrees]
+}
 set data [expr {$stage eq "final" ? "final netlists with SPEF" : "placed netlists without parasitics or clock tree"}]
-puts [format "idle power %s: idle %.3f mW is %.1f%% of full load %.3f mW in standard cells (limit 15%%), typical corner, %s, %.1f%% of pins annotated" \
-    $verdict [expr {$cells(idle) * 1e3}] $ratio [expr {$cells(load) * 1e3}] $data [tcl::mathfunc::min {*}$coverage]]
+puts [format "idle power: with carrier, workload run, window %.1f to %.1f ns" $from(load) $to(load)]
+puts [format "idle power: without carrier, idle run, window %.1f to %.1f ns" $from(idle) $to(idle)]
+foreach corner $corners {
+    puts [format "idle power: %s corner (%s) standard cells %.3f mW with carrier, %.3f mW without, %.1f%%" \
+        [dict get {slow slow typ typical} $corner] [dict get $condition $corner] \
+        [expr {$cells(load,$corner) * 1e3}] [expr {$cells(idle,$corner) * 1e3}] $ratio($corner)]
+}
+set verdict [expr {$ratio(slow) > 15.0 ? "FAIL" : "PASS"}]
+puts [format "idle power %s: idle %.3f mW is %.1f%% of full load %.3f mW in standard cells (limit 15%%), slow corner (%s), typical %.1f%%, %s, %.1f%% of pins annotated" \
+    $verdict [expr {$cells(idle,slow) * 1e3}] $ratio(slow) [expr {$cells(load,slow) * 1e3}] [dict get $condition slow] \
+    $ratio(typ) $data [tcl::mathfunc::min {*}$coverage]]
 exit [expr {$verdict eq "FAIL"}]

@@ -3,7 +3,6 @@ proc fail {message} {
     exit 1
 }
 set ::env(MODE) func
-set ::env(CORNER) typ
 source scripts/flat_read.tcl
 
 if {![file exists $::env(SAIF)]} {
@@ -27,5 +26,5 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
     }
     set power($group) $total
 }
-puts [format "POWER %s total %.6g macro %.6g pad %.6g W, %.1f%% of pins annotated" $::env(RUN) $power(Total) $power(Macro) \
+puts [format "POWER %s %s total %.6g macro %.6g pad %.6g W, %.1f%% of pins annotated" $::env(RUN) $::env(CORNER) $power(Total) $power(Macro) \
     $power(Pad) [expr {100.0 * $annotated / ($annotated + $unannotated)}]]

@@ -1,0 +1,536 @@
+Integration
+===========
+
+``rake_top`` is placed in the modem top as one hard block. It contains the
+four ``rake_branch`` partitions, twelve SRAMs and the top's own cells, and it
+is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
+and the grade that it is timed with in :doc:`grade`.
+
+The layout figures in this manual come from the previous build, the final
+databases of the second pass (runs/backend_second.rst), made before commit
+2396aa3. The timing, IR and power figures come from the runs named beside
+them on that build. Every figure marked in the last column of a table, or
+named in `Figures to be replaced`_, will be regenerated from the build now
+in progress, which starts from commit 2396aa3.
+
+Outline
+-------
+
+The block is a rectangle with its origin at the lower-left corner, given
+as the size of the LEF abstract (``CLASS BLOCK``). All coordinates below are
+in this frame, with the block upright (R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - from
+   * - outline
+     - 2,848.32 x 2,037.42 um (5.803 mm2)
+     - previous build, ``rake_top.def``
+   * - partitions
+     - four, 1,389.12 x 926.10 um each, 2x2
+     - previous build
+   * - spine (top cells)
+     - y = 945.00 to 1,092.42 um, over the full width
+     - previous build
+   * - channel between the partition columns
+     - x = 1,409.28 to 1,439.04 um
+     - previous build
+   * - margins to the outline
+     - 20.16 um west and east, 18.90 um south and north
+     - ``flow/rake_top/floorplan.tcl``
+
+The outline follows from the partition size and the spine height, which the
+floorplan script computes from the synthesized netlist at each build (see
+:doc:`floorplan`). The sign-off limits hold the die to 5,820,000 um2 at most.
+
+Pins
+----
+
+The signal pins lie on the four edges by function. The floorplan script fixes
+the edge and the span of each group, and the pin placer sets the order and
+the exact positions inside the span at each build, so the modem top must take
+positions from the LEF of the build that it receives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - span in the previous build
+   * - west
+     - ``clk_core``, ``rst_n``, ``smp_valid``, ``smp_first``,
+       ``smp_carrier``, ``smp_b0_i`` to ``smp_b3_q``, ``phs_valid``,
+       ``phs_b0_step`` to ``phs_b3_step``
+     - 78
+     - Metal3 (``clk_core`` on Metal5 from commit 2bf29cf)
+     - y = 986.16 to 1,050.84 um
+   * - east
+     - ``sym_data``, ``sym_valid``, ``sym_ready``
+     - 18
+     - Metal3
+     - y = 1,011.36 to 1,025.64 um
+   * - north
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``
+     - 4
+     - Metal2
+     - x = 1,422.72 to 1,425.60 um
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - 42
+     - Metal2 (26) and Metal4 (16)
+     - x = 1,412.16 to 1,436.16 um
+
+.. list-table:: Spans allowed by the floorplan script
+   :header-rows: 1
+
+   * - edge
+     - span
+   * - west and east
+     - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
+       in the previous build)
+   * - north and south
+     - the channel between the partition columns less 2 um at each side
+       (x = 1,411.28 to 1,437.04 um in the previous build)
+
+Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
+Metal4, at least two tracks apart. In the previous build ``clk_core`` is at
+y = 986.16 um on the west edge, ``rst_n`` at y = 1,024.80 um and
+``ring_clk`` at x = 1,425.60 um on the north edge.
+
+From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
+itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
+the middle of the spine's rows where the root gate stands, so that the trunk
+leaves it on a trunk layer. With the previous spine this is y = 1,018.71 um.
+The modem top must bring its clock to this pin on Metal5.
+
+The samples enter on the west edge and the symbols leave on the east edge,
+next to the spine, so the modem top's front end belongs to the west of the
+block and its symbol sink to the east. The ring passes through the north
+edge and the scan ports through the south edge.
+
+Supplies
+--------
+
+The supply pins are horizontal TopMetal2 straps across the full width of the
+block. TopMetal2 is the top layer of the kit, so the block cannot be fed from
+above. The modem top joins the straps on TopMetal2 at the west and east
+edges, where each strap carries a pin shape 2 um long at the outline, and
+continues each strap on its own track into its grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - centres (y)
+     - from
+   * - ``VDD``
+     - 27
+     - 4.0 um
+     - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
+     - previous build
+   * - ``VSS``
+     - 26
+     - 4.0 um
+     - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
+     - previous build
+
+The straps alternate at 37.8 um. The floorplan script sets the width, the
+pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
+Every strap should be joined at both edges. Inside, TopMetal1 straps join
+the spine's rails and the partitions' TopMetal1 pins to the TopMetal2 straps,
+and a VDD and VSS pair runs the height of the block in the channel between
+the columns. The netlist with supply pins (``rake_top_power.v``) names the
+nets ``VDD`` and ``VSS``, and every cell, SRAM and partition is on one of
+them.
+
+IR drop
+~~~~~~~
+
+The static drop is limited to 3% of the supply on each rail, shared between
+the levels because their drops add. The block's plan gives 1.5% to the
+partition, from its TopMetal1 pins, and 1.5% to the top, from its TopMetal2
+pins. The sign-off runs analyse each level at 1.20 V with the power of its
+own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - partition, from its TopMetal1 pins
+     - 1.5%
+     - 0.09% (1.14 mV)
+     - 0.10% (1.21 mV)
+     - partition, second full sign-off run (its ir check)
+   * - top, from its TopMetal2 pins
+     - 1.5%
+     - 0.174% (2.09 mV)
+     - 0.193% (2.31 mV)
+     - top, second full sign-off run (runs/signoff_second.rst)
+   * - block, the two added
+     - 3%
+     - 0.27% (3.23 mV)
+     - 0.29% (3.52 mV)
+     - the two runs above
+
+Of the 3% on each rail, the block uses 0.27% of VDD and 0.29% of VSS, which
+leaves 2.73% (32.8 mV) and 2.71% (32.5 mV) for the modem top's grid from its
+supply to the block's TopMetal2 pins. The top's analysis feeds the straps
+over the whole length of their pin shapes, so the drop along a strap from
+the edge where the modem top joins it is not in the block's figure and
+belongs to the modem top's share. The figures come from the previous build
+and will be replaced with those of the rebuild's sign-off runs.
+
+Clocks
+------
+
+``clk_core`` (7.5 ns) and ``ring_clk`` (40 ns, asynchronous) enter on the
+west and north edges. Inside, ``clk_core`` runs along the spine to the root
+clock gate at the centre of the block and on through a gate at each
+partition's clock pin (:doc:`floorplan`).
+
+Reference for the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets in :doc:`interface` (3.0 ns input delay at the sample ports,
+3.4 ns at the symbol and phase ports, half the ring period at the ring ports)
+count from the mean clock arrival at the registers that serve the ports, not
+from the clock pin. That arrival, from the clock pin with the grade's
+derates, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``ring_clk``
+     - run
+   * - slow, 1.08 V, 125 C
+     - 2.731 ns
+     - 0.898 ns
+     - top, second full sign-off run
+   * - typical, 1.20 V, 25 C
+     - 1.749 ns
+     - 0.587 ns
+     - top, second full sign-off run
+   * - fast, 1.32 V, -40 C
+     - 1.179 ns
+     - 0.401 ns
+     - top, second full sign-off run
+
+The shift mode has the same arrivals. The same run gives a spread of
+0.057 ns of the port registers about the mean (``port_skew_ns``). The
+hand-off SDC of each mode notes these arrivals for every corner, with and
+without derates, and names the reference register, and each Liberty view
+notes its own corner's. Those views are written by ``make handoff`` and will
+carry the rebuild's figures.
+
+The modem top must clock the registers that drive the block's inputs and
+take its outputs at the block's mean arrival for the corner. Any difference
+between the two moves straight into the budgets. A modem register clocked
+earlier than the mean leaves more time on an input path and less on an
+output path, and the reverse holds for hold. In the modem top's clock tree
+the block's ``clk_core`` pin is therefore a sink whose insertion delay is
+this arrival, taken without derates as the Liberty header gives it. The
+Liberty views contain the propagated clock tree in their arcs from the clock
+pins, so timing at the modem top needs no further latency on those pins.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - value
+     - run
+   * - ``clk_core`` insertion, latest register, slow corner with derates
+     - 5.1 ns
+     - 3.124 ns
+     - ``make clock-latency``, second pass
+   * - ``clk_core`` skew over all registers of both levels
+     - 0.7 ns
+     - 0.755 ns (missed, see `Open items`_)
+     - ``make clock-latency``, second pass
+   * - ``ring_clk`` insertion and skew
+     - 5.1 ns, 0.7 ns
+     - 0.988 ns, 0.157 ns
+     - ``make clock-latency``, second pass
+
+The insertion delay is the latest arrival at any register inside the
+block. It bounds the block's own tree and is not a port reference. The modem
+top balances its port registers against the mean arrival above, because the
+port budgets count from it.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain, so a domain leaves reset at the second rising edge of
+its clock after its pin rises (:doc:`specification`, Resets).
+
+At power-up both pins are held low with both clocks running, and they may
+be released in either order. ``ring_rst_n`` must not be released within a
+frame, and ``ring_in`` must be held low until the ring domain has left reset,
+at the second rising edge of ``ring_clk`` after the release. Until the core
+has left reset, every ring frame addressed to the block is answered with the
+error status. The configuration registers are then written with the carrier
+low.
+
+While ``rst_n`` is asserted, the root clock gate and the four partition gates
+are held open, so every register behind them sees clock edges in reset.
+They close at the first rising edge of ``clk_core`` after the reset ends,
+because the state is then idle. With the carrier present they open again at
+the next edge, as the restart begins. A ``smp_first`` that comes fewer than
+280 cycles after the core reset ends is never accepted, and the front end
+must place the first block that it wants decoded at least 300 cycles after
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - the block
+     - the modem top must
+   * - ``rst_n``
+     - Datapath, symbol FIFO, register file and the core side of the bridge
+       go to their reset values. ``sym_valid`` and ``phs_valid`` are low.
+       The ring node answers every frame with the error status until it has
+       seen the core leave reset, and a write in flight is lost.
+     - Write the configuration again, since the registers hold their reset
+       values, and expect the restart when the carrier is present.
+   * - ``ring_rst_n``
+     - The ring node and the ring side of the bridge go to their reset values
+       and ``ring_out`` is low. The core keeps running with its
+       configuration. A write in flight completes entirely or not at all.
+     - Hold ``ring_in`` low until the ring domain has left reset, and read
+       back a register whose write was in flight.
+
+A ``rst_n`` pulse of one ``clk_core`` cycle is a complete core reset.
+
+Test mode
+---------
+
+``test_mode`` and ``scan_en`` are held low in the functional mode. For scan
+shift both are high, both reset pins are held high (inactive) and both
+clocks run at 20 MHz (50 ns), and the scan ports have half the shift period
+each way. ``test_mode`` is static. It opens every clock gate and passes each
+reset pin straight through its synchronizer, so a reset pin that fell during
+shift would reset its domain and lose the chains' contents.
+
+Every flop is a scan flop. Each chain stays in one clock domain, and no chain
+ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chains
+     - clock
+     - flops in each chain
+     - from
+   * - 4b to 4b+3, for ``u_branch0`` to ``u_branch3``
+     - 16
+     - ``clk_core``
+     - 949, 949, 949, 950
+     - partition ``scan_chains.txt``
+   * - 16, 17, 18
+     - 3
+     - ``clk_core``
+     - 432, 433, 433
+     - previous build, top ``scan_chains.txt``
+   * - 19
+     - 1
+     - ``ring_clk``
+     - 164
+     - previous build, top ``scan_chains.txt``
+
+The longest chain holds 950 flops, so a full load takes 950 shift cycles, or
+47.5 us at 20 MHz. The chain lengths follow the placement and are written at
+each build to ``build/<level>/scan_chains.txt``. The partition's chains of
+the clean-checkout build (runs/signoff_clean.rst) and of the current
+rebuild's placement have the same lengths. ``make scan-shift-rake_top``
+shifts a pattern through all 20 chains of the final netlists and passed on
+the previous build (doc/verification.rst, Own checks).
+
+Routing over the block
+----------------------
+
+The LEF abstract is written with ``write_abstract_lef
+-bloat_occupied_layers``, so every layer that the block uses is obstructed
+over the whole outline, Metal1 to TopMetal2. No modem-top wire may cross the
+block, and signals reach its pins from outside, on the pin's layer. The
+margins inside the outline hold no rows, and the block keeps its own cells
+clear of them. No further keep-out around the outline is required by the
+block, and the modem top's own spacing rules apply at the edge.
+
+Views
+-----
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/`` from the final databases, with the sign-off
+reports and the own checks beside them, and lists every file with its
+checksum in ``build/handoff/manifest.txt``. The views of the rebuild are not
+written yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``<level>.gds``
+     - layout
+   * - ``<level>.lef``
+     - abstract, pins and obstructions
+   * - ``<level>.v``
+     - netlist without supply pins
+   * - ``<level>_power.v``
+     - netlist with supply pins
+   * - ``<level>.spef``
+     - parasitics, one file read at every corner (the kit's extraction rules
+       hold one nominal model)
+   * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model, one a corner, with the propagated clock tree and
+       without derates
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints as the sign-off reads them, one a mode
+   * - ``signoff/<level>.report.json``, ``signoff/<level>.txt``
+     - sign-off report and verdicts
+   * - ``own_checks/``
+     - log and verdicts of ``make own-checks``
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - SRAMs
+     - cell delay, late and early
+     - net delay, late and early
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_125C``
+     - 1.113, 0.95
+     - 1.05, 0.95
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``typ_1p20V_25C``
+     - 1.113, 0.95
+     - 1.05, 0.95
+   * - fast
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_m55C`` (the nearest that the kit ships)
+     - 1.05, 0.95
+     - 1.05, 0.95
+
+The numbers in the Liberty views hold no derate, because
+``write_timing_model`` sets derates aside, so the modem top must time them
+with the derates of their corner (:doc:`grade`). Sign-off times setup and
+hold in both modes at the slow and fast corners with the extracted
+parasitics, and it times ``rake_top`` with the partitions' own views.
+
+Power
+-----
+
+The activity comes from the testbench's workload run (with carrier) and idle
+run (without carrier) on the final netlists with their SPEF, over the
+windows that the RTL runs print. ``make idle-power`` reports standard-cell
+power (total less SRAMs and pads) at the slow corner, where the target is
+stated, and at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - with carrier
+     - without carrier
+     - ratio
+   * - slow, 1.08 V, 125 C
+     - 222.855 mW
+     - 4.661 mW
+     - 2.1%
+   * - typical, 1.20 V, 25 C
+     - 273.065 mW
+     - 5.719 mW
+     - 2.1%
+
+The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
+from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
+corner. The slow corner takes less power than the typical one. Its
+standard-cell leakage in the idle window is 0.12 mW against 0.03 mW, which is
+small beside the internal and switching power that fall with the lower
+supply. The figures come from ``make idle-power`` on the previous build's
+final netlists of both levels, and will be replaced from the rebuild. The
+top's second full sign-off run gives 281.16 mW for the whole block, SRAMs
+included, with its own activity.
+
+Open items
+----------
+
+``rake_top`` is not signed off. Its second full sign-off run ends SIGNOFF
+OPEN, and signoff/pending holds three rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+     - effect on the modem top
+   * - gate-level simulation of the top (``rake_top:gatesim``, a ``tool:``
+       row)
+     - Runs from random starts fail inside the partition RTL copies that
+       the sign-off simulation runs within the top's netlist, while the
+       closed partition gates hold off the clock edges in reset. Every run
+       passes from the all-ones start, and the partition's own gate-level
+       simulation passes whole. ``make reset-x`` shows no unknown control
+       output after reset. Commit 2396aa3 holds the gates open in reset,
+       and the rebuild's sign-off run will show whether the row can be
+       removed.
+     - none known
+   * - clock trunk rule at the top (``clock_trunks``)
+     - 1 of 7 trunk nets meets Metal4 and above at double width and
+       spacing. ``clk_core`` runs 209 um on Metal3 after antenna diodes,
+       pins within one routing cell are joined on Metal2 and Metal3, and the
+       trunk narrows to 0.2 um for 2.2 um into each partition pin. The
+       partition meets the rule. Commits 2bf29cf and 3121515 put the clock
+       pin on Metal5 and widen tapered trunk paths after routing, and the
+       rebuild will show the effect.
+     - none on timing, which is met with these wires
+   * - skew (``clock_skew``)
+     - 0.755 ns over all registers against 0.7 ns, between a partition flop
+       and a partition SRAM clock pin about 0.6 ns earlier. Commit 2396aa3
+       hangs the SRAM clock pins on the register tree.
+     - none on the port budgets, which count from the mean arrival
+
+The README also lists that the ECO's antenna rounds do not always converge.
+A build from a clean checkout gave one net (``scan_in[7]``) over the antenna
+ratio that the working build does not have, so the hand-off views must come
+from a build whose own sign-off run passes antenna. Commit 3aa8c35 allows up
+to five antenna rounds, each with a larger margin.
+
+Figures to be replaced
+----------------------
+
+Every figure below comes from the previous build and is to be replaced from
+the rebuild:
+
+* outline, spine, channel, pin spans and pin positions, from the final DEF
+  of the top, including the ``clk_core`` pin on Metal5
+* supply strap count and centres, from the same DEF
+* IR drop of both levels, from the second full sign-off runs
+* mean clock arrival at each corner and the port-register spread, from the
+  top's second full sign-off run
+* insertion delay and skew, from ``make clock-latency``
+* chain lengths of the top, from ``build/rake_top/scan_chains.txt``
+* standard-cell power with and without carrier, from ``make idle-power``
