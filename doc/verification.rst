@@ -588,15 +588,18 @@ the top's SPEF and the partition's SPEF once for each of ``u_branch0`` to
      - Every segment is on a trunk layer of the grade set-up (Metal4 and up)
        at its trunk width, and the net's rule spacing is at least the trunk
        spacing. Below Metal4 only pin access is allowed, at most 2 um long
-       and touching a pin.
+       and touching a pin. The report lists each net's layers, its least
+       width and rule spacing on each trunk layer, and each pin stack that
+       it exempts.
      - ``clock_trunk_metal2``: a drawn trunk with a 30 um run on Metal2
    * - insertion delay and skew (``clock-latency``)
      - clock arrival at every register clock pin of both levels (SRAMs
        included), flat, slow corner with the derates, propagated clocks.
        Skew is the largest late arrival at one register less the early
        arrival at another, less the late-early spread of their common clock
-       path.
-     - insertion at most 5.1 ns from the clock pin, skew at most 0.7 ns
+       path. The fast corner without aging is reported beside it.
+     - insertion at most 5.1 ns from the clock pin, skew at most 0.7 ns,
+       both at the slow corner
      - ``clock_latency_derate``: late cell delays doubled. A netlist
        without a clock tree fails with "no clock tree".
    * - utilization (``utilization``)
@@ -616,9 +619,10 @@ the top's SPEF and the partition's SPEF once for each of ``u_branch0`` to
    * - idle power (``idle-power``)
      - the testbench's idle and workload runs on the netlists (Verilator,
        SAIF over the ``idle_`` and ``load_`` windows that the RTL runs print),
-       ``report_power`` at the typical corner. Standard-cell power is the
-       total less macros and pads.
-     - idle at most 15% of the workload
+       ``report_power`` at the slow corner (1.08 V, 125 C), where the targets
+       are stated, and at the typical corner beside it. Standard-cell power
+       is the total less macros and pads.
+     - idle at most 15% of the workload at the slow corner
      - ``idle_power_gates_open``: the enable of the root gate and the
        ``ctl_enable`` input of every partition tied high, so no gated clock
        stops in idle
