@@ -56,8 +56,37 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
+# An SRAM output drives its net through the macro's own fixed driver, which
+# repair does not buffer: one read net of 240 um came to 67.9 fF at
+# sign-off's slow extraction against the pin's 64 fF. Each SRAM output net
+# over the same share of its limit gets a buffer beside the SRAM.
+set channel [open $sram_lib(slow)]
+set sram_view [read $channel]
+close $channel
+if {![regexp {direction\s*:\s*output\s*;[^\}]*?max_capacitance\s*:\s*([0-9.]+)} $sram_view - sram_output_limit]} {
+  utl::error FLW 85 "no output capacitance limit in $sram_lib(slow)"
+}
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    utl::redirectStringBegin
+    report_net -digits 5 [get_full_name [sta::find_net [$net getName]]]
+    set text [utl::redirectStringEnd]
+    if {![regexp {Total capacitance: \S+-(\S+)} $text - load]} {
+      utl::error FLW 86 "no capacitance for net [$net getName]"
+    }
+    if {$load > $eco_share * $sram_output_limit} {
+      lappend sram_nets $net
+    }
+  }
+}
+utl::info FLW 87 [format "%d SRAM output nets over %d%% of %.3f pF" [llength $sram_nets] [expr {round(100 * $eco_share)}] $sram_output_limit]
+
 set timing_repair [expr {$setup_slack < $slack_margin || $hold_slack < $slack_margin}]
-if {$slew_pins || $cap_pins || $timing_repair} {
+if {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]} {
   # The slew margin covers the same 15%, and routes that run longer than
   # their guides.
   set before {}
@@ -74,7 +103,20 @@ if {$slew_pins || $cap_pins || $timing_repair} {
   # came out of the ECO at 1.31 ns.
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -global_routing
+  set index 0
+  foreach net $sram_nets {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -buffer_name sram_output$index -net_name sram_output_net$index
+    incr index
+  }
+
+  # Nets that the SRAM output buffers add have no global routes until the
+  # incremental routing ends, so their parasitics come from placement.
+  if {[llength $sram_nets]} {
+    estimate_parasitics -placement
+  } else {
+    estimate_parasitics -global_routing
+  }
   read_spef $stage_dir/reports/eco_input.spef
   repair_design -slew_margin 25 -cap_margin 20
   if {$timing_repair} {
