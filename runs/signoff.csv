@@ -5,18 +5,18 @@ rake_branch,bench_idle_to_ns,67961.2
 rake_branch,bench_latency_edges,1041
 rake_branch,bench_load_from_ns,31391.2
 rake_branch,bench_load_to_ns,115871
-rake_branch,cell_area_um2,494693
+rake_branch,cell_area_um2,501339
 rake_branch,core_area_um2,1.23675e+06
 rake_branch,die_area_um2,1.28646e+06
 rake_branch,excepted_endpoints,0
 rake_branch,exceptions,6
-rake_branch,hold_slack_ns,0.068209
+rake_branch,hold_slack_ns,0.03634
 rake_branch,period_ns,7.5
-rake_branch,power_mw,65.6337
-rake_branch,setup_slack_ns,0.184475
+rake_branch,power_mw,69.0346
+rake_branch,setup_slack_ns,0.221418
 rake_branch,synth_cells,26972
 rake_branch,timed_endpoints,15926
-rake_branch,wire_length_um,1.28972e+06
+rake_branch,wire_length_um,1.29255e+06
 rake_top,bench_cycles_per_chip,4
 rake_top,bench_idle_from_ns,37256.2
 rake_top,bench_idle_to_ns,67961.2
