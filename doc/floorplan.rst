@@ -136,9 +136,11 @@ Ports
 ~~~~~
 
 All 187 ports lie on the south edge on Metal2 and Metal4. ``clk_core`` is 20 um
-from the south-east corner, and the other ports fill the 180 um to its west.
-``u_branch_gate`` stands in the first row beside ``clk_core``. Signals route on
-Metal2 to Metal5.
+from the south-east corner, 0.4 um wide on Metal4 (the trunk width), and the
+other ports fill the 180 um to its west. ``u_branch_gate`` stands in the first
+row beside ``clk_core``. Signals route on Metal2 to Metal5. Every input port
+has an antenna diode inside the partition beside the cell that it drives,
+since the partition cannot know the length of the top's wire to its pin.
 
 Top
 ---
@@ -228,7 +230,13 @@ Ports
      - the channel between ``u_branch2`` and ``u_branch3``
 
 The 42 south ports fit the 29.76 um channel on two vertical layers (Metal2 and
-Metal4) at two tracks apart. Signals route on Metal2 to TopMetal1.
+Metal4) at two tracks apart. Signals route on Metal2 to TopMetal1, except over
+the channel, where Metal2 is closed for routing outside the port margins: the
+ring and scan nets run about 950 um from their ports to the spine, and on
+Metal2 such a run met its buffer's gate before any diode (runs/closure.rst).
+The obstruction is removed before the layout is written. ``clk_core`` is a
+0.4 um Metal5 pin on the west edge, level with the root gate's row, and
+every top input port has an antenna diode beside the cell that it drives.
 
 Power grid
 ~~~~~~~~~
@@ -269,14 +277,21 @@ rounds, the ECO stage) the trunk nets' wires are taken up and routed again
 from their guides: the router, run again, rewrote a net with a non-default
 rule without its trunk segment.
 
+Trunk nets are kept out of the antenna repair by design: a net on a port
+or longer than 200 um gets a diode at least 15 um from its pins before
+routing, reached through the trunk layers. The tree's buffers on trunk nets
+are moved at least 15 um from the root gate and from each other, and once
+routed alone the trunk nets and cells are held from repair and
+legalization. The router tapers every non-default-rule net to 0.2 um for the
+last 1.8 um into a pin, so the tapered trunk paths are written again at the
+rule's width after each routing run.
+
 Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 ``make clock-trunks-<level>`` accepts such a stretch only where it touches a
-pin and is at most 2 um long. The partition meets the rule; the top does not
-yet (runs/backend_second.rst): a trunk net that takes a diode in an antenna
-round gets new guides from the incremental global router on the signal
-layers, the router joins trunk pins that stand within one routing cell on
-Metal2 and Metal3, and it narrows the trunk to 0.2 um for the last 2.2 um
-into each partition pin.
+pin and is at most 2 um long, and lists each one that it exempts. The
+partition meets the rule. At the top 4 of 7 nets do, the two into the
+partitions among them; the router still joins the root gate and the buffers
+beside it on Metal3 for up to 16.5 um (runs/signoff_closure.rst).
 
 .. list-table::
    :header-rows: 1
@@ -298,13 +313,15 @@ into each partition pin.
 
 The insertion delay limit is 5.1 ns and the skew limit 0.7 ns at the slow
 corner with all derates. Of the skew, about 0.5 ns is taken by the derates
-over the 3.2 ns of clock path that an always-on register and a partition
-register do not share. The top's tree builder balances the always-on
-registers against the partition pins with the clock tree path that the
-partition views give (16 delay buffers in the second pass); no hand balancing
-is applied. The worst pair of the second pass lies inside the partitions,
-between a flop and an SRAM clock pin, which the partition's tree builder puts
-on a macro tree of its own (doc/verification.rst, Own checks).
+over the clock path that an always-on register and a partition register do
+not share. The top's tree builder balances the always-on registers against
+the partition pins with the clock tree path that the partition views give;
+no hand balancing is applied. In the partition the SRAM clock pins are taken
+off the net while the tree is built and hung on leaf nets of the register
+tree afterwards, and the tree builder buffers its own wires every 100 um, so
+the partition tree is about 2.3 ns, over the 2.0 ns above, with its
+registers within 0.16 ns of each other. The clean-checkout build gives an
+insertion delay of 3.468 ns and a skew of 0.676 ns (runs/signoff_closure.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

@@ -6,12 +6,11 @@ four ``rake_branch`` partitions, twelve SRAMs and the top's own cells, and it
 is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
-The layout figures in this manual come from the previous build, the final
-databases of the second pass (runs/backend_second.rst), made before commit
-2396aa3. The timing, IR and power figures come from the runs named beside
-them on that build. Every figure marked in the last column of a table, or
-named in `Figures to be replaced`_, will be regenerated from the build now
-in progress, which starts from commit 2396aa3.
+The figures in this manual name the build that they come from. The IR drop,
+clock latency and ``clk_core`` pin come from the clean-checkout build of
+commit e73804b (runs/signoff_closure.rst). The other layout figures come
+from the second pass's build (runs/backend_second.rst), made before commit
+2396aa3, and are listed in `Figures to be replaced`_.
 
 Outline
 -------
@@ -105,7 +104,8 @@ y = 986.16 um on the west edge, ``rst_n`` at y = 1,024.80 um and
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. With the previous spine this is y = 1,018.71 um.
+leaves it on a trunk layer. In the clean-checkout build of e73804b it spans
+x = 0 to 1.0 um and y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
 
 The samples enter on the west edge and the symbols leave on the east edge,
@@ -169,27 +169,27 @@ own run.
      - run
    * - partition, from its TopMetal1 pins
      - 1.5%
-     - 0.09% (1.14 mV)
-     - 0.10% (1.21 mV)
-     - partition, second full sign-off run (its ir check)
+     - 0.11% (1.32 mV)
+     - 0.12% (1.39 mV)
+     - partition sign-off run of the clean-checkout build (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.174% (2.09 mV)
-     - 0.193% (2.31 mV)
-     - top, second full sign-off run (runs/signoff_second.rst)
+     - 0.16% (1.91 mV)
+     - 0.19% (2.25 mV)
+     - top sign-off run of the clean-checkout build (ir)
    * - block, the two added
      - 3%
      - 0.27% (3.23 mV)
-     - 0.29% (3.52 mV)
+     - 0.30% (3.64 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.27% of VDD and 0.29% of VSS, which
-leaves 2.73% (32.8 mV) and 2.71% (32.5 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.27% of VDD and 0.30% of VSS, which
+leaves 2.73% (32.8 mV) and 2.70% (32.4 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
-belongs to the modem top's share. The figures come from the previous build
-and will be replaced with those of the rebuild's sign-off runs.
+belongs to the modem top's share. The figures come from the sign-off runs
+of the clean-checkout build of e73804b (runs/signoff_closure.rst).
 
 Clocks
 ------
@@ -257,16 +257,16 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.124 ns
-     - ``make clock-latency``, second pass
+     - 3.468 ns (1.527 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of e73804b
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.755 ns (missed, see `Open items`_)
-     - ``make clock-latency``, second pass
+     - 0.676 ns (0.283 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of e73804b
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 0.988 ns, 0.157 ns
-     - ``make clock-latency``, second pass
+     - 1.183 ns, 0.171 ns
+     - ``make clock-latency``, clean-checkout build of e73804b
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
@@ -478,8 +478,9 @@ included, with its own activity.
 Open items
 ----------
 
-``rake_top`` is not signed off. Its second full sign-off run ends SIGNOFF
-OPEN, and signoff/pending holds three rows:
+``rake_branch`` is signed off (SIGNOFF PASS, 28 passed, clean-checkout build
+of e73804b with ``signoff run --record``). ``rake_top`` is not signed off,
+and signoff/pending holds two rows:
 
 .. list-table::
    :header-rows: 1
@@ -487,50 +488,31 @@ OPEN, and signoff/pending holds three rows:
    * - item
      - state
      - effect on the modem top
-   * - gate-level simulation of the top (``rake_top:gatesim``, a ``tool:``
-       row)
-     - Runs from random starts fail inside the partition RTL copies that
-       the sign-off simulation runs within the top's netlist, while the
-       closed partition gates hold off the clock edges in reset. Every run
-       passes from the all-ones start, and the partition's own gate-level
-       simulation passes whole. ``make reset-x`` shows no unknown control
-       output after reset. Commit 2396aa3 holds the gates open in reset,
-       and the rebuild's sign-off run will show whether the row can be
-       removed.
-     - none known
+   * - data slews at the top (``rake_top:electrical``)
+     - 11 pins over the 0.9 ns limit at the slow extraction, worst 1.069 ns,
+       on nets that the ECO changed; the rest of the sign-off passes
+     - none on timing, which is met on these nets; the limit is the grade's
    * - clock trunk rule at the top (``clock_trunks``)
-     - 1 of 7 trunk nets meets Metal4 and above at double width and
-       spacing. ``clk_core`` runs 209 um on Metal3 after antenna diodes,
-       pins within one routing cell are joined on Metal2 and Metal3, and the
-       trunk narrows to 0.2 um for 2.2 um into each partition pin. The
-       partition meets the rule. Commits 2bf29cf and 3121515 put the clock
-       pin on Metal5 and widen tapered trunk paths after routing, and the
-       rebuild will show the effect.
+     - 4 of 7 trunk nets meet Metal4 and above at double width and spacing.
+       The others carry Metal3 runs of 2.6 to 16.5 um beside the root gate
+       and its buffers. The two nets into the partitions and the partition's
+       own trunk meet the rule at full width.
      - none on timing, which is met with these wires
-   * - skew (``clock_skew``)
-     - 0.755 ns over all registers against 0.7 ns, between a partition flop
-       and a partition SRAM clock pin about 0.6 ns earlier. Commit 2396aa3
-       hangs the SRAM clock pins on the register tree.
-     - none on the port budgets, which count from the mean arrival
 
-The README also lists that the ECO's antenna rounds do not always converge.
-A build from a clean checkout gave one net (``scan_in[7]``) over the antenna
-ratio that the working build does not have, so the hand-off views must come
-from a build whose own sign-off run passes antenna. Commit 3aa8c35 allows up
-to five antenna rounds, each with a larger margin.
+The skew over both levels passes with 24 ps to spare (0.676 ns), and the
+top's gate-level simulation passes from every start since the gates are
+held open in reset.
 
 Figures to be replaced
 ----------------------
 
-Every figure below comes from the previous build and is to be replaced from
-the rebuild:
+The figures below still come from the second pass's build and are to be
+replaced from the clean-checkout build of e73804b:
 
 * outline, spine, channel, pin spans and pin positions, from the final DEF
-  of the top, including the ``clk_core`` pin on Metal5
+  of the top (the ``clk_core`` pin above is already from that build)
 * supply strap count and centres, from the same DEF
-* IR drop of both levels, from the second full sign-off runs
 * mean clock arrival at each corner and the port-register spread, from the
-  top's second full sign-off run
-* insertion delay and skew, from ``make clock-latency``
+  hand-off views (``make handoff``)
 * chain lengths of the top, from ``build/rake_top/scan_chains.txt``
 * standard-cell power with and without carrier, from ``make idle-power``

@@ -647,9 +647,10 @@ the netlist runs repeat.
 Results
 ~~~~~~~
 
-The checks below were run by ``make own-checks`` on the final views of both
-levels from the second pass (runs/backend_second.rst). The figures of the
-first pass are in runs/signoff_first.rst.
+The checks below were run by ``make own-checks`` inside ``make signoff`` on
+a clean checkout of commit e73804b (runs/signoff_closure.rst). The figures
+of the earlier passes are in runs/signoff_second.rst and
+runs/signoff_first.rst.
 
 .. list-table::
    :header-rows: 1
@@ -671,44 +672,52 @@ first pass are in runs/signoff_first.rst.
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.254 ns (func, slow), 2.498 ns (func, fast), 1.383 ns
-       (shift, slow) and 5.168 ns (shift, fast). Hold slack is 0.138 ns at
-       the slow corner and 0.074 ns at the fast one in both modes.
+     - Setup slack is 0.275 ns (func, slow), 2.352 ns (func, fast), 1.155 ns
+       (shift, slow) and 5.051 ns (shift, fast). Hold slack is 0.089 ns at
+       the slow corner and 0.060 ns at the fast one in both modes.
    * - clock trunks, partition
      - PASS
-     - ``clk_core`` runs 12.4 um on Metal4 alone, from the pin straight onto
-       the ``u_branch_gate`` pin.
+     - ``clk_core`` runs on Metal4 and Metal5 at 0.4 um, from the pin onto the
+       ``u_branch_gate`` pin and to its diode.
    * - clock trunks, top
      - FAIL
-     - 1 of 7 trunk nets meets the rule. The nets into the partitions run on
-       Metal4 and Metal5 with the trunk rule, but ``clk_core`` has 209 um on
-       Metal3 after four diodes from an antenna round, one net into the
-       partitions 44 um on Metal3 after the ECO's antenna rounds, the nets
-       at the root gate up to 17.5 um on Metal2 and Metal3 between pins in one
-       routing cell, and the trunk narrows to 0.2 um for 2.2 um into each
-       partition pin (runs/backend_second.rst).
+     - 4 of 7 trunk nets meet the rule, the two into the partitions among
+       them. ``core_gated_clk`` has 16.52 and 5.96 um of Metal3,
+       ``clknet_0_core_gated_clk`` 2.60 um and ``clk_core`` 3.56 and 4.04 um,
+       beside the root gate and its buffers.
    * - insertion delay and skew
-     - FAIL
-     - Insertion delay is 3.124 ns and skew 0.755 ns, between a register of
-       ``u_branch0`` (late) and the clock pin of the SRAM ``u_buf1`` of
-       ``u_branch3`` (early): the partition's SRAMs sit on a macro tree of
-       their own, about 0.6 ns ahead of its latest flops. ``ring_clk`` has
-       0.988 ns and 0.157 ns.
+     - PASS
+     - Insertion delay is 3.468 ns and skew 0.676 ns, between a register of
+       ``u_branch3`` (late) and one of the symbol FIFO (early). At the fast
+       corner they are 1.527 ns and 0.283 ns. ``ring_clk`` has 1.183 ns and
+       0.171 ns.
    * - utilization
      - PASS
-     - 52.0% (49% once placed)
+     - 52.5%
    * - read to despreader
      - PASS
      - 11 cycles at most over 12 blocks, and the latency run passes with
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 5.72 mW against 273.07 mW, or 2.1%, in standard cells on
-       the final netlists of both levels with their SPEF, with every pin
-       annotated.
+     - Idle takes 4.88 mW against 234.10 mW, or 2.1%, in standard cells at
+       the slow corner (1.08 V, 125 C), and 6.00 mW against 287.10 mW, also
+       2.1%, at the typical corner, on the final netlists of both levels
+       with their SPEF, with every pin annotated.
 
-The idle power fails on its bad input, with 180.5 mW idle against 271.6 mW
-(66.4%) on the first pass's final netlists (``make own-checks-refuse`` was
-not run again on the second pass). Holding only the root gate open gave 6.6%,
-under the limit, because the partition gates still closed, so the bad input
-holds every clock gate open.
+``make own-checks-refuse`` was run on the last working build (before the
+clean-checkout build) and passed: every check failed on its bad input. The
+lines that it printed include:
+
+.. code-block:: text
+
+   scan shift FAIL: 19 of 20 chains wrong on the edited netlist of rake_top
+   reset X FAIL: 3 of 7396 cycles after reset with an unknown control output (rtl with lane_combiner.patch)
+   flat timing FAIL (func, slow): setup -4.476 ns, hold 0.024 ns
+   clk_core: Metal4 2.1 um, Metal2 30.2 um; 1 misses, first {30.20 um on Metal2}
+   clock latency FAIL: clk_core insertion 8.807 ns, skew 6.171 ns
+   utilization FAIL: partition 45.0%
+   read latency FAIL: ping-pong read of the newest word to chip 0 at the despreader input in 14 cycles at most
+   idle power FAIL: idle 157.206 mW is 66.7% of full load 235.741 mW in standard cells (limit 15%), slow corner (1.08 V, 125 C), typical 68.6%
+   grade: no transition or fanout limit found in tests/cases/grade_no_transition/stdcell.lib
+   grade: max transition data 2.507 ns, clock 0.450 ns (kit 2.5074 ns)

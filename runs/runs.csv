@@ -20,3 +20,7 @@ eco_second,rake_branch,ECO,0.254,,0.057,0,0,494693,30527,backend_second.rst
 signoff_second,rake_branch,sign-off,0.184,,0.068,0,0,494693,30527,signoff_second.rst
 grt_second,rake_top,global route,0.033,0.000,0.035,0,,206586,,backend_second.rst
 eco_second,rake_top,ECO,0.516,,0.040,0,0,207088,13092,backend_second.rst
+closure_working,rake_branch,ECO,0.274,,0.045,0,0,,,closure.rst
+closure_working,rake_top,ECO,0.412,,-0.041,0,0,,,closure.rst
+signoff_closure,rake_branch,sign-off,0.221,,0.036,0,0,501340,,signoff_closure.rst
+signoff_closure,rake_top,sign-off,0.215,,0.069,0,0,211940,,signoff_closure.rst

@@ -10,71 +10,89 @@ SG13G2 at 133.33 MHz for a 20-year aged grade, in two levels: `rake_branch`,
 a hardened partition with three 256x32 SRAMs, placed four times, and
 `rake_top`.
 
-![rake_branch routed](doc/images/rake_branch.png)
+![rake_top routed](doc/images/rake_top.png)
 
-The partition after routing (`make final-rake_branch`, picture by `make images-final`): the two ping-pong
-SRAMs along the north edge, the estimate SRAM turned in the north-west corner,
-the ports on the south edge at the east end.
+The top after routing (picture by `make images-final`): the four partitions
+in a 2x2 array, the spine of the top's own cells between the rows, and the
+plain channel between the columns through which the ring and scan ports
+enter. The partition alone is in doc/images/rake_branch.png.
 
 ## Targets
 
-Figures come from the runs named, on the final databases of both levels built
-by this commit's scripts (commit cca611c onwards; later commits change
-records, documents and pending rows only); the runs are recorded in
-[runs/](runs/) (runs/backend_second.rst, runs/signoff_second.rst), and the own
-checks in doc/verification.rst (Own checks). **`rake_branch` is signed off**
-(SIGNOFF PASS). `rake_top` is **not**: its full run is SIGNOFF OPEN (30 passed, gatesim
-open on a `tool:` row), and two own checks miss their targets; every miss
-stands in signoff/pending.
+Figures come from `make signoff` run in a clean checkout of commit e73804b
+with an empty `build/` and an empty HOME, followed by `signoff run --record`
+at both levels on the same build (runs/signoff_closure.rst). Later commits
+change records and documents only.
+
+**`rake_branch` is signed off**: SIGNOFF PASS, 28 passed, from `signoff run
+--record` on the clean-checkout build (`make signoff` itself failed only the
+record check, on the power figure that the deeper clock tree moved).
+`rake_top` is **not**: `signoff run --record` on the same build gives
+SIGNOFF OPEN, 28 passed, open on electrical (11 data slews, a row in
+signoff/pending). Of the own checks, the top's clock trunks miss their rule
+(4 of 7 nets); every other own check passes. Every open item stands in
+signoff/pending.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.184 ns, hold +0.068 ns (partition); +0.288 ns, +0.090 ns (top, partitions by their views) | full signoff runs, runs/signoff_second.rst |
-| flat timing across the hierarchy | no negative slack | setup +0.254 ns, hold +0.138 ns slow; hold +0.074 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met at both levels (electrical) | full signoff runs |
-| clock trunks | Metal4 and above, double width and spacing | partition met; **top missed**: 1 of 7 trunk nets clean, `clk_core` 209 um on Metal3 after antenna diodes, short Metal2/3 joins at the root gate, 0.2 um taper into each partition pin | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.124 ns | `make clock-latency` |
-| skew over all registers | 0.7 ns | **0.755 ns**, partition SRAM clock pins early | `make clock-latency` |
-| idle power | 15% of full load | 2.1% (5.72 mW against 273.07 mW, typical corner) | `make idle-power` |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.221 ns, hold +0.036 ns (partition); +0.215 ns, +0.069 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.275 ns, hold +0.089 ns slow; hold +0.060 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met in the partition; **top: 11 data pins up to 1.069 ns** | sign-off runs (electrical) |
+| clock trunks | Metal4 and above, double width and spacing | partition met; **top 4 of 7 nets**, Metal3 runs of 2.6 to 16.5 um beside the root gate and its buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
+| insertion delay | 5.1 ns | 3.468 ns (fast corner 1.527 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | 0.676 ns (fast corner 0.283 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | 2.1% (4.88 mW against 234.10 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level | passed at both levels | full signoff runs (ir) |
-| partition utilization | 52% | 52.0% after routing | `make utilization` |
-| cells per branch | about 17,000 | 23,004 after synthesis at 12 taps (buffers and ties aside), 30,527 placed | runs/synth_first.rst, runs/backend_second.rst |
-
-In the second full sign-off runs the testbench passes all ten runs at both
-levels, coverage is 99.5% of lines and 98.8% of branches in the partition and
-99.0% and 98.5% at the top, and the mutants check catches 28 of 30 drawn over
-all modules at both levels.
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.16%/0.19% top (VDD/VSS) | sign-off runs (ir) |
+| partition utilization | 52% | 52.5% after routing | `make utilization` |
+| die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,500 um2 and 5,803,200 um2 | sign-off runs (goals) |
+| cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off | runs/synth_first.rst, sign-off runs |
 
 ## What is open
 
-* The trunk rule is met in the partition and missed at the top, where trunk
-  nets that take a diode in an antenna round lose their Metal4 guides, pins
-  within one routing cell are joined on Metal2 and Metal3, and the router
-  narrows the trunk into each partition pin (runs/backend_second.rst).
-* The skew is 55 ps over its limit: the partition's SRAM clock pins sit on a
-  macro tree of their own, about 0.6 ns ahead of its latest flops.
-* The ECO's antenna rounds do not always converge. `make signoff` from a
-  clean checkout (runs/signoff_clean.rst) built a top with one net over the
-  antenna ratio (`scan_in[7]`, 263.59 against 200) that the working build does
-  not have: the builds part at the partition's ECO, whose extraction gave
-  0.255 ns for 0.254 ns on the same routed database, so builds at a fixed
-  thread count do not repeat exactly from that stage on.
-* Gate-level simulation of the top fails from random starts inside the
-  partition RTL copies that gatesim runs in the netlist (signoff/pending gives
-  the cause, a `tool:` row); every run passes from the all-ones start and the
-  partition's own gatesim passes whole. The four-state reset simulation
-  (`make reset-x reset-x-synth`, Icarus, RTL and synthesized netlists) stands
-  in for the reset behaviour that this leaves unjudged: no control output is
-  unknown after reset.
+* The top's electrical check fails on 11 data slews up to 1.069 ns at the
+  slow extraction. The ECO repairs slews on global-route estimates for the
+  nets that it changes, and those came out longer once routed. A second ECO
+  pass on the ECO's own extraction is the next step; a first try stopped on
+  global routes that no longer matched the antenna diodes
+  (runs/signoff_closure.rst).
+* The top's clock trunks meet the rule on 4 of 7 nets. The router joins the
+  root gate and the buffers beside it on Metal3 for up to 16.5 um although
+  their guides are on Metal4 and Metal5 outside the pin cells; three
+  attempts are recorded in runs/backend_second.rst and runs/closure.rst.
+* The skew passes with 24 ps to spare in the clean build; the last working
+  build, with an older partition, read 0.783 ns (runs/closure.rst).
+* The top's routing stage needed three antenna rounds (5, 2 and 1 nets) and
+  its ECO one (10 nets after its reroute), where one round was the aim; the
+  partition needed one. The channel's Metal2 closure removed the runs that
+  no round could mend.
+* Release 1.0 (`signoff run --release`, `make handoff` from the release
+  checkout) waits for the points above.
+
+## Hand-off
+
+`make handoff` builds, from the final databases, the views that the modem top
+needs for `rake_top` and `rake_branch` into `build/handoff/<level>/`: GDS,
+LEF abstract, netlists with and without supply pins, Liberty at the slow
+aged, typical and fast unaged corners (one session each), SPEF, SDC for the
+`func` and `shift` modes with the clock latency figures written in, the
+sign-off reports and the own checks' lines, and a manifest that names each
+file, its corner or mode and the commit. `make handoff-check` compares the
+ports of the LEF, the Liberty views and the netlists and the LEF size against
+the GDS outline. doc/integration.rst is written for the engineer who places
+`rake_top`, and doc/grade.rst gives the grade set-up's limits. Release 1.0 is
+not cut: it waits for SIGNOFF PASS at both levels from one clean checkout.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that declares it here. No sign-off run or own
-check called for an RTL change: timing is met at both levels and flat, and
-the misses above are physical. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen after the second pass. Two changes were made since, each
+for a failing check: the root gate and the partition gates are held open
+while the core reset is asserted (gate-level simulation of the top from
+random starts never reset the partitions), and the weight interpolator's
+hazard assertions are qualified by the reset (they judged random start
+values at the edge that applies the reset). The synthesized partition is
+unchanged by the second.
 
 ## Tools
 
@@ -106,7 +124,9 @@ Other targets:
 | `make final-rake_branch`, `make views-rake_branch`, `make final-rake_top` | clock tree, routing, ECO (`make eco-<level>`), GDS and hand-off views |
 | `make images-final` | pictures of the routed levels into doc/images |
 | `make own-checks` | the project's own checks (scan shift, four-state reset, flat timing, trunks, insertion and skew, utilization, read latency, idle power) |
-| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks (the partition's sign-off beside the top's layout, the own checks beside the top's sign-off) |
+| `make handoff` | the hand-off views of both levels into `build/handoff`, checked against each other (`make handoff-check`) |
+| `make own-checks-refuse`, `make handoff-check-refuses` | each own check on its bad input from tests/cases, which it must fail |
 | `make grade` | prints what the grade set-up derives from the kit |
 | `make cases` | regenerates the test vectors from the reference model |
 | `make images` | pictures of the placed levels |
