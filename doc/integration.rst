@@ -216,24 +216,23 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 2.731 ns
-     - 0.898 ns
-     - top, second full sign-off run
+     - 3.060 ns
+     - 1.064 ns
+     - ``make handoff``, clean-checkout build of e73804b
    * - typical, 1.20 V, 25 C
-     - 1.749 ns
-     - 0.587 ns
-     - top, second full sign-off run
+     - 1.988 ns
+     - 0.718 ns
+     - ``make handoff``, clean-checkout build of e73804b
    * - fast, 1.32 V, -40 C
-     - 1.179 ns
-     - 0.401 ns
-     - top, second full sign-off run
+     - 1.363 ns
+     - 0.512 ns
+     - ``make handoff``, clean-checkout build of e73804b
 
-The shift mode has the same arrivals. The same run gives a spread of
-0.057 ns of the port registers about the mean (``port_skew_ns``). The
-hand-off SDC of each mode notes these arrivals for every corner, with and
-without derates, and names the reference register, and each Liberty view
-notes its own corner's. Those views are written by ``make handoff`` and will
-carry the rebuild's figures.
+The shift mode has the same arrivals. The second pass's sign-off run gave a
+spread of 0.057 ns of the port registers about the mean (``port_skew_ns``).
+The hand-off SDC of each mode notes these arrivals for every corner, with
+and without derates, and names the reference register, and each Liberty view
+notes its own corner's (build/handoff/manifest.txt).
 
 The modem top must clock the registers that drive the block's inputs and
 take its outputs at the block's mean arrival for the corner. Any difference
@@ -512,7 +511,7 @@ replaced from the clean-checkout build of e73804b:
 * outline, spine, channel, pin spans and pin positions, from the final DEF
   of the top (the ``clk_core`` pin above is already from that build)
 * supply strap count and centres, from the same DEF
-* mean clock arrival at each corner and the port-register spread, from the
-  hand-off views (``make handoff``)
+* the port-register spread about the mean arrival, from the top's sign-off
+  run
 * chain lengths of the top, from ``build/rake_top/scan_chains.txt``
 * standard-cell power with and without carrier, from ``make idle-power``

@@ -124,3 +124,26 @@ builds that reached them, and ``grouted.odb`` and ``routed.odb`` in the two
 that reached those stages with the same scripts. The ECO and later stages
 were not compared, since the SRAM output step changed the ECO between those
 builds.
+
+Hand-off views
+--------------
+
+``make handoff`` ran on the same build after the record runs (5 minutes,
+3 threads). It wrote both levels' views into ``build/handoff`` and checked
+them against each other:
+
+.. code-block:: text
+
+   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 1389.12 x 926.1 um as the GDS outline; 0 antenna statements in the LEF
+   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 2848.32 x 2037.42 um as the GDS outline; 0 antenna statements in the LEF
+
+   level        mode   clock     corner derated  plain   reference register
+   rake_top     func   clk_core  slow   3.060    2.974   u_despreader.coded_q[6]_reg/CLK
+   rake_top     func   clk_core  typ    1.988    1.934   sum_i[0]_reg/CLK
+   rake_top     func   clk_core  fast   1.363    1.363   u_register_file.readback_state[0]_reg/CLK
+   rake_top     func   ring_clk  slow   1.064    1.037   ring_wdata[12]_reg/CLK
+
+The manifest names commit 6114290 as modified, since the record run had
+rewritten runs/signoff.csv in that checkout. The abstract writer gives no
+antenna data, so the LEF carries none. ``signoff run --release`` was not
+run: the top is not signed off, and release 1.0 waits for it.
