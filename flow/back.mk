@@ -52,10 +52,16 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
 	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
+# Two passes, each on the extraction of the database before it: nets that
+# the first pass routes again come out longer than their estimates.
 build/$(1)/eco.odb: build/$(1)/eco.hash
-	DESIGN=$(1) ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco_extract.log 2>&1 \
+	DESIGN=$(1) ECO_OUTPUT=eco1 ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco1_extract.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/eco1_extract.log; exit 1; }
+	DESIGN=$(1) ECO_OUTPUT=eco1 $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco1.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/eco1.log; exit 1; }
+	DESIGN=$(1) ECO_INPUT=eco1 ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco_extract.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/eco_extract.log; exit 1; }
-	DESIGN=$(1) $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco.log 2>&1 \
+	DESIGN=$(1) ECO_INPUT=eco1 $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/eco.log; exit 1; }
 
 build/$(1)/final.hash: build/$(1)/eco.odb FORCE

@@ -4,7 +4,12 @@
 # unchanged.
 source flow/$::env(DESIGN)/setup.tcl
 set stage_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
-read_db $stage_dir/routed.odb
+# The ECO runs in passes: the first reads the routed database, and a later
+# pass reads the one before it (ECO_INPUT, ECO_OUTPUT), since nets that a
+# pass routes again come out longer than their estimates.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "routed"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $stage_dir/$eco_input.odb
 set block [ord::get_db_block]
 define_corners {*}$corners
 foreach corner $corners {
@@ -34,10 +39,10 @@ set eco_share 0.85
 file mkdir $stage_dir/reports
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $stage_dir/reports/eco_input.spef
+  write_spef $stage_dir/reports/${eco_output}_input.spef
   exit
 }
-read_spef $stage_dir/reports/eco_input.spef
+read_spef $stage_dir/reports/${eco_output}_input.spef
 source flow/common/trunk.tcl
 hold_trunks [level_trunk_nets]
 set_max_transition [expr {$eco_share * $grade_data_transition}] [current_design]
@@ -111,13 +116,15 @@ if {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]} {
   }
 
   # Nets that the SRAM output buffers add have no global routes until the
-  # incremental routing ends, so their parasitics come from placement.
-  if {[llength $sram_nets]} {
+  # incremental routing ends, so their parasitics come from placement. A
+  # later pass does the same: the antenna rounds of the pass before it leave
+  # global routes that miss their diodes (RSZ-0074).
+  if {[llength $sram_nets] || $eco_input ne "routed"} {
     estimate_parasitics -placement
   } else {
     estimate_parasitics -global_routing
   }
-  read_spef $stage_dir/reports/eco_input.spef
+  read_spef $stage_dir/reports/${eco_output}_input.spef
   repair_design -slew_margin 25 -cap_margin 20
   if {$timing_repair} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -185,4 +192,4 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 84 "$empty nets without pins removed"
-write_db $stage_dir/eco.odb
+write_db $stage_dir/$eco_output.odb

@@ -176,10 +176,25 @@ foreach inst [$block getInsts] {
 # of them over the ratio. Metal2 is closed over the channel, outside the
 # port margin, and the runs take Metal4. The grid is built first, since
 # its channel repair counts the obstruction as a blocked Metal2.
+# The partition's abstract leaves its core margin open below Metal5, and a
+# second ECO pass routed two scan inputs 950 um up that margin on Metal2,
+# 5 um inside the partition's outline, where no antenna round could mend
+# them. The obstruction therefore covers the margins that face the channel.
 set metal2 [[ord::get_db_tech] findLayer Metal2]
+set branch_master [[$block findInst u_branch0] getMaster]
+set margin_open 0.0
+foreach box [$branch_master getObstructions] {
+  if {[$box getTechLayer] ne $metal2} continue
+  set margin_open [expr {max($margin_open, [$box xMin] / double($dbu), \
+    ([$branch_master getWidth] - [$box xMax]) / double($dbu))}]
+}
+if {$margin_open <= 0.0 || $margin_open > 50.0} {
+  utl::error FLW 33 [format "partition Metal2 obstruction leaves a margin of %.2f um" $margin_open]
+}
+utl::info FLW 34 [format "Metal2 closed over the channel and %.2f um of each partition's margin" $margin_open]
 foreach {bottom top} [list $margin_y [expr {$spine_bottom - 5.0}] [expr {$spine_top + 5.0}] [expr {$die_height - $margin_y}]] {
-  odb::dbObstruction_create $block $metal2 [expr {round($channel_left * $dbu)}] [expr {round($bottom * $dbu)}] \
-    [expr {round($channel_right * $dbu)}] [expr {round($top * $dbu)}]
+  odb::dbObstruction_create $block $metal2 [expr {round(($channel_left - $margin_open) * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round(($channel_right + $margin_open) * $dbu)}] [expr {round($top * $dbu)}]
 }
 
 file mkdir build/$design
