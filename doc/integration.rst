@@ -6,11 +6,13 @@ four ``rake_branch`` partitions, twelve SRAMs and the top's own cells, and it
 is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
-The figures in this manual name the build that they come from. The IR drop,
-clock latency and ``clk_core`` pin come from the clean-checkout build of
-commit e73804b (runs/signoff_closure.rst). The other layout figures come
-from the second pass's build (runs/backend_second.rst), made before commit
-2396aa3, and are listed in `Figures to be replaced`_.
+The figures in this manual name the build and the command that they come
+from. They are those of the clean-checkout build of commit e73804b
+(runs/signoff_closure.rst). ``make integration-figures`` prints the layout
+figures of the top from ``build/rake_top/final.odb`` and the chain report
+beside it, and reads another build's database when ``FINAL_DIR`` names that
+build's directory, so the figures below can be read again from the build
+that is handed off.
 
 Outline
 -------
@@ -27,19 +29,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - previous build, ``rake_top.def``
+     - ``make integration-figures``, clean-checkout build of e73804b
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - previous build
+     - ``make integration-figures``, clean-checkout build of e73804b
    * - spine (top cells)
-     - y = 945.00 to 1,092.42 um, over the full width
-     - previous build
+     - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
+       y = 948.78 to 1,088.64 um run over the full width and the first and
+       last only in the channel
+     - ``make integration-figures``, clean-checkout build of e73804b
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - previous build
+     - ``make integration-figures``, clean-checkout build of e73804b
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``flow/rake_top/floorplan.tcl``
+     - ``make integration-figures``, clean-checkout build of e73804b
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -60,14 +64,14 @@ positions from the LEF of the build that it receives.
      - ports
      - pins
      - layer
-     - span in the previous build
+     - span of the pin centres
    * - west
      - ``clk_core``, ``rst_n``, ``smp_valid``, ``smp_first``,
        ``smp_carrier``, ``smp_b0_i`` to ``smp_b3_q``, ``phs_valid``,
        ``phs_b0_step`` to ``phs_b3_step``
      - 78
-     - Metal3 (``clk_core`` on Metal5 from commit 2bf29cf)
-     - y = 986.16 to 1,050.84 um
+     - Metal3 (77) and Metal5 (``clk_core``)
+     - y = 987.00 to 1,050.84 um
    * - east
      - ``sym_data``, ``sym_valid``, ``sym_ready``
      - 18
@@ -84,6 +88,9 @@ positions from the LEF of the build that it receives.
      - Metal2 (26) and Metal4 (16)
      - x = 1,412.16 to 1,436.16 um
 
+The counts, layers and spans are those that ``make integration-figures``
+reads from the clean-checkout build of e73804b.
+
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
 
@@ -91,21 +98,22 @@ positions from the LEF of the build that it receives.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the previous build)
+       in the clean-checkout build of e73804b)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the previous build)
+       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of e73804b)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the previous build ``clk_core`` is at
-y = 986.16 um on the west edge, ``rst_n`` at y = 1,024.80 um and
-``ring_clk`` at x = 1,425.60 um on the north edge.
+Metal4, at least two tracks apart. In the clean-checkout build of e73804b
+(``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
+west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the clean-checkout build of e73804b it spans
-x = 0 to 1.0 um and y = 1,018.72 to 1,019.12 um.
+leaves it on a trunk layer. In the clean-checkout build of e73804b
+(``make integration-figures``) it spans x = 0 to 1.0 um and
+y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
 
 The samples enter on the west edge and the symbols leave on the east edge,
@@ -134,19 +142,20 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - previous build
+     - ``make integration-figures``, clean-checkout build of e73804b
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - previous build
+     - ``make integration-figures``, clean-checkout build of e73804b
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
-Every strap should be joined at both edges. Inside, TopMetal1 straps join
-the spine's rails and the partitions' TopMetal1 pins to the TopMetal2 straps,
-and a VDD and VSS pair runs the height of the block in the channel between
-the columns. The netlist with supply pins (``rake_top_power.v``) names the
+In the clean-checkout build every strap runs from the west edge to the east
+edge and carries a pin shape at both, and every strap should be joined at
+both edges. Inside, TopMetal1 straps join the spine's rails and the
+partitions' TopMetal1 pins to the TopMetal2 straps, and a VDD and VSS pair
+runs the height of the block in the channel between the columns. The netlist with supply pins (``rake_top_power.v``) names the
 nets ``VDD`` and ``VSS``, and every cell, SRAM and partition is on one of
 them.
 
@@ -228,9 +237,35 @@ derates, is:
      - 0.512 ns
      - ``make handoff``, clean-checkout build of e73804b
 
-The shift mode has the same arrivals. The second pass's sign-off run gave a
-spread of 0.057 ns of the port registers about the mean (``port_skew_ns``).
-The hand-off SDC of each mode notes these arrivals for every corner, with
+The shift mode has the same arrivals. In the top's sign-off run of the
+clean-checkout build of e73804b (``make signoff``, clocks check), the
+registers that serve the ports lie within the distances below of their mean
+arrival, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - slow
+     - typical
+     - fast
+     - sign-off limit, func
+   * - ``clk_core``
+     - 214
+     - 0.097 ns
+     - 0.052 ns
+     - 0.052 ns
+     - 0.5 ns
+   * - ``ring_clk``
+     - 4
+     - 0.017 ns
+     - 0.011 ns
+     - 0.007 ns
+     - 1.2 ns
+
+The slow corner's ``clk_core`` figure is the report's ``port_skew_ns``. The
+hand-off SDC of each mode notes these arrivals for every corner, with
 and without derates, and names the reference register, and each Liberty view
 notes its own corner's (build/handoff/manifest.txt).
 
@@ -348,12 +383,14 @@ ends on the first stage of a synchronizer.
      - 3
      - ``clk_core``
      - 432, 433, 433
-     - previous build, top ``scan_chains.txt``
+     - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
+       build of e73804b
    * - 19
      - 1
      - ``ring_clk``
      - 164
-     - previous build, top ``scan_chains.txt``
+     - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
+       build of e73804b
 
 The longest chain holds 950 flops, so a full load takes 950 shift cycles, or
 47.5 us at 20 MHz. The chain lengths follow the placement and are written at
@@ -361,7 +398,7 @@ each build to ``build/<level>/scan_chains.txt``. The partition's chains of
 the clean-checkout build (runs/signoff_clean.rst) and of the current
 rebuild's placement have the same lengths. ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the previous build (doc/verification.rst, Own checks).
+the clean-checkout build of e73804b (doc/verification.rst, Own checks).
 
 Routing over the block
 ----------------------
@@ -456,23 +493,23 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 222.855 mW
-     - 4.661 mW
+     - 234.096 mW
+     - 4.884 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 273.065 mW
-     - 5.719 mW
+     - 287.099 mW
+     - 5.996 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
 from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
 corner. The slow corner takes less power than the typical one. Its
-standard-cell leakage in the idle window is 0.12 mW against 0.03 mW, which is
+standard-cell leakage in the idle window is 0.13 mW against 0.03 mW, which is
 small beside the internal and switching power that fall with the lower
-supply. The figures come from ``make idle-power`` on the previous build's
-final netlists of both levels, and will be replaced from the rebuild. The
-top's second full sign-off run gives 281.16 mW for the whole block, SRAMs
-included, with its own activity.
+supply. The figures come from ``make idle-power`` on the final netlists of
+both levels, with their SPEF, in the clean-checkout build of e73804b. The
+top's sign-off run of the same build gives 295.21 mW for the whole block,
+SRAMs included, with its own activity.
 
 Open items
 ----------
@@ -501,17 +538,3 @@ and signoff/pending holds two rows:
 The skew over both levels passes with 24 ps to spare (0.676 ns), and the
 top's gate-level simulation passes from every start since the gates are
 held open in reset.
-
-Figures to be replaced
-----------------------
-
-The figures below still come from the second pass's build and are to be
-replaced from the clean-checkout build of e73804b:
-
-* outline, spine, channel, pin spans and pin positions, from the final DEF
-  of the top (the ``clk_core`` pin above is already from that build)
-* supply strap count and centres, from the same DEF
-* the port-register spread about the mean arrival, from the top's sign-off
-  run
-* chain lengths of the top, from ``build/rake_top/scan_chains.txt``
-* standard-cell power with and without carrier, from ``make idle-power``

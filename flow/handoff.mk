@@ -14,7 +14,7 @@ HANDOFF_OWN_LOG := $(abspath $(OWN_LOG))
 HANDOFF_INPUTS := $(HANDOFF_OWN_LOG)
 HANDOFF_FILES :=
 
-.PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-refuses
+.PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-refuses integration-figures
 
 handoff:
 	$(MAKE) --no-print-directory handoff-inputs
@@ -156,3 +156,7 @@ handoff-check-refuses: $(filter $(OUT)/rake_branch/%,$(HANDOFF_FILES))
 	  echo "handoff views passed an abstract without sts_saturated"; exit 1; fi
 	@echo "handoff views refused the abstract without sts_saturated, as it must:"
 	grep -E "sts_saturated|^handoff views FAIL" $(HANDOFF_WORK)/refused/check.log
+
+# layout figures of the top for the integration notes, printed only
+integration-figures: $(HANDOFF_FINAL)/rake_top/final.odb
+	LEVEL=rake_top DATABASE=$< $(HANDOFF_OPENROAD) scripts/integration_figures.tcl 2>&1 | grep -v "$(OWN_NOISE)"
