@@ -1,5 +1,6 @@
 BACK_THREADS := 8
 BACK_OPENROAD := openroad -exit -no_init -threads $(BACK_THREADS)
+ECO_PASSES := 3
 SETUP_rake_branch := $(BRANCH_SETUP)
 SETUP_rake_top := $(TOP_SETUP)
 SDC_rake_branch := $(BRANCH_SDC)
@@ -52,17 +53,20 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
 	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
-# Two passes, each on the extraction of the database before it: nets that
-# the first pass routes again come out longer than their estimates.
+# Three passes, each on the extraction of the database before it: nets
+# that a pass routes again come out longer than their estimates. A pass
+# whose input is inside every margin changes nothing. The last pass writes
+# eco.odb and logs eco_extract.log and eco.log (ECO_PASSES, above).
 build/$(1)/eco.odb: build/$(1)/eco.hash
-	DESIGN=$(1) ECO_OUTPUT=eco1 ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco1_extract.log 2>&1 \
-	  || { tail -30 build/$(1)/logs/eco1_extract.log; exit 1; }
-	DESIGN=$(1) ECO_OUTPUT=eco1 $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco1.log 2>&1 \
-	  || { tail -30 build/$(1)/logs/eco1.log; exit 1; }
-	DESIGN=$(1) ECO_INPUT=eco1 ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco_extract.log 2>&1 \
-	  || { tail -30 build/$(1)/logs/eco_extract.log; exit 1; }
-	DESIGN=$(1) ECO_INPUT=eco1 $(BACK_OPENROAD) flow/common/eco.tcl > build/$(1)/logs/eco.log 2>&1 \
-	  || { tail -30 build/$(1)/logs/eco.log; exit 1; }
+	input=routed; \
+	for pass in $$$$(seq 1 $(ECO_PASSES)); do \
+	  output=eco$$$$pass; [ $$$$pass -eq $(ECO_PASSES) ] && output=eco; \
+	  DESIGN=$(1) ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl \
+	    > build/$(1)/logs/$$$${output}_extract.log 2>&1 || { tail -30 build/$(1)/logs/$$$${output}_extract.log; exit 1; }; \
+	  DESIGN=$(1) ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $(BACK_OPENROAD) flow/common/eco.tcl \
+	    > build/$(1)/logs/$$$$output.log 2>&1 || { tail -30 build/$(1)/logs/$$$$output.log; exit 1; }; \
+	  input=$$$$output; \
+	done
 
 build/$(1)/final.hash: build/$(1)/eco.odb FORCE
 	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
