@@ -234,7 +234,13 @@ Metal4) at two tracks apart. Signals route on Metal2 to TopMetal1, except over
 the channel, where Metal2 is closed for routing outside the port margins: the
 ring and scan nets run about 950 um from their ports to the spine, and on
 Metal2 such a run met its buffer's gate before any diode (runs/closure.rst).
-The obstruction is removed before the layout is written. ``clk_core`` is a
+The obstruction also covers the 10.08 um of each partition's core margin that
+faces the channel, since the partition's abstract leaves that margin open
+below Metal5: a second ECO pass routed two scan inputs up it on Metal2 for
+950 um, and no antenna round mended them (runs/release.rst). The width is
+read from the abstract's Metal2 obstruction, and the floorplan stops with
+FLW-0033 where it finds none or more than 50 um. The obstruction is removed
+before the layout is written. ``clk_core`` is a
 0.4 um Metal5 pin on the west edge, level with the root gate's row, and
 every top input port has an antenna diode beside the cell that it drives.
 

@@ -69,7 +69,7 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	done
 
 build/$(1)/final.hash: build/$(1)/eco.odb FORCE
-	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
+	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl flow/common/pin_drops.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
 	  $$(GDS_LEF_$(1)) $$(GDS_IN_$(1))
 
 build/$(1)/final.gds: build/$(1)/final.hash

@@ -64,6 +64,11 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 
+# A trunk's drop onto a partition's pin lies on the pin's centre line, so
+# that the widened drop covers the pin and no more.
+source flow/common/pin_drops.tcl
+utl::info FLW 94 "[center_block_pin_drops $final_dir/pin_drops.def] trunk drops moved onto block pins"
+
 # database, netlist and layout exchange
 set fill_masters {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 write_db $stage_dir/final.odb
