@@ -251,3 +251,13 @@ Each names the record in runs/ that found it.
      - The mirroring runs in a session of its own on the database read
        afresh, after placement and after the tree.
      - stage databases of two clean-checkout builds compared
+   * - C5
+     - The widened trunk drop onto each partition's ``clk_core`` pin lay on a
+       Metal4 track 0.095 um off the pin's centre line and overhung the
+       0.4 um pin into the partition's obstruction: two Metal4 shorts at
+       sign-off (runs/release.rst).
+     - medium
+     - The finish stage moves a trunk drop onto a hardened block's pin, with
+       its via and the wire end above it, onto the pin's centre line before
+       the layout is written.
+     - routing check at the top; clock trunk report

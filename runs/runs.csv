@@ -24,3 +24,6 @@ closure_working,rake_branch,ECO,0.274,,0.045,0,0,,,closure.rst
 closure_working,rake_top,ECO,0.412,,-0.041,0,0,,,closure.rst
 signoff_closure,rake_branch,sign-off,0.221,,0.036,0,0,501340,,signoff_closure.rst
 signoff_closure,rake_top,sign-off,0.215,,0.069,0,0,211940,,signoff_closure.rst
+clean_2636db5,rake_branch,sign-off,0.221,,0.051,0,0,501360,,release.rst
+clean_2636db5,rake_top,sign-off,0.146,,0.064,0,2,212320,,release.rst
+skew_try,rake_top,ECO,0.567,,0.025,0,,,,release.rst

@@ -12,63 +12,61 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_top routed](doc/images/rake_top.png)
 
-The top after routing (picture by `make images-final`): the four partitions
+The top after routing (picture by `make images-final` on the release 1.0 build): the four partitions
 in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
+## Release 1.0
+
+Release 1.0 is commit 9907171. Its figures come from `make signoff` run in
+a clean checkout of that commit with an empty `build/` and an empty HOME,
+followed in the same checkout by `signoff run --release` at both levels and
+`make handoff` (runs/release.rst). Later commits change records and
+documents only.
+
+**Both levels are signed off**: SIGNOFF PASS for `rake_branch` (29 checks
+passed) and for `rake_top` (30) from `make signoff`, and again from
+`signoff run --release` at both levels. Two targets that the sign-off does
+not measure are still missed, both at the top and both found by the
+project's own checks: the skew over both levels (0.728 ns against 0.7 ns)
+and the clock trunk rule (3 of 7 top trunk nets). Every other own check
+passes. The open items are listed below and in signoff/pending.
+
 ## Targets
-
-Figures come from `make signoff` run in a clean checkout of commit e73804b
-with an empty `build/` and an empty HOME, followed by `signoff run --record`
-at both levels on the same build (runs/signoff_closure.rst). Later commits
-change records and documents only.
-
-**`rake_branch` is signed off**: SIGNOFF PASS, 28 passed, from `signoff run
---record` on the clean-checkout build (`make signoff` itself failed only the
-record check, on the power figure that the deeper clock tree moved).
-`rake_top` is **not**: `signoff run --record` on the same build gives
-SIGNOFF OPEN, 28 passed, open on electrical (11 data slews, a row in
-signoff/pending). Of the own checks, the top's clock trunks miss their rule
-(4 of 7 nets); every other own check passes. Every open item stands in
-signoff/pending.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.221 ns, hold +0.036 ns (partition); +0.215 ns, +0.069 ns (top, partitions by their views) | sign-off runs |
-| flat timing across the hierarchy | no negative slack | setup +0.275 ns, hold +0.089 ns slow; hold +0.060 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met in the partition; **top: 11 data pins up to 1.069 ns** | sign-off runs (electrical) |
-| clock trunks | Metal4 and above, double width and spacing | partition met; **top 4 of 7 nets**, Metal3 runs of 2.6 to 16.5 um beside the root gate and its buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.468 ns (fast corner 1.527 ns) | `make clock-latency` |
-| skew over all registers | 0.7 ns | 0.676 ns (fast corner 0.283 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | 2.1% (4.88 mW against 234.10 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.221 ns, hold +0.051 ns (partition); +0.146 ns, +0.064 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.275 ns, hold +0.090 ns slow; hold +0.060 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.887 ns (an antenna diode's pin), partition 0.547 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
+| clock trunks | Metal4 and above, double width and spacing | partition met; **top 3 of 7 nets**, Metal3 runs of up to 9.8 um beside the root gate and the tree's buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
+| insertion delay | 5.1 ns | 3.440 ns (fast corner 1.506 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | **0.728 ns** (fast corner 0.304 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | @IDLE@ | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.16%/0.19% top (VDD/VSS) | sign-off runs (ir) |
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.14% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 52.5% after routing | `make utilization` |
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,500 um2 and 5,803,200 um2 | sign-off runs (goals) |
 | cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off | runs/synth_first.rst, sign-off runs |
 
 ## What is open
 
-* The top's electrical check fails on 11 data slews up to 1.069 ns at the
-  slow extraction. The ECO repairs slews on global-route estimates for the
-  nets that it changes, and those came out longer once routed. A second ECO
-  pass on the ECO's own extraction is the next step; a first try stopped on
-  global routes that no longer matched the antenna diodes
-  (runs/signoff_closure.rst).
-* The top's clock trunks meet the rule on 4 of 7 nets. The router joins the
-  root gate and the buffers beside it on Metal3 for up to 16.5 um although
+* The skew over both levels is 0.728 ns, over the 0.7 ns limit, between a
+  late register of a partition and an early one of the top's symbol FIFO.
+  The top's placement moved with the partition's views, and its registers
+  now arrive up to 0.08 ns earlier than in the build before. One planned
+  delay ahead of the roots of the top's two register trees was tried on a
+  copy of the build (runs/release.rst, 0.674 ns, but two antenna nets were left after its ECO); it is not in the flow.
+* The top's clock trunks meet the rule on 3 of 7 nets. The router joins the
+  root gate and the tree's buffers on Metal3 beside their pins although
   their guides are on Metal4 and Metal5 outside the pin cells; three
   attempts are recorded in runs/backend_second.rst and runs/closure.rst.
-* The skew passes with 24 ps to spare in the clean build; the last working
-  build, with an older partition, read 0.783 ns (runs/closure.rst).
-* The top's routing stage needed three antenna rounds (5, 2 and 1 nets) and
-  its ECO one (10 nets after its reroute), where one round was the aim; the
-  partition needed one. The channel's Metal2 closure removed the runs that
-  no round could mend.
-* Release 1.0 (`signoff run --release`, `make handoff` from the release
-  checkout) waits for the points above.
+* The first ECO pass estimates the nets that it changes from global routes
+  and left a slew and a clock-crossing path that the second pass, which
+  estimates them from placement, repaired (runs/release.rst). The flow
+  runs three passes.
 
 ## Hand-off
 
@@ -81,8 +79,7 @@ sign-off reports and the own checks' lines, and a manifest that names each
 file, its corner or mode and the commit. `make handoff-check` compares the
 ports of the LEF, the Liberty views and the netlists and the LEF size against
 the GDS outline. doc/integration.rst is written for the engineer who places
-`rake_top`, and doc/grade.rst gives the grade set-up's limits. Release 1.0 is
-not cut: it waits for SIGNOFF PASS at both levels from one clean checkout.
+`rake_top`, and doc/grade.rst gives the grade set-up's limits.
 
 ## RTL freeze
 
