@@ -295,9 +295,10 @@ rule's width after each routing run.
 Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 ``make clock-trunks-<level>`` accepts such a stretch only where it touches a
 pin and is at most 2 um long, and lists each one that it exempts. The
-partition meets the rule. At the top 4 of 7 nets do, the two into the
-partitions among them; the router still joins the root gate and the buffers
-beside it on Metal3 for up to 16.5 um (runs/signoff_closure.rst).
+partition meets the rule. At the top 3 of 7 nets do; the router still joins
+the root gate and the buffers beside it on Metal3 for up to 9.8 um, and the
+net into ``u_branch2`` and ``u_branch3`` in short pieces beside its buffer
+(runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +327,10 @@ no hand balancing is applied. In the partition the SRAM clock pins are taken
 off the net while the tree is built and hung on leaf nets of the register
 tree afterwards, and the tree builder buffers its own wires every 100 um, so
 the partition tree is about 2.3 ns, over the 2.0 ns above, with its
-registers within 0.16 ns of each other. The clean-checkout build gives an
-insertion delay of 3.468 ns and a skew of 0.676 ns (runs/signoff_closure.rst).
+registers within 0.16 ns of each other. The clean-checkout build of release
+1.0 gives an insertion delay of 3.440 ns and a skew of 0.728 ns, over the
+0.7 ns limit, since the top's registers arrive up to 0.08 ns earlier than in
+the build before (runs/release.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

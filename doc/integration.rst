@@ -7,10 +7,11 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the clean-checkout build of commit e73804b
-(runs/signoff_closure.rst). ``make integration-figures`` prints the layout
-figures of the top from ``build/rake_top/final.odb`` and the chain report
-beside it, and reads another build's database when ``FINAL_DIR`` names that
+from. They are those of the clean-checkout build of commit 9907171, release
+1.0 (runs/release.rst).
+``make integration-figures`` prints the layout figures of the top from
+``build/rake_top/final.odb`` and the chain report beside it, and reads
+another build's database when ``FINAL_DIR`` names that
 build's directory, so the figures below can be read again from the build
 that is handed off.
 
@@ -29,21 +30,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -89,7 +90,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the clean-checkout build of e73804b.
+reads from the clean-checkout build of 9907171.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -98,20 +99,20 @@ reads from the clean-checkout build of e73804b.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the clean-checkout build of e73804b)
+       in the clean-checkout build of 9907171)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of e73804b)
+       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of 9907171)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the clean-checkout build of e73804b
+Metal4, at least two tracks apart. In the clean-checkout build of 9907171
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the clean-checkout build of e73804b
+leaves it on a trunk layer. In the clean-checkout build of 9907171
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -142,12 +143,12 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, clean-checkout build of e73804b
+     - ``make integration-figures``, clean-checkout build of 9907171
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
@@ -183,22 +184,22 @@ own run.
      - partition sign-off run of the clean-checkout build (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.16% (1.91 mV)
-     - 0.19% (2.25 mV)
+     - 0.17% (2.00 mV)
+     - 0.14% (1.70 mV)
      - top sign-off run of the clean-checkout build (ir)
    * - block, the two added
      - 3%
-     - 0.27% (3.23 mV)
-     - 0.30% (3.64 mV)
+     - 0.28% (3.32 mV)
+     - 0.26% (3.09 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.27% of VDD and 0.30% of VSS, which
-leaves 2.73% (32.8 mV) and 2.70% (32.4 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.28% of VDD and 0.26% of VSS, which
+leaves 2.72% (32.7 mV) and 2.74% (32.9 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the clean-checkout build of e73804b (runs/signoff_closure.rst).
+of the clean-checkout build of 9907171.
 
 Clocks
 ------
@@ -225,20 +226,20 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 3.060 ns
-     - 1.064 ns
-     - ``make handoff``, clean-checkout build of e73804b
+     - 3.015 ns
+     - 1.043 ns
+     - ``make handoff``, clean-checkout build of 9907171
    * - typical, 1.20 V, 25 C
-     - 1.988 ns
-     - 0.718 ns
-     - ``make handoff``, clean-checkout build of e73804b
+     - 1.956 ns
+     - 0.697 ns
+     - ``make handoff``, clean-checkout build of 9907171
    * - fast, 1.32 V, -40 C
-     - 1.363 ns
-     - 0.512 ns
-     - ``make handoff``, clean-checkout build of e73804b
+     - 1.339 ns
+     - 0.494 ns
+     - ``make handoff``, clean-checkout build of 9907171
 
 The shift mode has the same arrivals. In the top's sign-off run of the
-clean-checkout build of e73804b (``make signoff``, clocks check), the
+clean-checkout build of 9907171 (``make signoff``, clocks check), the
 registers that serve the ports lie within the distances below of their mean
 arrival, in both modes.
 
@@ -252,16 +253,16 @@ arrival, in both modes.
      - fast
      - sign-off limit, func
    * - ``clk_core``
-     - 214
-     - 0.097 ns
-     - 0.052 ns
-     - 0.052 ns
+     - 215
+     - 0.090 ns
+     - 0.076 ns
+     - 0.064 ns
      - 0.5 ns
    * - ``ring_clk``
      - 4
-     - 0.017 ns
+     - 0.018 ns
      - 0.011 ns
-     - 0.007 ns
+     - 0.006 ns
      - 1.2 ns
 
 The slow corner's ``clk_core`` figure is the report's ``port_skew_ns``. The
@@ -291,21 +292,22 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.468 ns (1.527 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of e73804b
+     - 3.440 ns (1.506 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of 9907171
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.676 ns (0.283 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of e73804b
+     - 0.728 ns (0.304 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of 9907171
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.183 ns, 0.171 ns
-     - ``make clock-latency``, clean-checkout build of e73804b
+     - 1.152 ns, 0.158 ns
+     - ``make clock-latency``, clean-checkout build of 9907171
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
 top balances its port registers against the mean arrival above, because the
-port budgets count from it.
+port budgets count from it. The ``clk_core`` skew is over its limit in this
+build (see Open items).
 
 Resets
 ------
@@ -384,13 +386,13 @@ ends on the first stage of a synchronizer.
      - ``clk_core``
      - 432, 433, 433
      - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of e73804b
+       build of 9907171
    * - 19
      - 1
      - ``ring_clk``
      - 164
      - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of e73804b
+       build of 9907171
 
 The longest chain holds 950 flops, so a full load takes 950 shift cycles, or
 47.5 us at 20 MHz. The chain lengths follow the placement and are written at
@@ -398,7 +400,7 @@ each build to ``build/<level>/scan_chains.txt``. The partition's chains of
 the clean-checkout build (runs/signoff_clean.rst) and of the current
 rebuild's placement have the same lengths. ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the clean-checkout build of e73804b (doc/verification.rst, Own checks).
+the clean-checkout build of 9907171 (:doc:`verification`, Own checks).
 
 Routing over the block
 ----------------------
@@ -417,8 +419,8 @@ Views
 ``make handoff`` writes the views of each level into
 ``build/handoff/<level>/`` from the final databases, with the sign-off
 reports and the own checks beside them, and lists every file with its
-checksum in ``build/handoff/manifest.txt``. The views of the rebuild are not
-written yet.
+checksum in ``build/handoff/manifest.txt``. In the clean-checkout build of
+9907171 the views of both levels pass the view comparison.
 
 .. list-table::
    :header-rows: 1
@@ -493,12 +495,12 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 234.096 mW
-     - 4.884 mW
+     - 234.151 mW
+     - 4.860 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.099 mW
-     - 5.996 mW
+     - 287.170 mW
+     - 5.966 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
@@ -507,16 +509,20 @@ corner. The slow corner takes less power than the typical one. Its
 standard-cell leakage in the idle window is 0.13 mW against 0.03 mW, which is
 small beside the internal and switching power that fall with the lower
 supply. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the clean-checkout build of e73804b. The
-top's sign-off run of the same build gives 295.21 mW for the whole block,
+both levels, with their SPEF, in the clean-checkout build of 9907171. The
+top's sign-off run of the same build gives 295.24 mW for the whole block,
 SRAMs included, with its own activity.
 
 Open items
 ----------
 
-``rake_branch`` is signed off (SIGNOFF PASS, 28 passed, clean-checkout build
-of e73804b with ``signoff run --record``). ``rake_top`` is not signed off,
-and signoff/pending holds two rows:
+Both levels are signed off in the clean-checkout build of 9907171, release
+1.0: ``rake_branch`` gives SIGNOFF PASS with 29 checks passed and
+``rake_top`` with 30, routing, electrical, DRC and LVS among them, from
+``make signoff`` and again from ``signoff run --release``. Two targets that
+the sign-off does not measure are missed at the top, as two of the
+project's own checks of the same build show; signoff/pending holds a row
+for each.
 
 .. list-table::
    :header-rows: 1
@@ -524,17 +530,26 @@ and signoff/pending holds two rows:
    * - item
      - state
      - effect on the modem top
-   * - data slews at the top (``rake_top:electrical``)
-     - 11 pins over the 0.9 ns limit at the slow extraction, worst 1.069 ns,
-       on nets that the ECO changed; the rest of the sign-off passes
-     - none on timing, which is met on these nets; the limit is the grade's
-   * - clock trunk rule at the top (``clock_trunks``)
-     - 4 of 7 trunk nets meet Metal4 and above at double width and spacing.
-       The others carry Metal3 runs of 2.6 to 16.5 um beside the root gate
-       and its buffers. The two nets into the partitions and the partition's
-       own trunk meet the rule at full width.
+   * - clock trunk rule at the top (``make clock-trunks-rake_top``,
+       ``clock_trunks``)
+     - 3 of 7 trunk nets meet Metal4 and above at double width and spacing.
+       The other four carry 13 short runs on Metal2 and Metal3, up to
+       9.80 um, outside the pin access that the rule allows. They are
+       ``core_gated_clk``, ``clknet_0_core_gated_clk``,
+       ``clknet_1_0__leaf_clk_core`` and ``clknet_1_0__leaf_core_gated_clk``,
+       the net into ``u_branch2`` and ``u_branch3``. The net into
+       ``u_branch0`` and ``u_branch1`` and the partition's own trunk meet the
+       rule at full width.
      - none on timing, which is met with these wires
+   * - ``clk_core`` skew over both levels (``make clock-latency``,
+       ``clock_skew``)
+     - 0.728 ns at the slow corner with derates, against the specification's
+       0.7 ns, between ``u_branch2/g_lane[0].u_lane.partial_i[7]_reg``
+       (3.440 ns) and ``u_symbol_fifo.read_pointer[0]_reg`` (2.713 ns). The
+       fast corner reads 0.304 ns.
+     - none on timing. Setup and hold are met at both levels and in the flat
+       timing of the final netlists, and the port registers lie within
+       0.090 ns of their mean arrival.
 
-The skew over both levels passes with 24 ps to spare (0.676 ns), and the
-top's gate-level simulation passes from every start since the gates are
-held open in reset.
+The top's gate-level simulation passes from every start, since the gates
+are held open in reset.

@@ -274,4 +274,58 @@ Own checks
 
 .. code-block:: text
 
-@OWN@
+   scan shift PASS: 4 of 4 chains on the final netlist of rake_branch, longest 950 flops
+   scan shift PASS: 20 of 20 chains on the final netlist of rake_top, longest 950 flops
+   reset X PASS: no unknown control output in 7396 cycles after reset, 1024 partial sums, 128 symbols (rtl)
+   reset X PASS: no unknown control output in 7396 cycles after reset, 1024 partial sums, 128 symbols (synth)
+   flat timing PASS (func, slow): setup 0.275 ns, hold 0.090 ns
+   flat timing PASS (func, fast): setup 2.352 ns, hold 0.060 ns
+   flat timing PASS (shift, slow): setup 0.590 ns, hold 0.090 ns
+   flat timing PASS (shift, fast): setup 4.848 ns, hold 0.060 ns
+   clock trunks PASS (rake_branch): 1 of 1 trunk nets
+   clock trunks FAIL (rake_top): 3 of 7 trunk nets
+   clock latency at the fast corner: clk_core insertion 1.506 ns, skew 0.304 ns (not judged)
+   clock latency FAIL: clk_core insertion 3.440 ns, skew 0.728 ns; ring_clk insertion 1.152 ns, skew 0.158 ns
+   utilization PASS: partition 52.5% (cells 501355 um2, SRAMs 148465 um2, core 1236746 um2)
+   read latency PASS: 11 cycles at most over 12 blocks (limit 13); port to port 1041 edges
+   idle power: slow corner (1.08 V, 125 C) standard cells 234.151 mW with carrier, 4.860 mW without, 2.1%
+   idle power: typical corner (1.20 V, 25 C) standard cells 287.170 mW with carrier, 5.966 mW without, 2.1%
+   idle power PASS: idle 4.860 mW is 2.1% of full load 234.151 mW in standard cells (limit 15%), slow corner
+   own checks FAIL: clock-trunks-rake_top clock-latency
+
+The own checks' lines equal those of the build of 2636db5 line for line
+(the moved drops were at the trunk's width in both). ``make signoff`` took 166 minutes and ended with status 2, for the
+two own checks that fail; both sign-off runs in it passed. The idle power's
+windows are 31,383.8 to 115,863.8 ns of the workload run and 34,916.2 to
+65,621.2 ns of the idle run.
+
+Compared with the README
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's targets table and its open items were written from this run's
+lines above and from the sign-off runs' report.json files, and match them.
+The cell counts per branch come from runs/synth_first.rst and from the
+sign-off's own count (26,972), which this run repeats.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` ran in the same checkout after the sign-off and record
+runs (5 minutes 59 seconds, 3 threads). It wrote both levels' views into
+``build/handoff`` and checked them against each other:
+
+.. code-block:: text
+
+   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 1389.12 x 926.1 um as the GDS outline; 0 antenna statements in the LEF
+   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 2848.32 x 2037.42 um as the GDS outline; 0 antenna statements in the LEF
+
+   level        mode   clock     corner derated  plain   reference register
+   rake_top     func   clk_core  slow   3.015    2.930   u_dll_controller.estimate_word[21]_reg/CLK
+   rake_top     func   clk_core  typ    1.956    1.902   u_sample_capture.i_captured[3]_reg/CLK
+   rake_top     func   clk_core  fast   1.339    1.339   branch_i[26]_reg/CLK
+   rake_top     func   ring_clk  slow   1.043    1.017   access_wdata[0]_reg/CLK
+   rake_branch  func   clk_core  slow   2.130    2.069   g_lane[0].u_lane.partial_q[18]_reg/CLK
+
+The manifest names commit 9907171 as modified, since the record runs had
+rewritten runs/signoff.csv and ``make images-final`` the two pictures in
+that checkout; neither is an input of any view.

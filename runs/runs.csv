@@ -27,3 +27,5 @@ signoff_closure,rake_top,sign-off,0.215,,0.069,0,0,211940,,signoff_closure.rst
 clean_2636db5,rake_branch,sign-off,0.221,,0.051,0,0,501360,,release.rst
 clean_2636db5,rake_top,sign-off,0.146,,0.064,0,2,212320,,release.rst
 skew_try,rake_top,ECO,0.567,,0.025,0,,,,release.rst
+release_9907171,rake_branch,sign-off,0.221,,0.051,0,0,501360,,release.rst
+release_9907171,rake_top,sign-off,0.146,,0.064,0,0,212320,,release.rst

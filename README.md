@@ -43,7 +43,7 @@ passes. The open items are listed below and in signoff/pending.
 | clock trunks | Metal4 and above, double width and spacing | partition met; **top 3 of 7 nets**, Metal3 runs of up to 9.8 um beside the root gate and the tree's buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
 | insertion delay | 5.1 ns | 3.440 ns (fast corner 1.506 ns) | `make clock-latency` |
 | skew over all registers | 0.7 ns | **0.728 ns** (fast corner 0.304 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | @IDLE@ | `make idle-power` |
+| idle power | 15% of full load, slow corner | 2.1% (4.86 mW against 234.15 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
 | static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.14% top (VDD/VSS) | sign-off runs (ir) |
@@ -79,7 +79,9 @@ sign-off reports and the own checks' lines, and a manifest that names each
 file, its corner or mode and the commit. `make handoff-check` compares the
 ports of the LEF, the Liberty views and the netlists and the LEF size against
 the GDS outline. doc/integration.rst is written for the engineer who places
-`rake_top`, and doc/grade.rst gives the grade set-up's limits.
+`rake_top`, and doc/grade.rst gives the grade set-up's limits. On the
+release 1.0 build, `make handoff` wrote both levels' views and its view
+check passed at both levels (runs/release.rst).
 
 ## RTL freeze
 
