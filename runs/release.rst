@@ -231,9 +231,9 @@ within what the record check allows (2%, or 2% of the period for a slack).
    signoff run --record, top (26 min 37 s):
    SIGNOFF PASS rake_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-The clone has no ``../shared/lock`` beside it, so the lock check had nothing
-to compare there (N/A); ``signoff lock`` in the working checkout gave LOCK
-PASS (0 of 2 locked files missing or changed).
+In the clone the lock check had nothing to compare (N/A, as in CI);
+``signoff lock`` in the working checkout gave LOCK PASS (0 of 2 locked files
+missing or changed).
 
 Main figures
 ~~~~~~~~~~~~
