@@ -91,7 +91,12 @@ if {$design eq "rake_top"} {
 } else {
     set nets [trunk_nets [[gate u_branch_gate*] findITerm CLK]]
 }
-set nets [lsort -unique $nets]
+# once each, by name: handles sorted as strings follow memory addresses
+set named {}
+foreach net $nets {
+    dict set named [$net getName] $net
+}
+set nets [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 
 # Segments below the trunk layers are allowed only as pin access: at most
 # 2 um long and touching a pin of the net.
