@@ -261,3 +261,26 @@ Each names the record in runs/ that found it.
        its via and the wire end above it, onto the pin's centre line before
        the layout is written.
      - routing check at the top; clock trunk report
+   * - C6
+     - The top's tree builder balances the top's registers against the
+       partitions' views, whose clock latency falls short of the routed
+       partitions': the top's registers were clocked from 2.712 ns (early,
+       slow aged) and the partitions' from 2.791 ns, and the skew over both
+       levels was 0.728 ns against 0.7 ns (runs/release.rst).
+     - medium
+     - A planned delay of one ``sg13g2_buf_8`` ahead of the root of each of
+       the top's two register trees, put in by the top's tree stage ahead of
+       repair and routing (flow/rake_top/clock.tcl).
+     - clock latency check (insertion and skew, flat)
+   * - C7
+     - The trunk nets are sorted as odb handle strings, that is by their
+       addresses in memory, and the tree stage spreads the trunk cells and
+       the routing stage sets their rule and kept guides in that order. Two
+       builds of c77e1ce took the nets in different orders at global
+       routing and still gave equal final DEFs; a build in name order
+       (d5b2e3a) spread the trunk cells differently and its top kept one
+       antenna net after the ECO's five rounds (runs/release_1_1.rst).
+     - low
+     - Open. The flow keeps the order of release 1.1; the name order goes
+       in together with an antenna repair that converges.
+     - stage databases of two builds compared

@@ -295,10 +295,9 @@ rule's width after each routing run.
 Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 ``make clock-trunks-<level>`` accepts such a stretch only where it touches a
 pin and is at most 2 um long, and lists each one that it exempts. The
-partition meets the rule. At the top 3 of 7 nets do; the router still joins
-the root gate and the buffers beside it on Metal3 for up to 9.8 um, and the
-net into ``u_branch2`` and ``u_branch3`` in short pieces beside its buffer
-(runs/release.rst).
+partition meets the rule. At the top 4 of 7 nets do in release 1.1; the
+router still joins the root gate and the buffers beside it on Metal2 and
+Metal3 for up to 13.2 um (runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -322,15 +321,20 @@ The insertion delay limit is 5.1 ns and the skew limit 0.7 ns at the slow
 corner with all derates. Of the skew, about 0.5 ns is taken by the derates
 over the clock path that an always-on register and a partition register do
 not share. The top's tree builder balances the always-on registers against
-the partition pins with the clock tree path that the partition views give;
-no hand balancing is applied. In the partition the SRAM clock pins are taken
-off the net while the tree is built and hung on leaf nets of the register
-tree afterwards, and the tree builder buffers its own wires every 100 um, so
-the partition tree is about 2.3 ns, over the 2.0 ns above, with its
-registers within 0.16 ns of each other. The clean-checkout build of release
-1.0 gives an insertion delay of 3.440 ns and a skew of 0.728 ns, over the
-0.7 ns limit, since the top's registers arrive up to 0.08 ns earlier than in
-the build before (runs/release.rst).
+the partition pins with the clock tree path that the partition views give.
+In the partition the SRAM clock pins are taken off the net while the tree
+is built and hung on leaf nets of the register tree afterwards, and the
+tree builder buffers its own wires every 100 um, so the partition tree is
+about 2.3 ns, over the 2.0 ns above, with its registers within 0.16 ns of
+each other. The views' latency falls short of the routed partitions', and
+the top's registers came out up to 0.08 ns ahead of the partitions'
+earliest (release 1.0, skew 0.728 ns). The top's tree stage therefore puts
+a planned delay of one ``sg13g2_buf_8`` ahead of the root of each of its
+two register trees (``clkdelay_regs_0`` and ``clkdelay_regs_1``, about
+0.1 ns at the slow aged corner). The clean-checkout build of release 1.1
+gives an insertion delay of 3.470 ns and a skew of 0.677 ns, between the
+top's ``est_req[3]_reg`` (late) and ``u_branch1/held_sum_q[3]_reg``
+(early) (runs/release_1_1.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

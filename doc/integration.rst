@@ -7,8 +7,9 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the clean-checkout build of commit 9907171, release
-1.0 (runs/release.rst).
+from. They are those of the clean-checkout build of commit c77e1ce, release
+1.1 (runs/release_1_1.rst). ``make integration-figures`` printed the same
+layout figures from it as from the build of release 1.0.
 ``make integration-figures`` prints the layout figures of the top from
 ``build/rake_top/final.odb`` and the chain report beside it, and reads
 another build's database when ``FINAL_DIR`` names that
@@ -30,21 +31,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -90,7 +91,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the clean-checkout build of 9907171.
+reads from the clean-checkout build of c77e1ce.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -99,20 +100,20 @@ reads from the clean-checkout build of 9907171.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the clean-checkout build of 9907171)
+       in the clean-checkout build of c77e1ce)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of 9907171)
+       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of c77e1ce)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the clean-checkout build of 9907171
+Metal4, at least two tracks apart. In the clean-checkout build of c77e1ce
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the clean-checkout build of 9907171
+leaves it on a trunk layer. In the clean-checkout build of c77e1ce
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -143,12 +144,12 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, clean-checkout build of 9907171
+     - ``make integration-figures``, clean-checkout build of c77e1ce
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
@@ -184,22 +185,22 @@ own run.
      - partition sign-off run of the clean-checkout build (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.17% (2.00 mV)
-     - 0.14% (1.70 mV)
+     - 0.17% (2.01 mV)
+     - 0.16% (1.87 mV)
      - top sign-off run of the clean-checkout build (ir)
    * - block, the two added
      - 3%
-     - 0.28% (3.32 mV)
-     - 0.26% (3.09 mV)
+     - 0.28% (3.33 mV)
+     - 0.27% (3.26 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.28% of VDD and 0.26% of VSS, which
-leaves 2.72% (32.7 mV) and 2.74% (32.9 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.28% of VDD and 0.27% of VSS, which
+leaves 2.72% (32.7 mV) and 2.73% (32.7 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the clean-checkout build of 9907171.
+of the clean-checkout build of c77e1ce.
 
 Clocks
 ------
@@ -226,20 +227,20 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 3.015 ns
-     - 1.043 ns
-     - ``make handoff``, clean-checkout build of 9907171
+     - 3.113 ns
+     - 1.077 ns
+     - ``make handoff``, clean-checkout build of c77e1ce
    * - typical, 1.20 V, 25 C
-     - 1.956 ns
-     - 0.697 ns
-     - ``make handoff``, clean-checkout build of 9907171
+     - 2.017 ns
+     - 0.724 ns
+     - ``make handoff``, clean-checkout build of c77e1ce
    * - fast, 1.32 V, -40 C
-     - 1.339 ns
-     - 0.494 ns
-     - ``make handoff``, clean-checkout build of 9907171
+     - 1.381 ns
+     - 0.515 ns
+     - ``make handoff``, clean-checkout build of c77e1ce
 
 The shift mode has the same arrivals. In the top's sign-off run of the
-clean-checkout build of 9907171 (``make signoff``, clocks check), the
+clean-checkout build of c77e1ce (``make signoff``, clocks check), the
 registers that serve the ports lie within the distances below of their mean
 arrival, in both modes.
 
@@ -254,15 +255,15 @@ arrival, in both modes.
      - sign-off limit, func
    * - ``clk_core``
      - 215
-     - 0.090 ns
-     - 0.076 ns
-     - 0.064 ns
+     - 0.084 ns
+     - 0.080 ns
+     - 0.067 ns
      - 0.5 ns
    * - ``ring_clk``
      - 4
      - 0.018 ns
      - 0.011 ns
-     - 0.006 ns
+     - 0.007 ns
      - 1.2 ns
 
 The slow corner's ``clk_core`` figure is the report's ``port_skew_ns``. The
@@ -292,22 +293,23 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.440 ns (1.506 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of 9907171
+     - 3.470 ns (1.529 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of c77e1ce
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.728 ns (0.304 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of 9907171
+     - 0.677 ns (0.289 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of c77e1ce
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.152 ns, 0.158 ns
-     - ``make clock-latency``, clean-checkout build of 9907171
+     - 1.191 ns, 0.162 ns
+     - ``make clock-latency``, clean-checkout build of c77e1ce
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
 top balances its port registers against the mean arrival above, because the
-port budgets count from it. The ``clk_core`` skew is over its limit in this
-build (see Open items).
+port budgets count from it. The top's tree stage puts a planned delay of
+one buffer ahead of the top's two register trees, which sets the top's
+registers level with the partitions' (:doc:`floorplan`, Clock).
 
 Resets
 ------
@@ -386,13 +388,13 @@ ends on the first stage of a synchronizer.
      - ``clk_core``
      - 432, 433, 433
      - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of 9907171
+       build of c77e1ce
    * - 19
      - 1
      - ``ring_clk``
      - 164
      - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of 9907171
+       build of c77e1ce
 
 The longest chain holds 950 flops, so a full load takes 950 shift cycles, or
 47.5 us at 20 MHz. The chain lengths follow the placement and are written at
@@ -400,7 +402,7 @@ each build to ``build/<level>/scan_chains.txt``. The partition's chains of
 the clean-checkout build (runs/signoff_clean.rst) and of the current
 rebuild's placement have the same lengths. ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the clean-checkout build of 9907171 (:doc:`verification`, Own checks).
+the clean-checkout build of c77e1ce (:doc:`verification`, Own checks).
 
 Routing over the block
 ----------------------
@@ -420,7 +422,7 @@ Views
 ``build/handoff/<level>/`` from the final databases, with the sign-off
 reports and the own checks beside them, and lists every file with its
 checksum in ``build/handoff/manifest.txt``. In the clean-checkout build of
-9907171 the views of both levels pass the view comparison.
+c77e1ce the views of both levels pass the view comparison.
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +497,12 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 234.151 mW
-     - 4.860 mW
+     - 234.170 mW
+     - 4.875 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.170 mW
-     - 5.966 mW
+     - 287.194 mW
+     - 5.985 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
@@ -509,20 +511,21 @@ corner. The slow corner takes less power than the typical one. Its
 standard-cell leakage in the idle window is 0.13 mW against 0.03 mW, which is
 small beside the internal and switching power that fall with the lower
 supply. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the clean-checkout build of 9907171. The
-top's sign-off run of the same build gives 295.24 mW for the whole block,
+both levels, with their SPEF, in the clean-checkout build of c77e1ce. The
+top's sign-off run of the same build gives 295.28 mW for the whole block,
 SRAMs included, with its own activity.
 
 Open items
 ----------
 
-Both levels are signed off in the clean-checkout build of 9907171, release
-1.0: ``rake_branch`` gives SIGNOFF PASS with 29 checks passed and
+Both levels are signed off in the clean-checkout build of c77e1ce, release
+1.1: ``rake_branch`` gives SIGNOFF PASS with 29 checks passed and
 ``rake_top`` with 30, routing, electrical, DRC and LVS among them, from
-``make signoff`` and again from ``signoff run --release``. Two targets that
-the sign-off does not measure are missed at the top, as two of the
-project's own checks of the same build show; signoff/pending holds a row
-for each.
+``make signoff`` and again from ``signoff run --release``. One target that
+the sign-off does not measure is missed at the top, as one of the
+project's own checks of the same build shows; signoff/pending holds its
+row. The skew over both levels, open in release 1.0, is within its limit
+(0.677 ns against 0.7 ns).
 
 .. list-table::
    :header-rows: 1
@@ -532,24 +535,14 @@ for each.
      - effect on the modem top
    * - clock trunk rule at the top (``make clock-trunks-rake_top``,
        ``clock_trunks``)
-     - 3 of 7 trunk nets meet Metal4 and above at double width and spacing.
-       The other four carry 13 short runs on Metal2 and Metal3, up to
-       9.80 um, outside the pin access that the rule allows. They are
-       ``core_gated_clk``, ``clknet_0_core_gated_clk``,
-       ``clknet_1_0__leaf_clk_core`` and ``clknet_1_0__leaf_core_gated_clk``,
-       the net into ``u_branch2`` and ``u_branch3``. The net into
-       ``u_branch0`` and ``u_branch1`` and the partition's own trunk meet the
-       rule at full width.
+     - 4 of 7 trunk nets meet Metal4 and above at double width and spacing.
+       The other three carry six runs on Metal2 and Metal3, up to
+       13.16 um, outside the pin access that the rule allows, beside the
+       root gate and the tree's buffers: ``clknet_0_clk_core``,
+       ``clknet_0_core_gated_clk`` and ``core_gated_clk``. The nets into
+       the four partitions and the partition's own trunk meet the rule at
+       full width.
      - none on timing, which is met with these wires
-   * - ``clk_core`` skew over both levels (``make clock-latency``,
-       ``clock_skew``)
-     - 0.728 ns at the slow corner with derates, against the specification's
-       0.7 ns, between ``u_branch2/g_lane[0].u_lane.partial_i[7]_reg``
-       (3.440 ns) and ``u_symbol_fifo.read_pointer[0]_reg`` (2.713 ns). The
-       fast corner reads 0.304 ns.
-     - none on timing. Setup and hold are met at both levels and in the flat
-       timing of the final netlists, and the port registers lie within
-       0.090 ns of their mean arrival.
 
 The top's gate-level simulation passes from every start, since the gates
 are held open in reset.

@@ -648,8 +648,9 @@ Results
 ~~~~~~~
 
 The checks below were run by ``make own-checks`` inside ``make signoff`` on
-a clean checkout of commit 9907171, release 1.0 (runs/release.rst). The
-figures of the earlier passes are in runs/signoff_closure.rst,
+a clean checkout of commit c77e1ce, release 1.1 (runs/release_1_1.rst).
+Release 1.0's are in runs/release.rst, and those of the earlier passes in
+runs/signoff_closure.rst,
 runs/signoff_second.rst and runs/signoff_first.rst.
 
 .. list-table::
@@ -672,8 +673,8 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.275 ns (func, slow), 2.352 ns (func, fast), 0.590 ns
-       (shift, slow) and 4.848 ns (shift, fast). Hold slack is 0.090 ns at
+     - Setup slack is 0.275 ns (func, slow), 2.345 ns (func, fast), 1.000 ns
+       (shift, slow) and 4.953 ns (shift, fast). Hold slack is 0.104 ns at
        the slow corner and 0.060 ns at the fast one in both modes.
    * - clock trunks, partition
      - PASS
@@ -681,18 +682,18 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        ``u_branch_gate`` pin and to its diode.
    * - clock trunks, top
      - FAIL
-     - 3 of 7 trunk nets meet the rule, ``clk_core``, ``clknet_0_clk_core``
-       and the net into ``u_branch0`` and ``u_branch1`` among them.
-       ``core_gated_clk`` has 5.48 um of Metal3, ``clknet_0_core_gated_clk``
-       2.60 and 9.80 um of Metal3, ``clknet_1_0__leaf_clk_core`` 2.60 and
-       5.96 um, and the net into ``u_branch2`` and ``u_branch3`` seven short
-       pieces on Metal2 and Metal3 beside its buffer.
+     - 4 of 7 trunk nets meet the rule: ``clk_core``,
+       ``clknet_1_0__leaf_clk_core`` and the nets into the four partitions.
+       ``clknet_0_clk_core`` has 4.82 um of Metal2,
+       ``clknet_0_core_gated_clk`` 0.83 um of Metal2 and 10.28 and 2.60 um
+       of Metal3, and ``core_gated_clk`` 0.32 um of Metal2 and 13.16 um of
+       Metal3, beside the root gate and the tree's buffers.
    * - insertion delay and skew
-     - FAIL
-     - Insertion delay is 3.440 ns; skew is 0.728 ns, over the 0.7 ns limit,
-       between a register of ``u_branch2`` (late) and one of the symbol FIFO
-       (early). At the fast corner they are 1.506 ns and 0.304 ns.
-       ``ring_clk`` has 1.152 ns and 0.158 ns.
+     - PASS
+     - Insertion delay is 3.470 ns; skew is 0.677 ns, between the top's
+       ``est_req[3]_reg`` (late) and ``u_branch1/held_sum_q[3]_reg``
+       (early). At the fast corner they are 1.529 ns and 0.289 ns.
+       ``ring_clk`` has 1.191 ns and 0.162 ns.
    * - utilization
      - PASS
      - 52.5%
@@ -702,8 +703,8 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 4.86 mW against 234.15 mW, or 2.1%, in standard cells at
-       the slow corner (1.08 V, 125 C), and 5.97 mW against 287.17 mW, also
+     - Idle takes 4.875 mW against 234.170 mW, or 2.1%, in standard cells at
+       the slow corner (1.08 V, 125 C), and 5.985 mW against 287.194 mW, also
        2.1%, at the typical corner, on the final netlists of both levels
        with their SPEF, with every pin annotated.
 

@@ -29,3 +29,7 @@ clean_2636db5,rake_top,sign-off,0.146,,0.064,0,2,212320,,release.rst
 skew_try,rake_top,ECO,0.567,,0.025,0,,,,release.rst
 release_9907171,rake_branch,sign-off,0.221,,0.051,0,0,501360,,release.rst
 release_9907171,rake_top,sign-off,0.146,,0.064,0,0,212320,,release.rst
+skew_trial_c77e1ce,rake_top,ECO,0.534,,-0.003,0,,,,release_1_1.rst
+release_c77e1ce,rake_branch,sign-off,0.221,,0.051,0,0,501355,,release_1_1.rst
+release_c77e1ce,rake_top,sign-off,0.227,,0.083,0,0,212604,,release_1_1.rst
+clean_d5b2e3a,rake_top,sign-off,0.166,,0.090,0,0,212746,,release_1_1.rst

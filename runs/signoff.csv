@@ -23,16 +23,16 @@ rake_top,bench_idle_to_ns,67961.2
 rake_top,bench_latency_edges,1041
 rake_top,bench_load_from_ns,31391.2
 rake_top,bench_load_to_ns,115871
-rake_top,cell_area_um2,212319
+rake_top,cell_area_um2,212604
 rake_top,core_area_um2,5.61493e+06
 rake_top,die_area_um2,5.80322e+06
 rake_top,excepted_endpoints,804
 rake_top,exceptions,12
-rake_top,hold_slack_ns,0.063729
+rake_top,hold_slack_ns,0.083082
 rake_top,max_delays_ns,7.5
 rake_top,period_ns,7.5
-rake_top,power_mw,295.24
-rake_top,setup_slack_ns,0.145842
+rake_top,power_mw,295.281
+rake_top,setup_slack_ns,0.226772
 rake_top,synth_cells,10788
 rake_top,timed_endpoints,7694
-rake_top,wire_length_um,914490
+rake_top,wire_length_um,915594

@@ -12,61 +12,74 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_top routed](doc/images/rake_top.png)
 
-The top after routing (picture by `make images-final` on the release 1.0 build): the four partitions
+The top after routing (picture by `make images-final` on the release 1.1 build): the four partitions
 in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9907171. Its figures come from `make signoff` run in
+Release 1.1 is commit c77e1ce. Its figures come from `make signoff` run in
 a clean checkout of that commit with an empty `build/` and an empty HOME,
-followed in the same checkout by `signoff run --release` at both levels and
-`make handoff` (runs/release.rst). Later commits change records and
-documents only.
+followed in the same checkout by `signoff run --record` and
+`signoff run --release` at both levels and `make handoff`
+(runs/release_1_1.rst). It follows release 1.0 (commit 9907171,
+runs/release.rst) with one change to the flow: the top's tree stage puts a
+planned delay of one buffer ahead of each of the top's two register trees,
+which brings the skew over both levels within its limit. The partition is
+byte for byte that of release 1.0. Later commits change records, documents
+and the order of the trunk report's lines only; the flow of the latest
+commit is that of c77e1ce.
 
 **Both levels are signed off**: SIGNOFF PASS for `rake_branch` (29 checks
 passed) and for `rake_top` (30) from `make signoff`, and again from
-`signoff run --release` at both levels. Two targets that the sign-off does
-not measure are still missed, both at the top and both found by the
-project's own checks: the skew over both levels (0.728 ns against 0.7 ns)
-and the clock trunk rule (3 of 7 top trunk nets). Every other own check
-passes. The open items are listed below and in signoff/pending.
+`signoff run --release` at both levels. One target that the sign-off does
+not measure is still missed, at the top, found by the project's own checks:
+the clock trunk rule (4 of 7 top trunk nets). Every other own check passes,
+the skew over both levels among them (0.677 ns against 0.7 ns). The open
+items are listed below and in signoff/pending.
 
 ## Targets
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.221 ns, hold +0.051 ns (partition); +0.146 ns, +0.064 ns (top, partitions by their views) | sign-off runs |
-| flat timing across the hierarchy | no negative slack | setup +0.275 ns, hold +0.090 ns slow; hold +0.060 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.887 ns (an antenna diode's pin), partition 0.547 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
-| clock trunks | Metal4 and above, double width and spacing | partition met; **top 3 of 7 nets**, Metal3 runs of up to 9.8 um beside the root gate and the tree's buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.440 ns (fast corner 1.506 ns) | `make clock-latency` |
-| skew over all registers | 0.7 ns | **0.728 ns** (fast corner 0.304 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | 2.1% (4.86 mW against 234.15 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.221 ns, hold +0.051 ns (partition); +0.227 ns, +0.083 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.275 ns, hold +0.104 ns slow; hold +0.060 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.866 ns (a scan port buffer's input), partition 0.547 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
+| clock trunks | Metal4 and above, double width and spacing | partition met; **top 4 of 7 nets**, Metal2 and Metal3 runs of up to 13.2 um beside the root gate and the tree's buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
+| insertion delay | 5.1 ns | 3.470 ns (fast corner 1.529 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | 0.677 ns (fast corner 0.289 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | 2.1% (4.875 mW against 234.170 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.14% top (VDD/VSS) | sign-off runs (ir) |
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.16% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 52.5% after routing | `make utilization` |
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,500 um2 and 5,803,200 um2 | sign-off runs (goals) |
 | cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off | runs/synth_first.rst, sign-off runs |
 
 ## What is open
 
-* The skew over both levels is 0.728 ns, over the 0.7 ns limit, between a
-  late register of a partition and an early one of the top's symbol FIFO.
-  The top's placement moved with the partition's views, and its registers
-  now arrive up to 0.08 ns earlier than in the build before. One planned
-  delay ahead of the roots of the top's two register trees was tried on a
-  copy of the build (runs/release.rst, 0.674 ns, but two antenna nets were left after its ECO); it is not in the flow.
-* The top's clock trunks meet the rule on 3 of 7 nets. The router joins the
-  root gate and the tree's buffers on Metal3 beside their pins although
-  their guides are on Metal4 and Metal5 outside the pin cells; three
-  attempts are recorded in runs/backend_second.rst and runs/closure.rst.
-* The first ECO pass estimates the nets that it changes from global routes
-  and left a slew and a clock-crossing path that the second pass, which
-  estimates them from placement, repaired (runs/release.rst). The flow
-  runs three passes.
+* The top's clock trunks meet the rule on 4 of 7 nets. The router joins
+  the root gate and the tree's buffers on Metal2 and Metal3 beside their
+  pins although their guides are on Metal4 and Metal5 outside the pin
+  cells; three attempts are recorded in runs/backend_second.rst and
+  runs/closure.rst.
+* Port diodes by design do not stay on their ports' nets: repair that
+  buffers a port's net leaves the diode behind the new buffers (11 of the
+  top's 94 port diodes and 1 of the partition's 49 in the release build).
+  The release build's routing of those nets stays within the antenna
+  ratio, but a build with the trunk nets in another order kept one antenna
+  net (`scan_en`) after the ECO's rounds and failed sign-off
+  (runs/release_1_1.rst).
+* The trunk nets are taken in the order of their odb handles' addresses.
+  Two builds of c77e1ce took them in different orders at global routing
+  and gave equal final DEFs; the name order is to go in with the port
+  diodes' fix (doc/design_review.rst, C7).
+* The ECO passes read their extraction without the four scan-in and four
+  scan-out port buffer nets of each level, whose names hold a bus index
+  (STA-1650); the finish stage renames them, so sign-off reads them in
+  full. The first ECO pass estimates the nets that it changes from global
+  routes and leaves some repairs to the second; the flow runs three passes.
 
 ## Hand-off
 
@@ -80,8 +93,8 @@ file, its corner or mode and the commit. `make handoff-check` compares the
 ports of the LEF, the Liberty views and the netlists and the LEF size against
 the GDS outline. doc/integration.rst is written for the engineer who places
 `rake_top`, and doc/grade.rst gives the grade set-up's limits. On the
-release 1.0 build, `make handoff` wrote both levels' views and its view
-check passed at both levels (runs/release.rst).
+release 1.1 build, `make handoff` wrote both levels' views and its view
+check passed at both levels (runs/release_1_1.rst).
 
 ## RTL freeze
 
