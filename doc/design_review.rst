@@ -284,3 +284,14 @@ Each names the record in runs/ that found it.
      - Open. The flow keeps the order of release 1.1; the name order goes
        in together with an antenna repair that converges.
      - stage databases of two builds compared
+   * - C8
+     - Repair that buffers an input port's net leaves the port's diode by
+       design (C3) behind the new buffers, so the port's own wire has no
+       diode: 11 of the top's 94 port diodes and 1 of the partition's 49 in
+       the build of release 1.1, and one build's top kept an antenna net
+       (``scan_en``) through ten ECO antenna rounds (runs/release_1_1.rst).
+     - medium
+     - Open. A trial that puts each port diode back on its port's net after
+       every repair, ahead of legalization, cleared that top's antenna check
+       with at most one round a stage; it goes into the flow with C7.
+     - sign-off antenna check; ECO antenna rounds

@@ -197,7 +197,12 @@ of those nets happened to stay within the ratio. The flow went back to the order
 order's dependence on addresses is open (doc/design_review.rst, C7), and
 the name order is to go in together with an antenna repair that
 converges. The trunk report lists nets by name since d5b2e3a; that script
-is read by the check only.
+is read by the check only. On the release build, with the working checkout
+at ede0832, ``make clock-trunks-rake_branch clock-trunks-rake_top`` gave
+the same two verdict lines as in the release build's own checks, and
+``make clock-trunks-refuses`` still failed the trunk moved onto Metal2
+(``clk_core: Metal4 2.1 um, Metal2 30.2 um; 1 misses, first {30.20 um on
+Metal2}``).
 
 A further weakness seen in these logs: each ECO pass reads the extraction
 of its input, and the reader finds no net or pin named
@@ -209,6 +214,32 @@ estimates without their wires. The finish stage renames the buffers, so
 sign-off and the hand-off views read them in full; the top's worst slew at
 sign-off is on one of them (``scan_in_18_buffer/A``, 0.866 ns against
 0.9 ns).
+
+**Trial: port diodes put back after each repair.** On a copy of the build of
+d5b2e3a (name order, the one that failed), an experiment's copy of
+flow/common/diodes.tcl was given a procedure that, for each input port
+whose diode is no longer on the port's net, moves the diode back onto that
+net beside the input pin there nearest to the port, and the tree stage, the
+global-route stage and each ECO pass called it after repair and ahead of
+legalization (not committed). The top alone was run again from its tree
+stage (21:20 to 22:10, 8 threads; the partition was not run again, though
+its ``scan_en`` diode is off its net as well). The procedure put 3, 0, 3, 5
+and 4 diodes back at those steps, since each repair buffers some port nets
+again; the routing stage needed one antenna round and the three ECO passes
+1, 1 and 0. On its final database:
+
+.. code-block:: text
+
+   build/rake_top/final.odb: 94 port diodes, 0 off their port nets
+   PASS  antenna      1 of 1 items passed, 18 s
+   clock latency PASS: clk_core insertion 3.473 ns, skew 0.659 ns; ring_clk insertion 1.194 ns, skew 0.165 ns (limits 5.1 ns and 0.7 ns, slow corner with derates, 16662 register clock pins)
+   clock trunks FAIL (rake_top): 3 of 7 trunk nets on Metal4, Metal5, TopMetal1, TopMetal2 at the trunk width and rule spacing
+
+(the antenna line is sign-off's own check, ``signoff run --only antenna``
+with its own ``--out``; the rest of sign-off was not run on the trial). The
+next flow change is therefore the name order together with the port
+diodes put back after every repair, at both levels, followed by a
+clean-checkout build.
 
 Records, release runs and hand-off of c77e1ce
 ---------------------------------------------

@@ -69,8 +69,10 @@ items are listed below and in signoff/pending.
   top's 94 port diodes and 1 of the partition's 49 in the release build).
   The release build's routing of those nets stays within the antenna
   ratio, but a build with the trunk nets in another order kept one antenna
-  net (`scan_en`) after the ECO's rounds and failed sign-off
-  (runs/release_1_1.rst).
+  net (`scan_en`) after the ECO's rounds and failed sign-off. A trial that
+  puts the diodes back after each repair cleared that top's antenna check
+  with at most one round a stage (runs/release_1_1.rst); it is not in the
+  flow yet.
 * The trunk nets are taken in the order of their odb handles' addresses.
   Two builds of c77e1ce took them in different orders at global routing
   and gave equal final DEFs; the name order is to go in with the port
