@@ -245,7 +245,7 @@ before the layout is written. ``clk_core`` is a
 every top input port has an antenna diode beside the cell that it drives.
 
 Power grid
-~~~~~~~~~
+~~~~~~~~~~
 
 TopMetal2 straps, 4.0 um wide at a 75.6 um pitch, cross the whole die and are
 the top's supply pins. Over each partition they join its TopMetal1 pins through
