@@ -207,8 +207,9 @@ Metal2}``).
 A further weakness seen in these logs: each ECO pass reads the extraction
 of its input, and the reader finds no net or pin named
 ``scan_in[16]_buffer`` to ``scan_in[19]_buffer`` and ``scan_out[16]_buffer``
-to ``scan_out[19]_buffer`` (STA-1648, STA-1650; 120 to 136 warnings a pass
-at both levels, in the builds of 9907171 and c77e1ce alike), since the bus
+to ``scan_out[19]_buffer`` at the top, or ``scan_in[0]_buffer`` to
+``scan_out[3]_buffer`` in the partition (STA-1648, STA-1650; 120 to 136
+warnings a pass, in the builds of 9907171 and c77e1ce alike), since the bus
 index inside the names is read as a bus bit. Those nets are repaired on
 estimates without their wires. The finish stage renames the buffers, so
 sign-off and the hand-off views read them in full; the top's worst slew at
