@@ -237,8 +237,18 @@ again; the routing stage needed one antenna round and the three ECO passes
    clock trunks FAIL (rake_top): 3 of 7 trunk nets on Metal4, Metal5, TopMetal1, TopMetal2 at the trunk width and rule spacing
 
 (the antenna line is sign-off's own check, ``signoff run --only antenna``
-with its own ``--out``; the rest of sign-off was not run on the trial). The
-next flow change is therefore the name order together with the port
+with its own ``--out``; the rest of sign-off was not run on the trial's
+top). The partition was then run from its tree stage on the same copy
+(22:17 to 22:47): the procedure put its ``scan_en`` diode back after the
+tree's repair (1) and found none off afterwards; routing needed one
+antenna round and the ECO passes none. Its final database had 0 of 49
+port diodes off their nets, the partition trunk check and the utilization
+check passed (52.5%), and ``signoff run --only antenna,slack,electrical``
+passed all three (SIGNOFF PARTIAL, not signed off: the other checks were
+not run). The trial's GDS step stopped in the script that ran it, which
+differs from the flow's, so no GDS-based check was run on it. The
+partition's views were not written again, so the trial's top had been
+built on the release's partition views. The next flow change is therefore the name order together with the port
 diodes put back after every repair, at both levels, followed by a
 clean-checkout build.
 
