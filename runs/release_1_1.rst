@@ -244,8 +244,8 @@ tree's repair (1) and found none off afterwards; routing needed one
 antenna round and the ECO passes none. Its final database had 0 of 49
 port diodes off their nets, the partition trunk check and the utilization
 check passed (52.5%), and ``signoff run --only antenna,slack,electrical``
-passed all three (SIGNOFF PARTIAL, not signed off: the other checks were
-not run). The trial's GDS step stopped in the script that ran it, which
+passed all three, with setup +0.222 ns and hold +0.053 ns (SIGNOFF
+PARTIAL, not signed off: the other checks were not run). The trial's GDS step stopped in the script that ran it, which
 differs from the flow's, so no GDS-based check was run on it. The
 partition's views were not written again, so the trial's top had been
 built on the release's partition views. The next flow change is therefore the name order together with the port
