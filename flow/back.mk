@@ -51,7 +51,7 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 
 # ECO: slew, capacitance and antenna misses left on the routed database
 build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/names.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 # Three passes, each on the extraction of the database before it: nets
 # that a pass routes again come out longer than their estimates. A pass
@@ -69,7 +69,7 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	done
 
 build/$(1)/final.hash: build/$(1)/eco.odb FORCE
-	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl flow/common/pin_drops.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
+	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl flow/common/names.tcl flow/common/pin_drops.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
 	  $$(GDS_LEF_$(1)) $$(GDS_IN_$(1))
 
 build/$(1)/final.gds: build/$(1)/final.hash

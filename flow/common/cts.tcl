@@ -74,6 +74,8 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
+source flow/common/diodes.tcl
+restore_port_diodes
 # Repair buffers on nets that cross a partition are put where the net runs,
 # up to a partition's height from the nearest row.
 detailed_placement -max_displacement {1200 1200}

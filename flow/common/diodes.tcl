@@ -90,3 +90,41 @@ proc clock_port_diodes {ports} {
   }
   utl::info FLW 95 "$count clock port diodes placed"
 }
+
+# Repair that buffers a port's net leaves the port's diode on whichever net
+# its pin ends up on, behind the new buffers, and the port's own wire is
+# then unprotected. Each port diode goes back onto its port's net, beside
+# the input pin there nearest to the port, ahead of legalization.
+proc restore_port_diodes {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set diode [$block findInst [diode_name port_diode [$bterm getName]]]
+    if {$diode eq "NULL"} continue
+    set net [$bterm getNet]
+    set pin [$diode findITerm A]
+    if {[[$pin getNet] getName] eq [$net getName]} continue
+    lassign [term_centre $bterm] px py
+    set nearest ""
+    set best 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [term_centre $iterm] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $iterm
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    $pin disconnect
+    $pin connect $net
+    set location [[$nearest getInst] getLocation]
+    $diode setLocation {*}$location
+    $diode setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 54 "$moved port diodes put back on their port nets"
+  return $moved
+}

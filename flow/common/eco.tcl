@@ -11,6 +11,10 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 read_db $stage_dir/$eco_input.odb
 set block [ord::get_db_block]
+# Both sessions of a pass rename the scan port buffers alike, so that this
+# session finds every net of the extraction that it reads back.
+source flow/common/names.tcl
+rename_scan_port_buffers $block
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $libs($corner) {
@@ -130,6 +134,8 @@ if {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.04
   }
+  source flow/common/diodes.tcl
+  restore_port_diodes
   # new buffers over a partition move to the nearest row
   detailed_placement -max_displacement {1200 1200}
 

@@ -49,13 +49,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$
 define_process_corner -ext_model_index 0 nominal
 global_connect
 
-# The scan port buffers carry a bus index inside their names, which a SPEF
-# reader takes for a bus bit (scan_in[0]_buffer), so they are renamed.
-foreach inst [$block getInsts] {
-  if {[regexp {^(scan_(?:in|out))\[(\d+)\](_buffer)$} [$inst getName] - port bit suffix]} {
-    $inst rename ${port}_$bit$suffix
-  }
-}
+# scan port buffers without a bus index in their names (flow/common/names.tcl)
+source flow/common/names.tcl
+rename_scan_port_buffers $block
 
 # The routing obstructions over the top's channel served the router only,
 # and the layout carries none.

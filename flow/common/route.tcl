@@ -58,6 +58,8 @@ if {$stage eq "global"} {
   repair_timing -setup -setup_margin 0.03 -repair_tns 100
   repair_timing -hold -hold_margin 0.03
 
+  source flow/common/diodes.tcl
+  restore_port_diodes
   # repair buffers over a partition move to the nearest row
   detailed_placement -max_displacement {1200 1200}
   global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair.rpt

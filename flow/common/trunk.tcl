@@ -23,6 +23,18 @@ proc trunk_nets {iterm} {
   return $nets
 }
 
+# Nets sorted by name, once each. A list of odb handles sorted as strings
+# is in the order of their addresses in memory, which differs from build to
+# build, and the order in which the trunk nets get their guides changes the
+# routing (two builds of one commit parted at global routing).
+proc nets_by_name {nets} {
+  set named {}
+  foreach net $nets {
+    dict set named [$net getName] $net
+  }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc level_trunk_nets {} {
   set block [ord::get_db_block]
   if {$::design eq "rake_top"} {
@@ -41,7 +53,7 @@ proc level_trunk_nets {} {
     }
     set nets [trunk_nets [$gate findITerm CLK]]
   }
-  return [lsort -unique $nets]
+  return [nets_by_name $nets]
 }
 
 # double width and spacing on the trunk layers of the grade set-up
@@ -60,7 +72,7 @@ proc create_trunk_rule {grade_trunk} {
 
 proc assign_trunk {nets} {
   set rule [[ord::get_db_block] findNonDefaultRule trunk]
-  foreach net [lsort -unique $nets] {
+  foreach net [nets_by_name $nets] {
     $net setNonDefaultRule $rule
     utl::info FLW 60 "trunk rule on [$net getName]"
   }
