@@ -45,8 +45,14 @@ if {[info exists ::env(EXTRA_SDC)]} {
 }
 if {$stage eq "final"} {
     set_propagated_clock [all_clocks]
-    read_spef $spef(rake_top)
+    # each level's SPEF with its capacitance scaled for the corner as in
+    # sign-off (flow/common/kit.tcl, corner_spef)
+    set scaled [corner_spef $spef(rake_top) $corner]
+    read_spef $scaled
+    file delete $scaled
+    set scaled [corner_spef $spef(rake_branch) $corner]
     foreach copy {u_branch0 u_branch1 u_branch2 u_branch3} {
-        read_spef -path $copy $spef(rake_branch)
+        read_spef -path $copy $scaled
     }
+    file delete $scaled
 }

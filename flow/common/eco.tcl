@@ -32,21 +32,22 @@ set_false_path -from [get_ports {scan_en test_mode}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
-# Sign-off extracts its slow corner about 12% above the kit's nominal rules,
-# so pins are counted against 85% of the limits on the nominal extraction.
+# Each corner reads the extraction scaled as sign-off scales it (kit.tcl,
+# corner_spef), so pins are counted against 95% of the limits, a margin for
+# the nets that the pass routes again.
 source constraints/grade.tcl
-set eco_share 0.85
+set eco_share 0.95
 # The extraction runs in a session of its own (ECO_STEP=extract), since
 # the extractor reorders the wires that it reads and the router then finds
-# diagonal segments (DRT-1010) in them. This session reads its SPEF, which
-# also gives every corner the same parasitics, as in the finish stage.
+# diagonal segments (DRT-1010) in them. This session reads its SPEF, each
+# corner with its capacitance scaled as in sign-off, as in the finish stage.
 file mkdir $stage_dir/reports
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
   write_spef $stage_dir/reports/${eco_output}_input.spef
   exit
 }
-read_spef $stage_dir/reports/${eco_output}_input.spef
+read_corner_spefs $stage_dir/reports/${eco_output}_input.spef $corners
 source flow/common/trunk.tcl
 hold_trunks [level_trunk_nets]
 set_max_transition [expr {$eco_share * $grade_data_transition}] [current_design]
@@ -128,7 +129,7 @@ if {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]} {
   } else {
     estimate_parasitics -global_routing
   }
-  read_spef $stage_dir/reports/${eco_output}_input.spef
+  read_corner_spefs $stage_dir/reports/${eco_output}_input.spef $corners
   repair_design -slew_margin 25 -cap_margin 20
   if {$timing_repair} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100

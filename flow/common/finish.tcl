@@ -24,7 +24,7 @@ if {[info exists ::env(CORNER)]} {
   rename set_driving_cell ""
   rename set_driving_cell_kept set_driving_cell
   set_propagated_clock [all_clocks]
-  read_spef $final_dir/$design.spef
+  read_corner_spefs $final_dir/$design.spef $corner
   report_clock_latency -digits 3
 
   set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$final_dir/views"}]
@@ -72,8 +72,9 @@ write_def $final_dir/$design.def
 write_verilog -remove_cells $fill_masters $final_dir/$design.v
 write_verilog -remove_cells $fill_masters -include_pwr_gnd $final_dir/${design}_power.v
 
-# The kit's extraction rules hold one model, so the same SPEF serves every
-# corner, and the corners differ by their Liberty alone.
+# The kit's extraction rules hold one model, so one nominal SPEF serves
+# every corner, each read with its capacitance scaled as in sign-off
+# (kit.tcl, corner_spef).
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $final_dir/$design.spef
 
@@ -81,7 +82,7 @@ write_spef $final_dir/$design.spef
 set ::clock_tree_built 1
 read_sdc $sdc(func)
 set_propagated_clock [all_clocks]
-read_spef $final_dir/$design.spef
+read_corner_spefs $final_dir/$design.spef $corners
 write_sdc -no_timestamp $final_dir/$design.sdc
 file mkdir $stage_dir/reports
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \

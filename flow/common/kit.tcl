@@ -40,3 +40,40 @@ set scan_twin {
 }
 
 set threads 4
+
+# The kit's extraction rules hold one nominal model. Sign-off times its
+# slow corner with that extraction's capacitance scaled by 1.12 and its
+# fast corner by 0.88, through the C_UNIT of each corner's SPEF
+# ('signoff help timing', corners and parasitics). Every timing session of
+# the flow and of the own checks reads its corner's parasitics the same
+# way: a copy of the nominal SPEF with the unit scaled. A flow that timed
+# the slow corner on the nominal capacitance found +0.258 ns where
+# sign-off found -0.012 ns on one top path (runs/release_1_2.rst).
+array set spef_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# the nominal SPEF's copy for a corner, with its own name; the caller
+# deletes it once read
+proc corner_spef {spef corner} {
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line -indices {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $text - value unit]} {
+    error "no C_UNIT line in $spef"
+  }
+  set scaled [expr {[string range $text {*}$value] * $::spef_cap_scale($corner)}]
+  set copy [file rootname $spef].$corner.[pid].spef
+  set channel [open $copy w]
+  puts -nonewline $channel [string replace $text {*}$value $scaled]
+  close $channel
+  return $copy
+}
+
+# each corner of the session reads its own scaled copy; -path and the like
+# pass through to read_spef
+proc read_corner_spefs {spef corners args} {
+  foreach corner $corners {
+    set copy [corner_spef $spef $corner]
+    read_spef -corner $corner {*}$args $copy
+    file delete $copy
+  }
+}

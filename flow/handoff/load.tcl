@@ -14,6 +14,6 @@ foreach lib $libs($corner) {
 
 # The wires are read before the constraints, so that the mean register
 # arrival that places the port budgets is measured on the extracted tree.
-read_spef $::env(SPEF)
+read_corner_spefs $::env(SPEF) $corner
 set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
 set ::clock_tree_built 1

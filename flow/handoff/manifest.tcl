@@ -1,4 +1,5 @@
 lassign $argv out final_dir levels corners modes
+source flow/common/kit.tcl
 
 proc lines_of {path} {
   set channel [open $path]
@@ -104,7 +105,10 @@ puts "  The supply ports, which write_timing_model gives as signal inputs, are"
 puts "  pg_pin groups with a voltage_map at the corner's nominal voltage."
 puts ""
 puts "  SPEF: one file a level serves every corner, because the kit's extraction"
-puts "  rules (IHP_rcx_patterns.rules) hold one nominal model."
+puts "  rules (IHP_rcx_patterns.rules) hold one nominal model. It is nominal; the"
+puts "  views and latencies here read it with its capacitance scaled by"
+puts "  [join [lmap corner $corners {format "%s at %s" $::spef_cap_scale($corner) $corner}] {, }]"
+puts "  (its C_UNIT), as the sign-off does."
 puts ""
 puts "  SDC: write_sdc of the mode's constraints in the slow corner's session, with"
 puts "  drivers and loads. Its set_timing_derate lines are the slow corner's."
