@@ -1,6 +1,6 @@
 BACK_THREADS := 8
 BACK_OPENROAD := openroad -exit -no_init -threads $(BACK_THREADS)
-ECO_PASSES := 3
+ECO_PASSES := 6
 SETUP_rake_branch := $(BRANCH_SETUP)
 SETUP_rake_top := $(TOP_SETUP)
 SDC_rake_branch := $(BRANCH_SDC)
@@ -51,22 +51,33 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 
 # ECO: slew, capacitance and antenna misses left on the routed database
 build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/routed.odb flow/common/eco.tcl flow/common/names.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/routed.odb flow/back.mk flow/common/eco.tcl flow/common/names.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
-# Three passes, each on the extraction of the database before it: nets
-# that a pass routes again come out longer than their estimates. A pass
-# whose input is inside every margin changes nothing. The last pass writes
-# eco.odb and logs eco_extract.log and eco.log (ECO_PASSES, above).
+# Passes, each on the extraction of the database before it: nets that a
+# pass routes again come out longer than their estimates, and its antenna
+# diodes load their nets. A pass whose input is inside every margin and
+# needs no antenna round changes nothing (it writes "0 0" into
+# reports/ecoN.changes); the passes go on until one does, ECO_PASSES at
+# most, so that the database that goes on has been judged after its last
+# change. Three fixed passes left a slew of 0.927 ns against 0.9 ns at
+# sign-off, made by the third pass (runs/release_1_2.rst). eco.odb is the
+# last pass's database; a run that ends with a pass that still changed
+# something says so (FLW 58 in the make output) and goes on to sign-off.
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	input=routed; \
 	for pass in $$$$(seq 1 $(ECO_PASSES)); do \
-	  output=eco$$$$pass; [ $$$$pass -eq $(ECO_PASSES) ] && output=eco; \
+	  output=eco$$$$pass; \
 	  DESIGN=$(1) ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output ECO_STEP=extract $(BACK_OPENROAD) flow/common/eco.tcl \
 	    > build/$(1)/logs/$$$${output}_extract.log 2>&1 || { tail -30 build/$(1)/logs/$$$${output}_extract.log; exit 1; }; \
 	  DESIGN=$(1) ECO_INPUT=$$$$input ECO_OUTPUT=$$$$output $(BACK_OPENROAD) flow/common/eco.tcl \
 	    > build/$(1)/logs/$$$$output.log 2>&1 || { tail -30 build/$(1)/logs/$$$$output.log; exit 1; }; \
 	  input=$$$$output; \
-	done
+	  changes=$$$$(cat build/$(1)/reports/$$$$output.changes) || exit 1; \
+	  echo "$(1): ECO pass $$$$pass: $$$$changes (repair, antenna rounds)"; \
+	  [ "$$$$changes" = "0 0" ] && break; \
+	  [ $$$$pass -eq $(ECO_PASSES) ] && echo "[WARNING FLW-0058] $(1): the last ECO pass still changed the layout"; \
+	done; \
+	cp build/$(1)/$$$$input.odb build/$(1)/eco.odb
 
 build/$(1)/final.hash: build/$(1)/eco.odb FORCE
 	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl flow/common/names.tcl flow/common/pin_drops.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \

@@ -59,7 +59,7 @@ set antenna_nets [check_antennas]
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set slack_margin 0.02
-utl::info FLW 80 [format "ECO input: %d pins over %d%% of the slew limit, %d over the capacitance limit, %d antenna nets, setup %.3f ns, hold %.3f ns (nominal extraction)" \
+utl::info FLW 80 [format "ECO input: %d pins over %d%% of the slew limit, %d over the capacitance limit, %d antenna nets, setup %.3f ns, hold %.3f ns (extraction scaled per corner)" \
   $slew_pins [expr {round(100 * $eco_share)}] $cap_pins $antenna_nets $setup_slack $hold_slack]
 
 proc net_pins {net} {
@@ -96,7 +96,8 @@ foreach inst [$block getInsts] {
 utl::info FLW 87 [format "%d SRAM output nets over %d%% of %.3f pF" [llength $sram_nets] [expr {round(100 * $eco_share)}] $sram_output_limit]
 
 set timing_repair [expr {$setup_slack < $slack_margin || $hold_slack < $slack_margin}]
-if {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]} {
+set repair [expr {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]}]
+if {$repair} {
   # The slew margin covers the same 15%, and routes that run longer than
   # their guides.
   set before {}
@@ -184,6 +185,10 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   release_trunk_wires
   detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+# what this pass changed, for the make rule that decides on another pass
+set channel [open $stage_dir/reports/$eco_output.changes w]
+puts $channel "$repair [expr {$round - 1}]"
+close $channel
 if {[check_antennas -verbose]} {
   utl::warn FLW 83 "antenna violations remain after the ECO"
 }
