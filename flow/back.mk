@@ -42,8 +42,16 @@ build/$(1)/grouted.odb: build/$(1)/grouted.hash
 	DESIGN=$(1) STAGE=global $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/grouted.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/grouted.log; exit 1; }
 
-build/$(1)/routed.hash: build/$(1)/grouted.odb FORCE
+# the trunk nets routed alone, in a session of their own
+build/$(1)/trunks.hash: build/$(1)/grouted.odb FORCE
 	@$(STAMP) $$@ build/$(1)/grouted.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1))
+
+build/$(1)/trunks.odb: build/$(1)/trunks.hash
+	DESIGN=$(1) STAGE=trunks $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/trunks.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/trunks.log; exit 1; }
+
+build/$(1)/routed.hash: build/$(1)/trunks.odb FORCE
+	@$(STAMP) $$@ build/$(1)/trunks.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1))
 
 build/$(1)/routed.odb: build/$(1)/routed.hash
 	DESIGN=$(1) STAGE=detail $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/routed.log 2>&1 \

@@ -167,7 +167,7 @@ if {$repair} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   if {[dict size $changed]} {
-    release_trunk_wires
+    set held [hold_trunk_wires [level_trunk_nets]]
     detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
 }
@@ -182,8 +182,15 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {20 + 10 * $round}]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
-  release_trunk_wires
+  if {![info exists held]} {
+    set held [hold_trunk_wires [level_trunk_nets]]
+  }
   detailed_route -output_drc $stage_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+# The trunk nets stay held from the first detailed routing of the session
+# to its last, since the router keeps its first model of them.
+if {[info exists held]} {
+  free_trunk_wires [level_trunk_nets] $held
 }
 # what this pass changed, for the make rule that decides on another pass
 set channel [open $stage_dir/reports/$eco_output.changes w]

@@ -1,7 +1,7 @@
 source flow/$::env(DESIGN)/setup.tcl
 set stage $::env(STAGE)
 set stage_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$design"}]
-set input [dict get {global cts detail grouted} $stage]
+set input [dict get {global cts trunks grouted detail trunks} $stage]
 read_db $stage_dir/$input.odb
 set block [ord::get_db_block]
 define_corners {*}$corners
@@ -86,8 +86,17 @@ if {$stage eq "global"} {
   report_design_area
   restore_trunk_guides $trunk_guides
   write_db $stage_dir/grouted.odb
+} elseif {$stage eq "trunks"} {
+  # The trunk nets alone, in a session of their own: the detailed router
+  # keeps its model of the design from its first run in a session, with
+  # the nets that were hidden then as special nets.
+  source flow/common/trunk.tcl
+  route_trunks_alone [level_trunk_nets] $stage_dir/reports/route_trunks_drc.rpt
+  write_db $stage_dir/trunks.odb
 } else {
   source flow/common/trunk.tcl
+  set trunks [level_trunk_nets]
+  set held [hold_trunk_wires $trunks]
   detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 
@@ -101,11 +110,11 @@ if {$stage eq "global"} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin [expr {10 + 10 * $round}]
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    release_trunk_wires
     detailed_route -output_drc $stage_dir/reports/route_drc.rpt \
       -droute_end_iter 64 -verbose 1
   }
   check_antennas
+  free_trunk_wires $trunks $held
   source constraints/grade.tcl
   widen_trunk_tapers [level_trunk_nets] $stage_dir/reports/trunk_taper.def
   write_db $stage_dir/routed.odb

@@ -135,19 +135,6 @@ proc restore_trunk_guides {kept} {
   }
 }
 
-# The router, run again on a routed database, rewrites a net with a
-# non-default rule without its trunk segment (seen on the partition's
-# clk_core: the Metal4 wire from the pin to the gate was lost, leaving the
-# gate open). Ahead of every such run the trunk nets' wires are taken up,
-# so that they are routed again from their guides as in the first run.
-proc release_trunk_wires {} {
-  foreach net [level_trunk_nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::info FLW 73 "trunk net [$net getName] taken up for rerouting"
-    }
-  }
-}
 
 # Two pins of a trunk net in one routing cell are joined on Metal2 and
 # Metal3, below the trunk layers. The tree's buffers on trunk nets are
@@ -282,20 +269,121 @@ proc hold_trunks {nets} {
     set_dont_touch [get_nets [$net getName]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} continue
+      if {[[$inst getMaster] isBlock]} continue
+      # held in every stage, also where an earlier one left the cell FIRM
       set_dont_touch [get_cells [$inst getName]]
-      $inst setPlacementStatus FIRM
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+        $inst setPlacementStatus FIRM
+      }
     }
   }
+}
+
+# The routed paths of a trunk net from a DEF of the block: a list of
+# {layer taper item...}, each item a POINT, RECT, TECH_VIA or VIA. The wires
+# are read from a DEF, since the decoder gives no patch rectangles to a
+# script. An unrouted net gives an empty list.
+proc def_net_paths {text net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set name [$net getName]
+  # the net's statement in the NETS section (a port of the same name comes
+  # first, in PINS)
+  set nets_start [string first "\nNETS " $text]
+  if {$nets_start < 0 || ![regexp -line -indices -start $nets_start "^\\s*- [string map {[ \\[ ] \\] . \\.} $name] " $text start]} {
+    utl::error FLW 75 "trunk net $name is not in the DEF's nets"
+  }
+  set end [string first ";" $text [lindex $start 0]]
+  set statement [string range $text [lindex $start 0] $end]
+  set routed [string first "+ ROUTED" $statement]
+  if {$routed < 0} { return {} }
+  set tokens [regexp -all -inline {\S+} [string range $statement [expr {$routed + 8}] end-1]]
+  set paths {}
+  set path {}
+  set state layer
+  set x 0
+  set y 0
+  for {set i 0} {$i < [llength $tokens]} {incr i} {
+    set token [lindex $tokens $i]
+    if {$token eq "NEW"} {
+      lappend paths $path
+      set path {}
+      set state layer
+      continue
+    }
+    if {$token eq "+"} break
+    if {$state eq "layer"} {
+      set path [list [$tech findLayer $token] 0]
+      set state items
+      continue
+    }
+    switch -- $token {
+      TAPER { lset path 1 1 }
+      ( {
+        set close [lsearch -start $i $tokens )]
+        set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+        if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
+        if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
+        lappend path [list POINT $x $y {*}[lrange $values 2 end]]
+        set i $close
+      }
+      RECT {
+        set close [lsearch -start $i $tokens )]
+        lappend path [list RECT {*}[lrange $tokens [expr {$i + 2}] [expr {$close - 1}]]]
+        set i $close
+      }
+      default {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          lappend path [list TECH_VIA $via]
+        } else {
+          set via [$block findVia $token]
+          if {$via eq "NULL"} {
+            utl::error FLW 76 "trunk net $name: unknown routing token $token"
+          }
+          lappend path [list VIA $via]
+        }
+      }
+    }
+  }
+  lappend paths $path
+  return $paths
+}
+
+# A net's wire written again from its paths, with the trunk rule on every
+# path that is not tapered and lies on a layer of the rule.
+proc encode_net_paths {net paths} {
+  set rule [[ord::get_db_block] findNonDefaultRule trunk]
+  if {[$net getWire] eq "NULL"} {
+    odb::dbWire_create $net
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  foreach path $paths {
+    lassign $path layer taper
+    set layer_rule [$rule getLayerRule $layer]
+    if {$taper || $layer_rule eq "NULL"} {
+      $encoder newPath $layer ROUTED
+    } else {
+      $encoder newPath $layer ROUTED $layer_rule
+    }
+    foreach item [lrange $path 2 end] {
+      switch [lindex $item 0] {
+        POINT { $encoder addPoint {*}[lrange $item 1 end] }
+        RECT { $encoder addRect {*}[lrange $item 1 4] }
+        TECH_VIA { $encoder addTechVia [lindex $item 1] }
+        VIA { $encoder addVia [lindex $item 1] }
+      }
+    }
+  }
+  $encoder end
 }
 
 # The detailed router tapers a non-default-rule net to the default width for
 # the last 2 um into each pin, and this release has no switch to keep a net
 # at full width. The pins that the trunk meets on trunk layers are
 # trunk-wide (the partition's clk_core, the top's clock port), so each
-# tapered path on a trunk layer is written again at the rule's width. The
-# wires are read back from a DEF of the block, since the decoder gives no
-# patch rectangles to a script.
+# tapered path on a trunk layer is written again at the rule's width.
 proc widen_trunk_tapers {nets def} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -308,63 +396,8 @@ proc widen_trunk_tapers {nets def} {
   set widened 0
   foreach net $nets {
     set name [$net getName]
-    if {![regexp -line -indices "^\\s*- [string map {[ \\[ ] \\] . \\.} $name] " $text start]} {
-      utl::error FLW 75 "trunk net $name is not in $def"
-    }
-    set end [string first ";" $text [lindex $start 0]]
-    set statement [string range $text [lindex $start 0] $end]
-    set routed [string first "+ ROUTED" $statement]
-    if {$routed < 0} continue
-    set tokens [regexp -all -inline {\S+} [string range $statement [expr {$routed + 8}] end-1]]
-    set paths {}
-    set path {}
-    set state layer
-    set x 0
-    set y 0
-    for {set i 0} {$i < [llength $tokens]} {incr i} {
-      set token [lindex $tokens $i]
-      if {$token eq "NEW"} {
-        lappend paths $path
-        set path {}
-        set state layer
-        continue
-      }
-      if {$token eq "+"} break
-      if {$state eq "layer"} {
-        set path [list [$tech findLayer $token] 0]
-        set state items
-        continue
-      }
-      switch -- $token {
-        TAPER { lset path 1 1 }
-        ( {
-          set close [lsearch -start $i $tokens )]
-          set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
-          if {[lindex $values 0] ne "*"} { set x [lindex $values 0] }
-          if {[lindex $values 1] ne "*"} { set y [lindex $values 1] }
-          lappend path [list POINT $x $y {*}[lrange $values 2 end]]
-          set i $close
-        }
-        RECT {
-          set close [lsearch -start $i $tokens )]
-          lappend path [list RECT {*}[lrange $tokens [expr {$i + 2}] [expr {$close - 1}]]]
-          set i $close
-        }
-        default {
-          set via [$tech findVia $token]
-          if {$via ne "NULL"} {
-            lappend path [list TECH_VIA $via]
-          } else {
-            set via [$block findVia $token]
-            if {$via eq "NULL"} {
-              utl::error FLW 76 "trunk net $name: unknown routing token $token"
-            }
-            lappend path [list VIA $via]
-          }
-        }
-      }
-    }
-    lappend paths $path
+    set paths [def_net_paths $text $net]
+    if {![llength $paths]} continue
     set changed 0
     foreach index [lsearch -all $paths *] {
       lassign [lindex $paths $index] layer taper
@@ -375,29 +408,272 @@ proc widen_trunk_tapers {nets def} {
       }
     }
     if {!$changed} continue
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [$net getWire]
-    foreach path $paths {
-      lassign $path layer taper
-      set layer_rule [$rule getLayerRule $layer]
-      if {$taper || $layer_rule eq "NULL"} {
-        $encoder newPath $layer ROUTED
-      } else {
-        $encoder newPath $layer ROUTED $layer_rule
-      }
-      foreach item [lrange $path 2 end] {
-        switch [lindex $item 0] {
-          POINT { $encoder addPoint {*}[lrange $item 1 end] }
-          RECT { $encoder addRect {*}[lrange $item 1 4] }
-          TECH_VIA { $encoder addTechVia [lindex $item 1] }
-          VIA { $encoder addVia [lindex $item 1] }
-        }
-      }
-    }
-    $encoder end
+    encode_net_paths $net $paths
     utl::info FLW 77 "trunk net $name: $changed tapered paths widened to the rule"
     incr widened $changed
   }
   file delete $def
   return $widened
+}
+
+# The signal router takes the room above a trunk pin for other nets and
+# sends the trunk along Metal2 or Metal3 to the next free trunk track (a
+# trunk routed alone, every other net hidden, left one such run of 3.6 um,
+# against 7 to 14 um in the full run). The trunk nets are therefore routed
+# alone first, with Metal3 closed outside a window round each trunk pin,
+# and then held: each later detailed routing sees them as special nets
+# under obstructions of their own shapes, widened on the trunk layers by
+# the rule's extra spacing, so that no other net comes nearer than the
+# rule's spacing and the router does not route them again.
+set trunk_window 0.6
+
+proc save_and_hide_nets {keep} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    if {[lsearch -exact $keep $net] >= 0 || [$net isSpecial]} continue
+    if {[lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set saved $net $guides
+    $net clearGuides
+    $net setSpecial
+  }
+  return $saved
+}
+
+proc unhide_nets {saved} {
+  dict for {net guides} $saved {
+    $net clearSpecial
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested term
+      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $made setIsConnectedToTerm $term
+    }
+  }
+}
+
+# rectangles of box less every window that it meets
+proc subtract_windows {box windows} {
+  set pieces [list $box]
+  foreach window $windows {
+    lassign $window wx0 wy0 wx1 wy1
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$wx1 <= $x0 || $wx0 >= $x1 || $wy1 <= $y0 || $wy0 >= $y1} {
+        lappend next $piece
+        continue
+      }
+      if {$wx0 > $x0} { lappend next [list $x0 $y0 $wx0 $y1] }
+      if {$wx1 < $x1} { lappend next [list $wx1 $y0 $x1 $y1] }
+      set cx0 [expr {max($x0, $wx0)}]
+      set cx1 [expr {min($x1, $wx1)}]
+      if {$wy0 > $y0} { lappend next [list $cx0 $y0 $cx1 $wy0] }
+      if {$wy1 < $y1} { lappend next [list $cx0 $wy1 $cx1 $y1] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+proc route_trunks_alone {nets drc_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set window [expr {round($::trunk_window * $dbu)}]
+  set margin [expr {round(20.0 * $dbu)}]
+  set die [$block getDieArea]
+  set windows {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set b [$iterm getBBox]
+      lappend windows [list [expr {[$b xMin] - $window}] [expr {[$b yMin] - $window}] \
+        [expr {[$b xMax] + $window}] [expr {[$b yMax] + $window}]]
+    }
+  }
+  set tech [ord::get_db_tech]
+  set closed {}
+  foreach net $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set b [$iterm getBBox]
+      lappend xs [$b xMin] [$b xMax]
+      lappend ys [$b yMin] [$b yMax]
+    }
+    if {![llength $xs]} continue
+    set box [list [expr {max([$die xMin], [tcl::mathfunc::min {*}$xs] - $margin)}] \
+      [expr {max([$die yMin], [tcl::mathfunc::min {*}$ys] - $margin)}] \
+      [expr {min([$die xMax], [tcl::mathfunc::max {*}$xs] + $margin)}] \
+      [expr {min([$die yMax], [tcl::mathfunc::max {*}$ys] + $margin)}]]
+    foreach piece [subtract_windows $box $windows] {
+      foreach layer {Metal2 Metal3} {
+        lappend closed [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$piece]
+      }
+    }
+  }
+  utl::info FLW 15 "Metal2 and Metal3 closed outside [llength $windows] trunk pin windows by [llength $closed] obstructions"
+  set saved [save_and_hide_nets $nets]
+  detailed_route -output_drc $drc_file -droute_end_iter 20 -verbose 1
+  foreach obstruction $closed {
+    odb::dbObstruction_destroy $obstruction
+  }
+  unhide_nets $saved
+  clear_access_points
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 16 "trunk net [$net getName] was not routed alone"
+    }
+    utl::info FLW 17 "trunk net [$net getName] routed alone"
+  }
+}
+
+# The router's pin access of the trunk-only run is taken out again, as in
+# a database that the router has not seen: with it, the full run's router
+# stopped in its write-back (signal 11 in dbITerm::setAccessPoint).
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  set largest -1
+  foreach inst [$block getInsts] {
+    set largest [expr {max($largest, [$inst getPinAccessIdx])}]
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    $inst setPinAccessIdx -1
+  }
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          for {set i 0} {$i <= $largest} {incr i} {
+            $mpin clearPinAccess $i
+          }
+        }
+      }
+    }
+  }
+}
+
+# obstructions of a net's routed shapes, widened on layers of its rule
+proc hold_trunk_wires {nets} {
+  set block [ord::get_db_block]
+  set made {}
+  set unrouted {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      utl::warn FLW 57 "trunk net [$net getName] has no wire and is routed with the other nets"
+      lappend unrouted $net
+    }
+  }
+  set nets [lmap net $nets { expr {[lsearch -exact $unrouted $net] >= 0 ? [continue] : $net} }]
+  # The router, run again in one session, takes up a held net's wire (the
+  # top's clk_core lost its wire in an antenna round), so each net's paths
+  # are kept here and written back when the nets are freed.
+  set def build/trunk_hold_[pid].def
+  write_def $def
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  file delete $def
+  set kept {}
+  foreach net $nets {
+    set paths [def_net_paths $text $net]
+    if {![llength $paths]} {
+      utl::error FLW 19 "trunk net [$net getName] has no wire to hold"
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set kept $net [list $paths $guides]
+  }
+  foreach net $nets {
+    set rule [$net getNonDefaultRule]
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    $iterator begin [$net getWire]
+    set boxes {}
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getVia] }
+          set bbox [$via getBBox]
+          set dx [expr {[$box xMin] - [$bbox xMin]}]
+          set dy [expr {[$box yMin] - [$bbox yMin]}]
+          foreach part [$via getBoxes] {
+            lappend boxes [list [$part getTechLayer] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+              [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+          }
+        } else {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    # The path iterator gives no patch rectangles (RECT in the DEF), which
+    # the router adds at pin access; without them other nets were routed
+    # across two of them (two Metal3 shorts at sign-off in the trial).
+    foreach path_items [lindex [dict get $kept $net] 0] {
+      set layer [lindex $path_items 0]
+      set x 0
+      set y 0
+      foreach item [lrange $path_items 2 end] {
+        switch [lindex $item 0] {
+          POINT {
+            set x [lindex $item 1]
+            set y [lindex $item 2]
+          }
+          TECH_VIA - VIA {
+            set via [lindex $item 1]
+            set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+          }
+          RECT {
+            lassign [lrange $item 1 4] dx0 dy0 dx1 dy1
+            lappend boxes [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+          }
+        }
+      }
+    }
+    foreach item $boxes {
+      lassign $item layer x0 y0 x1 y1
+      set extra 0
+      if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+        set extra [expr {max(0, [[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing])}]
+      }
+      lappend made [odb::dbObstruction_create $block $layer [expr {min($x0, $x1) - $extra}] [expr {min($y0, $y1) - $extra}] \
+        [expr {max($x0, $x1) + $extra}] [expr {max($y0, $y1) + $extra}]]
+    }
+    $net clearGuides
+    $net setSpecial
+  }
+  utl::info FLW 18 "[llength $nets] trunk nets held under [llength $made] obstructions"
+  return [list $made $kept]
+}
+
+proc free_trunk_wires {nets held} {
+  lassign $held obstructions kept
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set lost 0
+  # The guides go back too: incremental global routing in a later stage
+  # loads every net's guides and otherwise has no routes (EST-0005).
+  dict for {net entry} $kept {
+    lassign $entry paths guides
+    $net clearSpecial
+    if {[$net getWire] eq "NULL"} { incr lost }
+    encode_net_paths $net $paths
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested term
+      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $made setIsConnectedToTerm $term
+    }
+  }
+  utl::info FLW 56 "[dict size $kept] trunk nets freed and written back from their held paths ($lost had lost their wire)"
 }
