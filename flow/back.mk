@@ -63,11 +63,11 @@ build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
 
 # Passes, each on the extraction of the database before it: nets that a
 # pass routes again come out longer than their estimates, and its antenna
-# diodes load their nets. A pass whose input is inside every margin and
-# needs no antenna round changes nothing (it writes "0 0" into
-# reports/ecoN.changes); the passes go on until one does, ECO_PASSES at
-# most, so that the database that goes on has been judged after its last
-# change. Three fixed passes left a slew of 0.927 ns against 0.9 ns at
+# diodes load their nets. A pass whose input meets every limit with a small
+# margin changes nothing (FLW-0059 in its log, "0 0" in
+# reports/ecoN.changes: repair, antenna rounds); the passes go on until one
+# does, ECO_PASSES at most, so that the database that goes on has been
+# judged after its last change. Three fixed passes left a slew of 0.927 ns against 0.9 ns at
 # sign-off, made by the third pass (runs/release_1_2.rst). eco.odb is the
 # last pass's database; a run that ends with a pass that still changed
 # something says so (FLW 58 in the make output) and goes on to sign-off.

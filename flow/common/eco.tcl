@@ -54,6 +54,10 @@ set_max_transition [expr {$eco_share * $grade_data_transition}] [current_design]
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
 report_check_types -max_slew -max_capacitance -violators
+# pins over the share that ends the passes (below)
+set done_share 0.98
+set_max_transition [expr {$done_share * $grade_data_transition}] [current_design]
+set slew_over [sta::max_slew_violation_count]
 set_max_transition $grade_data_transition [current_design]
 set antenna_nets [check_antennas]
 set setup_slack [sta::worst_slack -max]
@@ -77,6 +81,7 @@ if {![regexp {direction\s*:\s*output\s*;[^\}]*?max_capacitance\s*:\s*([0-9.]+)} 
   utl::error FLW 85 "no output capacitance limit in $sram_lib(slow)"
 }
 set sram_nets {}
+set sram_over 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   foreach iterm [$inst getITerms] {
@@ -91,12 +96,30 @@ foreach inst [$block getInsts] {
     if {$load > $eco_share * $sram_output_limit} {
       lappend sram_nets $net
     }
+    if {$load > $done_share * $sram_output_limit} {
+      incr sram_over
+    }
   }
 }
 utl::info FLW 87 [format "%d SRAM output nets over %d%% of %.3f pF" [llength $sram_nets] [expr {round(100 * $eco_share)}] $sram_output_limit]
 
+# A pass whose input meets every limit with a small margin changes
+# nothing, so that the passes end on a database that a pass has judged:
+# every pin within 98% of the slew limit and within its capacitance limit,
+# setup and hold at least 0.01 ns, no antenna net, no SRAM output net over
+# 98% of its limit. Repair, once it runs, aims at the wider margins above.
+# Repairing every pin over 95% each pass kept six passes from settling on a
+# copy of one build's top: each pass's port diodes and antenna diodes put
+# a few port nets back over 95% (runs/release_1_2.rst).
+set done_margin 0.01
+set done [expr {!$slew_over && !$cap_pins && !$antenna_nets && !$sram_over \
+  && $setup_slack >= $done_margin && $hold_slack >= $done_margin}]
 set timing_repair [expr {$setup_slack < $slack_margin || $hold_slack < $slack_margin}]
-set repair [expr {$slew_pins || $cap_pins || $timing_repair || [llength $sram_nets]}]
+set repair [expr {!$done && ($slew_pins || $cap_pins || $timing_repair || [llength $sram_nets])}]
+if {$done} {
+  utl::info FLW 59 [format "ECO input within %d%% of the slew limit and every other limit, with %.2f ns of slack: no change" \
+    [expr {round(100 * $done_share)}] $done_margin]
+}
 if {$repair} {
   # The slew margin covers the same 15%, and routes that run longer than
   # their guides.
