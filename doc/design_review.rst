@@ -281,8 +281,10 @@ Each names the record in runs/ that found it.
        (d5b2e3a) spread the trunk cells differently and its top kept one
        antenna net after the ECO's five rounds (runs/release_1_1.rst).
      - low
-     - Open. The flow keeps the order of release 1.1; the name order goes
-       in together with an antenna repair that converges.
+     - The trunk nets are taken in name order at every step (5bbaeac,
+       together with C8). In the clean-checkout build of 5bbaeac the
+       partition's databases up to global routing equalled those of a trial
+       of the same flow on another build (runs/release_1_2.rst).
      - stage databases of two builds compared
    * - C8
      - Repair that buffers an input port's net leaves the port's diode by
@@ -291,7 +293,52 @@ Each names the record in runs/ that found it.
        the build of release 1.1, and one build's top kept an antenna net
        (``scan_en``) through ten ECO antenna rounds (runs/release_1_1.rst).
      - medium
-     - Open. A trial that puts each port diode back on its port's net after
-       every repair, ahead of legalization, cleared that top's antenna check
-       with at most one round a stage; it goes into the flow with C7.
+     - Each port diode goes back on its port's net, beside the input pin
+       there nearest to the port, after every repair and ahead of
+       legalization (``restore_port_diodes``, flow/common/diodes.tcl,
+       5bbaeac). The clean-checkout build of 5bbaeac had 0 port diodes off
+       their nets at both levels and passed sign-off's antenna check at
+       both, with one antenna round a routing or ECO stage
+       (runs/release_1_2.rst).
      - sign-off antenna check; ECO antenna rounds
+   * - C9
+     - The flow's ECO passes, its finish stage and views and the own checks'
+       flat reads took the nominal extraction at every corner, while
+       sign-off scales its capacitance by 1.12 at the slow corner and 0.88
+       at the fast one. The clean-checkout build of 5bbaeac met setup by
+       +0.258 ns in the flow and missed it by 0.012 ns at sign-off, on one
+       top path with a long net at its end (runs/release_1_2.rst).
+     - high
+     - Each corner reads a copy of the nominal SPEF with its capacitance
+       unit scaled as sign-off does (``corner_spef``, flow/common/kit.tcl,
+       960f8ba), in the ECO passes, the finish stage, the hand-off views and
+       the own checks. The ECO's slew and capacitance share goes from 85% of
+       the limits on nominal wires to 95% on the scaled ones.
+     - flat timing check against sign-off's slack on the same build
+   * - C10
+     - The ECO ran three fixed passes, and no pass judged what the third
+       changed: in the clean-checkout build of 960f8ba the third pass put
+       port diodes back, repaired nets and ran an antenna round, and the
+       scan enable's long net came to 0.927 ns of slew against 0.9 ns at
+       sign-off. Passes that repaired every pin over 95% did not settle
+       either: three more on a copy of that top each changed the layout
+       (runs/release_1_2.rst).
+     - high
+     - Passes go on until one changes nothing, six at most (f71d3a9), and a
+       pass changes nothing when its input meets every limit with a small
+       margin: 98% of the slew limit, 0.01 ns of slack (77fed88). Not yet
+       built from a clean checkout.
+     - sign-off electrical and slack checks on the next clean-checkout build
+   * - C11
+     - The top's trunk nets miss the trunk rule beside the root gate and
+       the tree's buffers, where the full detailed router takes the room
+       above a trunk pin for other nets and runs the trunk on Metal2 or
+       Metal3 to the next free trunk track (4 of 7 nets clean in release
+       1.1, 5 of 7 in the build of 960f8ba).
+     - medium
+     - The trunk nets are detail-routed alone, with Metal2 and Metal3 closed
+       outside a window round each trunk pin, and held as special nets under
+       obstructions of their shapes through every later detailed routing
+       (5251b96). Tried on a copy of one build's top; not yet built from a
+       clean checkout.
+     - clock trunk report at both levels; sign-off routing and LVS checks

@@ -278,10 +278,17 @@ partitions ran up to 72 um on Metal3 and 31 um on Metal2 in the first pass
 (runs/signoff_first.rst). ``u_branch_gate`` is
 moved by whole sites until its ``CLK`` pin stands under the partition's
 ``clk_core`` pin, so that the trunk drops from Metal4 straight onto it.
-Before every later run of the detailed router on a routed database (antenna
-rounds, the ECO stage) the trunk nets' wires are taken up and routed again
-from their guides: the router, run again, rewrote a net with a non-default
-rule without its trunk segment.
+Up to release 1.1, before every later run of the detailed router on a
+routed database (antenna rounds, the ECO stage) the trunk nets' wires were
+taken up and routed again from their guides, since the router, run again,
+rewrote a net with a non-default rule without its trunk segment. Since
+then (runs/release_1_2.rst) the detailed router first routes the trunk nets
+alone, in a stage of their own (``trunks.odb``), with Metal2 and Metal3
+closed outside a window of 0.6 um round each trunk pin, and every later
+detailed routing holds them: each is a special net under obstructions of
+its own shapes, patches included, widened on the trunk layers by the
+rule's extra spacing, and its paths are written back afterwards. This is
+tried on a copy of one build's top and not yet built from a clean checkout.
 
 Trunk nets are kept out of the antenna repair by design: a net on a port
 or longer than 200 um gets a diode at least 15 um from its pins before
@@ -297,7 +304,8 @@ Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 pin and is at most 2 um long, and lists each one that it exempts. The
 partition meets the rule. At the top 4 of 7 nets do in release 1.1; the
 router still joins the root gate and the buffers beside it on Metal2 and
-Metal3 for up to 13.2 um (runs/release_1_1.rst).
+Metal3 for up to 13.2 um (runs/release_1_1.rst). With the trunk nets routed
+alone and held, the trial's final top had 7 of 7 (runs/release_1_2.rst).
 
 .. list-table::
    :header-rows: 1

@@ -438,8 +438,11 @@ c77e1ce the views of both levels pass the view comparison.
    * - ``<level>_power.v``
      - netlist with supply pins
    * - ``<level>.spef``
-     - parasitics, one file read at every corner (the kit's extraction rules
-       hold one nominal model)
+     - parasitics, one nominal file (the kit's extraction rules hold one
+       model). The sign-off reads it with its capacitance unit scaled by
+       1.12 at the slow corner and 0.88 at the fast one; the flow's views
+       do the same since 960f8ba, and release 1.1's were written from the
+       nominal reading
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model, one a corner, with the propagated clock tree and
        without derates
@@ -543,6 +546,18 @@ row. The skew over both levels, open in release 1.0, is within its limit
        the four partitions and the partition's own trunk meet the rule at
        full width.
      - none on timing, which is met with these wires
+
+The views of this hand-off are those of release 1.1. The flow has changed
+since (runs/release_1_2.rst): its timing reads each corner's parasitics
+scaled as the sign-off does, its ECO runs until a pass changes nothing, and
+the top's trunk nets are routed alone and held. Two clean-checkout builds
+on the way each failed the top's sign-off on one item (setup by 0.012 ns,
+then a slew of 0.927 ns against 0.9 ns) and were not released. Read with the
+scaled parasitics, release 1.1's own figures stay within their limits: flat
+timing setup +0.221 ns, hold +0.095 ns (slow) and +0.051 ns (fast), skew
+0.692 ns. The latency figures above were measured on nominal parasitics;
+the scaled reading puts the slow corner's insertion about 0.08 ns later
+(3.549 against 3.470 ns).
 
 The top's gate-level simulation passes from every start, since the gates
 are held open in reset.

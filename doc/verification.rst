@@ -577,7 +577,9 @@ the top's SPEF and the partition's SPEF once for each of ``u_branch0`` to
        which stays unknown until the partition clocks start
    * - flat timing (``flat-timing``)
      - worst setup and hold slack of both levels linked flat, modes ``func``
-       and ``shift``, slow and fast corners, one session each
+       and ``shift``, slow and fast corners, one session each, each level's
+       SPEF read with its capacitance scaled for the corner as sign-off
+       reads it (1.12 slow, 0.88 fast; flow/common/kit.tcl)
      - no negative slack
      - ``flat_timing_margin``: 5 ns of setup uncertainty on ``clk_core``
    * - clock trunks (``clock-trunks-rake_branch``, ``clock-trunks-rake_top``)
@@ -597,7 +599,9 @@ the top's SPEF and the partition's SPEF once for each of ``u_branch0`` to
        included), flat, slow corner with the derates, propagated clocks.
        Skew is the largest late arrival at one register less the early
        arrival at another, less the late-early spread of their common clock
-       path. The fast corner without aging is reported beside it.
+       path. The fast corner without aging is reported beside it. The SPEF
+       is read with its capacitance scaled for the corner, as for flat
+       timing.
      - insertion at most 5.1 ns from the clock pin, skew at most 0.7 ns,
        both at the slow corner
      - ``clock_latency_derate``: late cell delays doubled. A netlist

@@ -33,3 +33,7 @@ skew_trial_c77e1ce,rake_top,ECO,0.534,,-0.003,0,,,,release_1_1.rst
 release_c77e1ce,rake_branch,sign-off,0.221,,0.051,0,0,501355,,release_1_1.rst
 release_c77e1ce,rake_top,sign-off,0.227,,0.083,0,0,212604,,release_1_1.rst
 clean_d5b2e3a,rake_top,sign-off,0.166,,0.090,0,0,212746,,release_1_1.rst
+clean_5bbaeac,rake_branch,sign-off,0.222,,0.036,0,0,501342,,release_1_2.rst
+clean_5bbaeac,rake_top,sign-off,-0.012,,0.082,0,0,212800,,release_1_2.rst
+clean_960f8ba,rake_branch,sign-off,0.222,,0.053,0,0,501388,,release_1_2.rst
+clean_960f8ba,rake_top,sign-off,0.156,,0.083,0,0,213220,,release_1_2.rst

@@ -27,9 +27,9 @@ followed in the same checkout by `signoff run --record` and
 runs/release.rst) with one change to the flow: the top's tree stage puts a
 planned delay of one buffer ahead of each of the top's two register trees,
 which brings the skew over both levels within its limit. The partition is
-byte for byte that of release 1.0. Later commits change records, documents
-and the order of the trunk report's lines only; the flow of the latest
-commit is that of c77e1ce.
+byte for byte that of release 1.0. Later commits change the flow (see
+"Since release 1.1" below); the latest commit has not yet been built from a
+clean checkout.
 
 **Both levels are signed off**: SIGNOFF PASS for `rake_branch` (29 checks
 passed) and for `rake_top` (30) from `make signoff`, and again from
@@ -38,6 +38,26 @@ not measure is still missed, at the top, found by the project's own checks:
 the clock trunk rule (4 of 7 top trunk nets). Every other own check passes,
 the skew over both levels among them (0.677 ns against 0.7 ns). The open
 items are listed below and in signoff/pending.
+
+## Since release 1.1
+
+The flow changed at the causes of the findings of release 1.1
+(runs/release_1_2.rst): the trunk nets are taken in name order, each port
+diode goes back on its port's net after every repair, the ECO passes read
+the scan port buffers' nets (5bbaeac), and every timing session of the flow
+and of the own checks reads each corner's parasitics with the capacitance
+scaled as the sign-off scales it, 1.12 at the slow corner and 0.88 at the
+fast one (960f8ba). Clean-checkout builds of both commits passed sign-off
+for `rake_branch` and each failed it for `rake_top` on one item: 5bbaeac on
+setup (-0.012 ns, which the flow, timing nominal wires, had seen as
++0.258 ns), 960f8ba on slew (0.927 ns against 0.9 ns on the scan enable's
+long net, changed by the last ECO pass and judged by none). Neither is a
+release. Later flow changes are tried only in part, on copies of those
+builds, and not yet built from a clean checkout: the ECO passes go on
+until one changes nothing, and a pass changes nothing once its input meets
+every limit with a small margin (f71d3a9, 77fed88); the top's clock trunk
+nets are routed alone and then held through the rest of routing (5251b96).
+Release 1.1 stays the signed-off release.
 
 ## Targets
 
@@ -57,31 +77,33 @@ items are listed below and in signoff/pending.
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,500 um2 and 5,803,200 um2 | sign-off runs (goals) |
 | cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off | runs/synth_first.rst, sign-off runs |
 
+The own checks of the release 1.1 build read the nominal parasitics at
+every corner. Read again as they do now, with the capacitance scaled as in
+sign-off (runs/release_1_2.rst), the same build gives flat timing setup
++0.221 ns and hold +0.095 ns at the slow corner and hold +0.051 ns at the
+fast one, insertion 3.549 ns and skew 0.692 ns; every one of them still
+meets its limit.
+
 ## What is open
 
-* The top's clock trunks meet the rule on 4 of 7 nets. The router joins
-  the root gate and the tree's buffers on Metal2 and Metal3 beside their
-  pins although their guides are on Metal4 and Metal5 outside the pin
-  cells; three attempts are recorded in runs/backend_second.rst and
-  runs/closure.rst.
-* Port diodes by design do not stay on their ports' nets: repair that
-  buffers a port's net leaves the diode behind the new buffers (11 of the
-  top's 94 port diodes and 1 of the partition's 49 in the release build).
-  The release build's routing of those nets stays within the antenna
-  ratio, but a build with the trunk nets in another order kept one antenna
-  net (`scan_en`) after the ECO's rounds and failed sign-off. A trial that
-  puts the diodes back after each repair cleared that top's antenna check
-  with at most one round a stage (runs/release_1_1.rst); it is not in the
-  flow yet.
-* The trunk nets are taken in the order of their odb handles' addresses.
-  Two builds of c77e1ce took them in different orders at global routing
-  and gave equal final DEFs; the name order is to go in with the port
-  diodes' fix (doc/design_review.rst, C7).
-* The ECO passes read their extraction without the four scan-in and four
-  scan-out port buffer nets of each level, whose names hold a bus index
-  (STA-1650); the finish stage renames them, so sign-off reads them in
-  full. The first ECO pass estimates the nets that it changes from global
-  routes and leaves some repairs to the second; the flow runs three passes.
+* The top's clock trunks meet the rule on 4 of 7 nets in release 1.1 (5
+  of 7 in the build of 960f8ba). The full router joins the root gate and
+  the tree's buffers on Metal2 and Metal3 beside their pins; three
+  attempts are recorded in runs/backend_second.rst and runs/closure.rst.
+  A fourth, the trunk nets routed alone with Metal2 and Metal3 closed
+  outside their pins and then held through the rest of routing, is in the
+  flow of the latest commit and was tried on a copy of one build's top
+  (runs/release_1_2.rst); it has not been built from a clean checkout.
+* The latest commit's flow, with the ECO passes that go on until one
+  changes nothing, has not been built from a clean checkout; the build of
+  960f8ba failed the top's sign-off on a slew that its last ECO pass made.
+* The skew over both levels passes narrowly (0.698 ns against 0.7 ns in the
+  build of 960f8ba): each tree, the partitions' included, spans about
+  0.7 ns by itself, set by a few sinks that the tree builder hangs nearer
+  the root. Planned delays on those sinks are the next step.
+* The ECO's log line FLW-0080 still says "nominal extraction" in the
+  builds of 960f8ba; its figures are on the scaled extraction (the words
+  are corrected in the latest commit).
 
 ## Hand-off
 
