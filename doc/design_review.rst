@@ -326,8 +326,11 @@ Each names the record in runs/ that found it.
      - high
      - Passes go on until one changes nothing, six at most (f71d3a9), and a
        pass changes nothing when its input meets every limit with a small
-       margin: 98% of the slew limit, 0.01 ns of slack (77fed88). Not yet
-       built from a clean checkout.
+       margin: 98% of the slew limit, 0.01 ns of slack (77fed88). In the
+       clean-checkout build of ab654a4, release 1.2, the passes stopped
+       after two at the partition and three at the top, the last one
+       changing nothing, and sign-off's electrical and slack checks passed
+       at both levels (runs/release_1_2.rst).
      - sign-off electrical and slack checks on the next clean-checkout build
    * - C11
      - The top's trunk nets miss the trunk rule beside the root gate and
@@ -339,6 +342,7 @@ Each names the record in runs/ that found it.
      - The trunk nets are detail-routed alone, with Metal2 and Metal3 closed
        outside a window round each trunk pin, and held as special nets under
        obstructions of their shapes through every later detailed routing
-       (5251b96). Tried on a copy of one build's top; not yet built from a
-       clean checkout.
+       (5251b96). In the clean-checkout build of ab654a4, release 1.2, 7 of
+       7 top trunk nets meet the rule and sign-off's routing, DRC and LVS
+       checks pass (runs/release_1_2.rst).
      - clock trunk report at both levels; sign-off routing and LVS checks

@@ -287,8 +287,7 @@ alone, in a stage of their own (``trunks.odb``), with Metal2 and Metal3
 closed outside a window of 0.6 um round each trunk pin, and every later
 detailed routing holds them: each is a special net under obstructions of
 its own shapes, patches included, widened on the trunk layers by the
-rule's extra spacing, and its paths are written back afterwards. This is
-tried on a copy of one build's top and not yet built from a clean checkout.
+rule's extra spacing, and its paths are written back afterwards.
 
 Trunk nets are kept out of the antenna repair by design: a net on a port
 or longer than 200 um gets a diode at least 15 um from its pins before
@@ -301,11 +300,12 @@ rule's width after each routing run.
 
 Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 ``make clock-trunks-<level>`` accepts such a stretch only where it touches a
-pin and is at most 2 um long, and lists each one that it exempts. The
-partition meets the rule. At the top 4 of 7 nets do in release 1.1; the
-router still joins the root gate and the buffers beside it on Metal2 and
-Metal3 for up to 13.2 um (runs/release_1_1.rst). With the trunk nets routed
-alone and held, the trial's final top had 7 of 7 (runs/release_1_2.rst).
+pin and is at most 2 um long, and lists each one that it exempts. Both
+levels meet the rule in release 1.2, the top with 7 of 7 nets
+(runs/release_1_2.rst). In release 1.1, before the trunk nets were routed
+alone, the router joined the root gate and the buffers beside it on Metal2
+and Metal3 for up to 13.2 um on 3 of the top's 7 nets
+(runs/release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -339,10 +339,11 @@ the top's registers came out up to 0.08 ns ahead of the partitions'
 earliest (release 1.0, skew 0.728 ns). The top's tree stage therefore puts
 a planned delay of one ``sg13g2_buf_8`` ahead of the root of each of its
 two register trees (``clkdelay_regs_0`` and ``clkdelay_regs_1``, about
-0.1 ns at the slow aged corner). The clean-checkout build of release 1.1
-gives an insertion delay of 3.470 ns and a skew of 0.677 ns, between the
-top's ``est_req[3]_reg`` (late) and ``u_branch1/held_sum_q[3]_reg``
-(early) (runs/release_1_1.rst).
+0.1 ns at the slow aged corner). The clean-checkout build of release 1.2
+gives an insertion delay of 3.595 ns and a skew of 0.699 ns, between the
+top's ``u_dll_controller.square_input[12]_reg`` (late) and
+``u_symbol_fifo.storage[74]_reg`` (early), with the capacitance of each
+corner scaled as in the sign-off (runs/release_1_2.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

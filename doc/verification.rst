@@ -652,8 +652,9 @@ Results
 ~~~~~~~
 
 The checks below were run by ``make own-checks`` inside ``make signoff`` on
-a clean checkout of commit c77e1ce, release 1.1 (runs/release_1_1.rst).
-Release 1.0's are in runs/release.rst, and those of the earlier passes in
+a clean checkout of commit ab654a4, release 1.2 (runs/release_1_2.rst).
+Release 1.1's are in runs/release_1_1.rst, release 1.0's in
+runs/release.rst, and those of the earlier passes in
 runs/signoff_closure.rst,
 runs/signoff_second.rst and runs/signoff_first.rst.
 
@@ -677,27 +678,27 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.275 ns (func, slow), 2.345 ns (func, fast), 1.000 ns
-       (shift, slow) and 4.953 ns (shift, fast). Hold slack is 0.104 ns at
-       the slow corner and 0.060 ns at the fast one in both modes.
+     - Setup slack is 0.100 ns (func, slow), 2.329 ns (func, fast), 0.100 ns
+       (shift, slow) and 4.961 ns (shift, fast). Hold slack is 0.083 ns at
+       the slow corner and 0.052 ns at the fast one in both modes.
    * - clock trunks, partition
      - PASS
      - ``clk_core`` runs on Metal4 and Metal5 at 0.4 um, from the pin onto the
        ``u_branch_gate`` pin and to its diode.
    * - clock trunks, top
-     - FAIL
-     - 4 of 7 trunk nets meet the rule: ``clk_core``,
-       ``clknet_1_0__leaf_clk_core`` and the nets into the four partitions.
-       ``clknet_0_clk_core`` has 4.82 um of Metal2,
-       ``clknet_0_core_gated_clk`` 0.83 um of Metal2 and 10.28 and 2.60 um
-       of Metal3, and ``core_gated_clk`` 0.32 um of Metal2 and 13.16 um of
-       Metal3, beside the root gate and the tree's buffers.
+     - PASS
+     - 7 of 7 trunk nets meet the rule. Three pin stubs below the trunk
+       layers are exempt, each at most 2 um and on a pin: Metal2 at
+       ``delaybuf_9_clk_core/A`` on ``clk_core`` (0.7 um), Metal3 at
+       ``clkbuf_1_1__f_core_gated_clk/A`` on ``clknet_0_core_gated_clk``
+       and Metal3 at ``delaybuf_0_clk_core/A`` on ``core_gated_clk``
+       (0.7 um).
    * - insertion delay and skew
      - PASS
-     - Insertion delay is 3.470 ns; skew is 0.677 ns, between the top's
-       ``est_req[3]_reg`` (late) and ``u_branch1/held_sum_q[3]_reg``
-       (early). At the fast corner they are 1.529 ns and 0.289 ns.
-       ``ring_clk`` has 1.191 ns and 0.162 ns.
+     - Insertion delay is 3.595 ns; skew is 0.699 ns, between the top's
+       ``u_dll_controller.square_input[12]_reg`` (late) and
+       ``u_symbol_fifo.storage[74]_reg`` (early). At the fast corner they
+       are 1.511 ns and 0.263 ns. ``ring_clk`` has 1.211 ns and 0.181 ns.
    * - utilization
      - PASS
      - 52.5%
@@ -707,8 +708,8 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 4.875 mW against 234.170 mW, or 2.1%, in standard cells at
-       the slow corner (1.08 V, 125 C), and 5.985 mW against 287.194 mW, also
+     - Idle takes 5.012 mW against 237.325 mW, or 2.1%, in standard cells at
+       the slow corner (1.08 V, 125 C), and 6.061 mW against 287.371 mW, also
        2.1%, at the typical corner, on the final netlists of both levels
        with their SPEF, with every pin annotated.
 

@@ -37,3 +37,5 @@ clean_5bbaeac,rake_branch,sign-off,0.222,,0.036,0,0,501342,,release_1_2.rst
 clean_5bbaeac,rake_top,sign-off,-0.012,,0.082,0,0,212800,,release_1_2.rst
 clean_960f8ba,rake_branch,sign-off,0.222,,0.053,0,0,501388,,release_1_2.rst
 clean_960f8ba,rake_top,sign-off,0.156,,0.083,0,0,213220,,release_1_2.rst
+clean_ab654a4,rake_branch,sign-off,0.215,,0.052,0,0,501377,,release_1_2.rst
+clean_ab654a4,rake_top,sign-off,0.100,,0.069,0,0,214059,,release_1_2.rst

@@ -12,98 +12,77 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_top routed](doc/images/rake_top.png)
 
-The top after routing (picture by `make images-final` on the release 1.1 build): the four partitions
+The top after routing (picture by `make images-final` on the release 1.2 build): the four partitions
 in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit c77e1ce. Its figures come from `make signoff` run in
-a clean checkout of that commit with an empty `build/` and an empty HOME,
-followed in the same checkout by `signoff run --record` and
-`signoff run --release` at both levels and `make handoff`
-(runs/release_1_1.rst). It follows release 1.0 (commit 9907171,
-runs/release.rst) with one change to the flow: the top's tree stage puts a
-planned delay of one buffer ahead of each of the top's two register trees,
-which brings the skew over both levels within its limit. The partition is
-byte for byte that of release 1.0. Later commits change the flow (see
-"Since release 1.1" below); the latest commit has not yet been built from a
-clean checkout.
+Release 1.2 is the flow of commit ab654a4. Its figures come from
+`make signoff` run in a clean checkout of that commit with an empty
+`build/` and an empty HOME, followed in the same checkout by
+`signoff run --record` and `signoff run --release` at both levels and
+`make handoff` (runs/release_1_2.rst). The commit that lands with this
+README adds the renewed runs/signoff.csv, an empty signoff/pending and
+documents; it changes no input of any stage.
 
-**Both levels are signed off**: SIGNOFF PASS for `rake_branch` (29 checks
-passed) and for `rake_top` (30) from `make signoff`, and again from
-`signoff run --release` at both levels. One target that the sign-off does
-not measure is still missed, at the top, found by the project's own checks:
-the clock trunk rule (4 of 7 top trunk nets). Every other own check passes,
-the skew over both levels among them (0.677 ns against 0.7 ns). The open
-items are listed below and in signoff/pending.
+**Both levels are signed off**: `signoff run --release` gives SIGNOFF PASS
+for `rake_branch` (29 checks passed) and for `rake_top` (30). In
+`make signoff` the partition passed (29) and the top failed on the record
+item alone: 806 endpoints under timing exceptions against the 804
+recorded from release 1.1, since this build's antenna repair put one diode
+on the buffered reset port's net and the sign-off counts the diode's input
+as an endpoint of the two reset exceptions. The record was renewed from the
+build (`signoff run --record`, both levels PASS) before the release runs.
+Every own check passes, the top's clock trunks among them (7 of 7 nets, the
+last open target of release 1.1) and the skew over both levels (0.699 ns
+against 0.7 ns). signoff/pending is empty.
 
-## Since release 1.1
-
-The flow changed at the causes of the findings of release 1.1
-(runs/release_1_2.rst): the trunk nets are taken in name order, each port
-diode goes back on its port's net after every repair, the ECO passes read
-the scan port buffers' nets (5bbaeac), and every timing session of the flow
-and of the own checks reads each corner's parasitics with the capacitance
-scaled as the sign-off scales it, 1.12 at the slow corner and 0.88 at the
-fast one (960f8ba). Clean-checkout builds of both commits passed sign-off
-for `rake_branch` and each failed it for `rake_top` on one item: 5bbaeac on
-setup (-0.012 ns, which the flow, timing nominal wires, had seen as
-+0.258 ns), 960f8ba on slew (0.927 ns against 0.9 ns on the scan enable's
-long net, changed by the last ECO pass and judged by none). Neither is a
-release. Later flow changes are tried only in part, on copies of those
-builds, and not yet built from a clean checkout: the ECO passes go on
-until one changes nothing, and a pass changes nothing once its input meets
-every limit with a small margin (f71d3a9, 77fed88); the top's clock trunk
-nets are routed alone and then held through the rest of routing (5251b96).
-Release 1.1 stays the signed-off release.
+Release 1.2 follows release 1.1 (commit c77e1ce, runs/release_1_1.rst) with
+these flow changes, each at the cause of a finding of an earlier build
+(runs/release_1_2.rst; doc/design_review.rst, C7 to C11): the trunk nets are
+taken in name order; each port diode goes back on its port's net after every
+repair; the ECO passes read the scan port buffers' nets; every timing
+session of the flow and of the own checks reads each corner's parasitics
+with the capacitance scaled as the sign-off scales it (1.12 slow, 0.88
+fast); the ECO passes go on until one changes nothing, and a pass changes
+nothing once its input meets every limit with a small margin; the top's
+trunk nets are routed alone and held through the rest of routing.
 
 ## Targets
 
+Measured on the release 1.2 build (runs/release_1_2.rst).
+
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.221 ns, hold +0.051 ns (partition); +0.227 ns, +0.083 ns (top, partitions by their views) | sign-off runs |
-| flat timing across the hierarchy | no negative slack | setup +0.275 ns, hold +0.104 ns slow; hold +0.060 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.866 ns (a scan port buffer's input), partition 0.547 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
-| clock trunks | Metal4 and above, double width and spacing | partition met; **top 4 of 7 nets**, Metal2 and Metal3 runs of up to 13.2 um beside the root gate and the tree's buffers | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.470 ns (fast corner 1.529 ns) | `make clock-latency` |
-| skew over all registers | 0.7 ns | 0.677 ns (fast corner 0.289 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | 2.1% (4.875 mW against 234.170 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.215 ns, hold +0.052 ns (partition); +0.100 ns, +0.069 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.100 ns, hold +0.083 ns slow; hold +0.052 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.868 ns (`wire4920/A`), partition 0.547 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
+| clock trunks | Metal4 and above, double width and spacing | met at both levels: partition 1 of 1 net, top 7 of 7 | `make clock-trunks-rake_branch clock-trunks-rake_top` |
+| insertion delay | 5.1 ns | 3.595 ns (fast corner 1.511 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | 0.699 ns (fast corner 0.263 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | 2.1% (5.012 mW against 237.325 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.16% top (VDD/VSS) | sign-off runs (ir) |
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.18%/0.20% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 52.5% after routing | `make utilization` |
-| die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,500 um2 and 5,803,200 um2 | sign-off runs (goals) |
+| die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,464 um2 and 5,803,224 um2 | sign-off runs (goals) |
 | cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off | runs/synth_first.rst, sign-off runs |
-
-The own checks of the release 1.1 build read the nominal parasitics at
-every corner. Read again as they do now, with the capacitance scaled as in
-sign-off (runs/release_1_2.rst), the same build gives flat timing setup
-+0.221 ns and hold +0.095 ns at the slow corner and hold +0.051 ns at the
-fast one, insertion 3.549 ns and skew 0.692 ns; every one of them still
-meets its limit.
 
 ## What is open
 
-* The top's clock trunks meet the rule on 4 of 7 nets in release 1.1 (5
-  of 7 in the build of 960f8ba). The full router joins the root gate and
-  the tree's buffers on Metal2 and Metal3 beside their pins; three
-  attempts are recorded in runs/backend_second.rst and runs/closure.rst.
-  A fourth, the trunk nets routed alone with Metal2 and Metal3 closed
-  outside their pins and then held through the rest of routing, is in the
-  flow of the latest commit and was tried on a copy of one build's top
-  (runs/release_1_2.rst); it has not been built from a clean checkout.
-* The latest commit's flow, with the ECO passes that go on until one
-  changes nothing, has not been built from a clean checkout; the build of
-  960f8ba failed the top's sign-off on a slew that its last ECO pass made.
-* The skew over both levels passes narrowly (0.698 ns against 0.7 ns in the
-  build of 960f8ba): each tree, the partitions' included, spans about
-  0.7 ns by itself, set by a few sinks that the tree builder hangs nearer
-  the root. Planned delays on those sinks are the next step.
-* The ECO's log line FLW-0080 still says "nominal extraction" in the
-  builds of 960f8ba; its figures are on the scaled extraction (the words
-  are corrected in the latest commit).
+* The skew over both levels passes by 1 ps (0.699 ns against 0.7 ns). Of
+  the 0.7 ns, 0.22 ns is the spread of the late arrivals themselves; the
+  rest is the derates on the part of each pair's paths below the point
+  where they part. More margin needs the trees to part later or to be
+  shorter below the parting point.
+* A trunk net lost its wire in an ECO pass of a trial before it was held,
+  for a reason not found (FLW-0057); the flow then routes it with the rest.
+  It did not happen in the release build.
+* The top's setup slack at sign-off (+0.100 ns) is smaller than in release
+  1.1 (+0.227 ns); the routed top before its ECO passes read -0.635 ns,
+  which the passes repaired.
 
 ## Hand-off
 
@@ -116,9 +95,11 @@ sign-off reports and the own checks' lines, and a manifest that names each
 file, its corner or mode and the commit. `make handoff-check` compares the
 ports of the LEF, the Liberty views and the netlists and the LEF size against
 the GDS outline. doc/integration.rst is written for the engineer who places
-`rake_top`, and doc/grade.rst gives the grade set-up's limits. On the
-release 1.1 build, `make handoff` wrote both levels' views and its view
-check passed at both levels (runs/release_1_1.rst).
+`rake_top`, and doc/grade.rst gives the grade set-up's limits. The sign-off
+reports come from `build/signoff/<level>/` unless `SIGNOFF_DIR` names
+another folder. On the release 1.2 build, `make handoff` took the reports
+of the `--release` runs that way, wrote both levels' views, and its view
+check passed at both levels (runs/release_1_2.rst).
 
 ## RTL freeze
 
