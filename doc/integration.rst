@@ -7,9 +7,9 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the clean-checkout build of commit c77e1ce, release
-1.1 (runs/release_1_1.rst). ``make integration-figures`` printed the same
-layout figures from it as from the build of release 1.0.
+from. They are those of the clean-checkout build of commit ab654a4, release
+1.2 (runs/release_1_2.rst). ``make integration-figures`` printed the same
+layout figures from it as from the build of release 1.1.
 ``make integration-figures`` prints the layout figures of the top from
 ``build/rake_top/final.odb`` and the chain report beside it, and reads
 another build's database when ``FINAL_DIR`` names that
@@ -31,21 +31,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -91,7 +91,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the clean-checkout build of c77e1ce.
+reads from the clean-checkout build of ab654a4.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -100,20 +100,20 @@ reads from the clean-checkout build of c77e1ce.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the clean-checkout build of c77e1ce)
+       in the clean-checkout build of ab654a4)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of c77e1ce)
+       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of ab654a4)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the clean-checkout build of c77e1ce
+Metal4, at least two tracks apart. In the clean-checkout build of ab654a4
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the clean-checkout build of c77e1ce
+leaves it on a trunk layer. In the clean-checkout build of ab654a4
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -144,18 +144,18 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, clean-checkout build of c77e1ce
+     - ``make integration-figures``, clean-checkout build of ab654a4
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
-In the clean-checkout build every strap runs from the west edge to the east
-edge and carries a pin shape at both, and every strap should be joined at
-both edges. Inside, TopMetal1 straps join the spine's rails and the
+In the clean-checkout build of ab654a4 every strap runs from the west edge
+to the east edge and carries a pin shape at both, and every strap should be
+joined at both edges. Inside, TopMetal1 straps join the spine's rails and the
 partitions' TopMetal1 pins to the TopMetal2 straps, and a VDD and VSS pair
 runs the height of the block in the channel between the columns. The netlist with supply pins (``rake_top_power.v``) names the
 nets ``VDD`` and ``VSS``, and every cell, SRAM and partition is on one of
@@ -180,27 +180,27 @@ own run.
      - run
    * - partition, from its TopMetal1 pins
      - 1.5%
-     - 0.11% (1.32 mV)
+     - 0.11% (1.33 mV)
      - 0.12% (1.39 mV)
      - partition sign-off run of the clean-checkout build (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.17% (2.01 mV)
-     - 0.16% (1.87 mV)
+     - 0.18% (2.12 mV)
+     - 0.20% (2.41 mV)
      - top sign-off run of the clean-checkout build (ir)
    * - block, the two added
      - 3%
-     - 0.28% (3.33 mV)
-     - 0.27% (3.26 mV)
+     - 0.29% (3.45 mV)
+     - 0.32% (3.80 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.28% of VDD and 0.27% of VSS, which
-leaves 2.72% (32.7 mV) and 2.73% (32.7 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.29% of VDD and 0.32% of VSS, which
+leaves 2.71% (32.6 mV) and 2.68% (32.2 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the clean-checkout build of c77e1ce.
+of the clean-checkout build of ab654a4.
 
 Clocks
 ------
@@ -227,20 +227,20 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 3.113 ns
-     - 1.077 ns
-     - ``make handoff``, clean-checkout build of c77e1ce
+     - 3.233 ns
+     - 1.081 ns
+     - ``make handoff``, clean-checkout build of ab654a4
    * - typical, 1.20 V, 25 C
-     - 2.017 ns
-     - 0.724 ns
-     - ``make handoff``, clean-checkout build of c77e1ce
+     - 2.053 ns
+     - 0.703 ns
+     - ``make handoff``, clean-checkout build of ab654a4
    * - fast, 1.32 V, -40 C
-     - 1.381 ns
-     - 0.515 ns
-     - ``make handoff``, clean-checkout build of c77e1ce
+     - 1.374 ns
+     - 0.481 ns
+     - ``make handoff``, clean-checkout build of ab654a4
 
 The shift mode has the same arrivals. In the top's sign-off run of the
-clean-checkout build of c77e1ce (``make signoff``, clocks check), the
+clean-checkout build of ab654a4 (``signoff run --release``, clocks check), the
 registers that serve the ports lie within the distances below of their mean
 arrival, in both modes.
 
@@ -255,15 +255,15 @@ arrival, in both modes.
      - sign-off limit, func
    * - ``clk_core``
      - 215
-     - 0.084 ns
-     - 0.080 ns
-     - 0.067 ns
+     - 0.095 ns
+     - 0.079 ns
+     - 0.061 ns
      - 0.5 ns
    * - ``ring_clk``
      - 4
-     - 0.018 ns
+     - 0.035 ns
+     - 0.020 ns
      - 0.011 ns
-     - 0.007 ns
      - 1.2 ns
 
 The slow corner's ``clk_core`` figure is the report's ``port_skew_ns``. The
@@ -293,16 +293,16 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.470 ns (1.529 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of c77e1ce
+     - 3.595 ns (1.511 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of ab654a4
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.677 ns (0.289 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of c77e1ce
+     - 0.699 ns (0.263 ns at the fast corner)
+     - ``make clock-latency``, clean-checkout build of ab654a4
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.191 ns, 0.162 ns
-     - ``make clock-latency``, clean-checkout build of c77e1ce
+     - 1.211 ns, 0.181 ns
+     - ``make clock-latency``, clean-checkout build of ab654a4
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
@@ -388,21 +388,21 @@ ends on the first stage of a synchronizer.
      - ``clk_core``
      - 432, 433, 433
      - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of c77e1ce
+       build of ab654a4
    * - 19
      - 1
      - ``ring_clk``
      - 164
      - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of c77e1ce
+       build of ab654a4
 
 The longest chain holds 950 flops, so a full load takes 950 shift cycles, or
 47.5 us at 20 MHz. The chain lengths follow the placement and are written at
-each build to ``build/<level>/scan_chains.txt``. The partition's chains of
-the clean-checkout build (runs/signoff_clean.rst) and of the current
-rebuild's placement have the same lengths. ``make scan-shift-rake_top``
+each build to ``build/<level>/scan_chains.txt``. The partition's chains
+had the same lengths in the builds of releases 1.1 and 1.2.
+``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the clean-checkout build of c77e1ce (:doc:`verification`, Own checks).
+the clean-checkout build of ab654a4 (:doc:`verification`, Own checks).
 
 Routing over the block
 ----------------------
@@ -422,7 +422,7 @@ Views
 ``build/handoff/<level>/`` from the final databases, with the sign-off
 reports and the own checks beside them, and lists every file with its
 checksum in ``build/handoff/manifest.txt``. In the clean-checkout build of
-c77e1ce the views of both levels pass the view comparison.
+ab654a4 the views of both levels pass the view comparison.
 
 .. list-table::
    :header-rows: 1
@@ -440,9 +440,9 @@ c77e1ce the views of both levels pass the view comparison.
    * - ``<level>.spef``
      - parasitics, one nominal file (the kit's extraction rules hold one
        model). The sign-off reads it with its capacitance unit scaled by
-       1.12 at the slow corner and 0.88 at the fast one; the flow's views
-       do the same since 960f8ba, and release 1.1's were written from the
-       nominal reading
+       1.12 at the slow corner and 0.88 at the fast one. The flow does the
+       same since 960f8ba, and the views of release 1.2 were written from
+       the scaled reading
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model, one a corner, with the propagated clock tree and
        without derates
@@ -500,35 +500,38 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 234.170 mW
-     - 4.875 mW
+     - 237.325 mW
+     - 5.012 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.194 mW
-     - 5.985 mW
+     - 287.371 mW
+     - 6.061 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
 from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
-corner. The slow corner takes less power than the typical one. Its
-standard-cell leakage in the idle window is 0.13 mW against 0.03 mW, which is
-small beside the internal and switching power that fall with the lower
-supply. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the clean-checkout build of c77e1ce. The
-top's sign-off run of the same build gives 295.28 mW for the whole block,
-SRAMs included, with its own activity.
+corner. The figures come from ``make idle-power`` on the final netlists of
+both levels, with their SPEF, in the clean-checkout build of ab654a4. The
+top's sign-off run of the same build gives 295.44 mW for the whole block,
+SRAMs included, with its own activity. The slow corner takes less power than
+the typical one, because the internal and switching power fall with the
+lower supply and the leakage stays small. In the same build the
+standard-cell leakage in the idle window is 0.13 mW at the slow corner
+against 0.03 mW at the typical one (the own check's power reports).
 
 Open items
 ----------
 
-Both levels are signed off in the clean-checkout build of c77e1ce, release
-1.1: ``rake_branch`` gives SIGNOFF PASS with 29 checks passed and
-``rake_top`` with 30, routing, electrical, DRC and LVS among them, from
-``make signoff`` and again from ``signoff run --release``. One target that
-the sign-off does not measure is missed at the top, as one of the
-project's own checks of the same build shows; signoff/pending holds its
-row. The skew over both levels, open in release 1.0, is within its limit
-(0.677 ns against 0.7 ns).
+Both levels are signed off in the clean-checkout build of ab654a4, release
+1.2. ``signoff run --release`` gives SIGNOFF PASS for ``rake_branch`` with 29
+checks passed and for ``rake_top`` with 30, routing, electrical, DRC and LVS
+among them. In ``make signoff`` of the same build the top failed the record
+item alone, with 806 excepted endpoints against the 804 recorded, and the
+record was renewed with ``signoff run --record`` before the release runs
+(runs/release_1_2.rst). The project's own checks all pass, the clock trunk
+rule at the top included (7 of 7 trunk nets), and signoff/pending is empty.
+Two figures are met with little margin, and a stricter reading of the
+antenna rule than the sign-off's flags three gates inside the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -536,28 +539,32 @@ row. The skew over both levels, open in release 1.0, is within its limit
    * - item
      - state
      - effect on the modem top
-   * - clock trunk rule at the top (``make clock-trunks-rake_top``,
-       ``clock_trunks``)
-     - 4 of 7 trunk nets meet Metal4 and above at double width and spacing.
-       The other three carry six runs on Metal2 and Metal3, up to
-       13.16 um, outside the pin access that the rule allows, beside the
-       root gate and the tree's buffers: ``clknet_0_clk_core``,
-       ``clknet_0_core_gated_clk`` and ``core_gated_clk``. The nets into
-       the four partitions and the partition's own trunk meet the rule at
-       full width.
-     - none on timing, which is met with these wires
-
-The views of this hand-off are those of release 1.1. The flow has changed
-since (runs/release_1_2.rst): its timing reads each corner's parasitics
-scaled as the sign-off does, its ECO runs until a pass changes nothing, and
-the top's trunk nets are routed alone and held. Two clean-checkout builds
-on the way each failed the top's sign-off on one item (setup by 0.012 ns,
-then a slew of 0.927 ns against 0.9 ns) and were not released. Read with the
-scaled parasitics, release 1.1's own figures stay within their limits: flat
-timing setup +0.221 ns, hold +0.095 ns (slow) and +0.051 ns (fast), skew
-0.692 ns. The latency figures above were measured on nominal parasitics;
-the scaled reading puts the slow corner's insertion about 0.08 ns later
-(3.549 against 3.470 ns).
+   * - ``clk_core`` skew over all registers of both levels
+       (``make clock-latency``)
+     - 0.699 ns against 0.7 ns at the slow corner with derates, within the
+       limit by 1 ps (0.263 ns at the fast corner). The late and the early
+       register are both on the top's register trees.
+     - none at the ports, whose budgets count from the mean arrival at the
+       port registers. A change to the block's clock tree must be checked
+       against the limit again.
+   * - ``rake_top`` setup slack at sign-off, slow corner with derates
+     - +0.100 ns (+0.227 ns in release 1.1), on a path between two of the
+       top's registers
+     - none while the port budgets are kept
+   * - antenna ratio of partition inputs and SRAM inputs, read with the
+       kit's deck in a copy that counts a diode or driver only from the
+       layer that joins it
+     - ``est_addr[3]`` of ``u_branch3`` reaches 271.5 at Metal2 (limit
+       200), where the top's Metal2 wire and a hold buffer beside the pin
+       share one piece before the port's diode joins on Metal3. Two SRAM
+       inputs of every partition reach 225.1 and 203.2 at Metal3. The
+       sign-off's antenna check and the kit's deck as shipped pass all
+       three (runs/release_1_2.rst).
+     - The modem top's wires into the block's own inputs are not in this
+       reading. On the final top, 64 of the 94 input port diodes are joined
+       to their pins on the pin's layer or below (the rest on a higher
+       metal), so a long wire into an input on its pin layer should be
+       checked with the merged GDS.
 
 The top's gate-level simulation passes from every start, since the gates
 are held open in reset.

@@ -481,6 +481,59 @@ The trunk report's lines for the top's nets with exempt pin stubs:
      core_gated_clk: exempt Metal3 at delaybuf_0_clk_core/A, pin access at most 2 um below the trunk layers
    clock trunks PASS (rake_top): 7 of 7 trunk nets on Metal4, Metal5, TopMetal1, TopMetal2 at the trunk width and rule spacing
 
+Antennas across the partition edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's antenna check reads the top with the partitions as
+abstracts and notes that it does not check the partitions' inputs (the
+abstract has no gate area). The kit's own antenna deck counts a net's
+diode, and the drain of its driver, at every layer once the net has one,
+even where only a higher metal joins them. A copy of the deck made at run
+time (the diode's area counts only on the layers at and above the one that
+joins it, and no driver counts) was run on the top's merged GDS with
+KLayout at 2 threads, in 15 to 16 minutes a run. Its reports, as the
+largest cumulative ratio of each flagged gate (limit 200):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - partition input, gate beside the port
+     - SRAM inputs inside the partition
+   * - 960f8ba
+     - 256.0, 243.8 and 232.3 on ``ctl_sum_shift[2]`` at Metal2
+       (``hold7009/A``) in ``u_branch2``, ``u_branch3`` and ``u_branch1``
+     - 225.1 at Metal3 (``A_ADDR[1]``) and 203.2 at Metal3
+       (``A_DIN[31]``) of ``u_estimates.u_est.u_macro``
+   * - ab654a4, release 1.2
+     - 271.5 on ``est_addr[3]`` at Metal2 (``hold7046/A``) in
+       ``u_branch3``
+     - the same two, 225.1 and 203.2
+
+The partition-input gates are hold buffers that the partition's hold repair
+put on input ports beside the pin. The port's diode is on the net, but the
+router joins it through Metal3 while the pin, the buffer's input and the
+top's Metal2 wire up to the pin are one piece on Metal2, so at that layer
+the gate carries the top's wire without a diode. A script that follows
+each port net's shapes on the port's layer and below (a probe, not a
+project check) finds the diode joined so on 2 of the partition's 49 input
+ports in both builds, and on 64 of the top's 94 on the final top of
+ab654a4. The ratios vary from copy to copy with the length of the top's
+wire, and the other copies' ratios stay under 200. The SRAM cases are
+nets whose Metal3 run reaches the SRAM pin before any wire joins the
+driver (``net5658`` into ``A_ADDR[1]``, 185 um of Metal3, and ``net5627``
+into ``A_DIN[31]``, 190 um, each joined to its driver on Metal4). These
+were read on the build of 960f8ba, and the ratios of ab654a4 are equal.
+The flow's antenna repair and the sign-off's check pass them, since they
+count the driver's drain area at every layer of the net, which lifts the
+technology LEF's cumulative ratio from 200 to 3,200.
+
+None of these is judged by the sign-off or by an own check, and release 1.2
+is signed off with them. They are listed as open in the README. The flow
+change under trial places each port diode FIRM in the row site nearest to
+the pin, with a site column of its pin under the pin's centre, ahead of the
+cells that the port drives.
+
 Hand-off
 ~~~~~~~~
 

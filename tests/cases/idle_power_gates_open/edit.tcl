@@ -1,5 +1,6 @@
 # The root gate's enable and each partition's ctl_enable are tied high, so no
-# gated clock stops in idle.
+# gated clock stops in idle. The root gate is matched by its full name, since
+# other cells of the tree may have names that begin with u_root_gate.
 set block [ord::get_db_block]
 set high [odb::dbNet_create $block power_case_high]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] power_case_tie]
@@ -8,7 +9,7 @@ set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] power
 set tied 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_root_gate* $name]} {
+    if {$name eq "u_root_gate.u_cell"} {
         set enable [$inst findITerm GATE]
     } elseif {[regexp {^u_branch[0-3]$} $name]} {
         set enable [$inst findITerm ctl_enable]

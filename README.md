@@ -77,6 +77,15 @@ Measured on the release 1.2 build (runs/release_1_2.rst).
   rest is the derates on the part of each pair's paths below the point
   where they part. More margin needs the trees to part later or to be
   shorter below the parting point.
+* Antennas across the partition edge are judged by neither the sign-off
+  nor an own check. A stricter copy of the kit's antenna deck, run on the
+  top's GDS of the release build, flags one partition input
+  (`est_addr[3]` in `u_branch3`, cumulative ratio 271.5 at Metal2 against
+  200), where a hold buffer beside the pin shares the top's Metal2 wire
+  while the port's diode joins on Metal3, and two SRAM inputs inside the
+  partition (225.1 and 203.2 at Metal3) whose long Metal3 runs join their
+  drivers only on Metal4 (runs/release_1_2.rst). Placing each port diode
+  under its pin is under trial.
 * A trunk net lost its wire in an ECO pass of a trial before it was held,
   for a reason not found (FLW-0057); the flow then routes it with the rest.
   It did not happen in the release build.
