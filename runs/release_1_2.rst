@@ -599,3 +599,60 @@ Main figures of the release
    * - die area (sign-off goals)
      - 1,286,464 um2 (goal 1,290,000)
      - 5,803,224 um2 (goal 5,820,000)
+
+Two clean-checkout builds of 4bcc941
+------------------------------------
+
+4bcc941 adds documents and the root gate's exact name in the idle-power
+refusal case (tests/cases/idle_power_gates_open/edit.tcl) to ab654a4, and
+changes no input of any stage. Two fresh clones of it (``clean17a`` and
+``clean17b``) ran ``make signoff`` side by side, each with an empty
+``build/``, from 09:47:56 to about 11:04, at the flow's pinned thread
+counts (8 for the stages from the tree on, 4 before, ``signoff run -j 6``).
+This machine ran each build in about 75 minutes, where the build of
+ab654a4 above took two hours. The verdicts of both:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rake_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   own checks PASS
+
+``make signoff`` from a clean checkout so gives SIGNOFF PASS at both
+levels with the record renewed by the build of ab654a4 (806 excepted
+endpoints at the top). The sign-off figures of both builds equal those of
+the build of ab654a4 in every digit printed (partition setup +0.21491 ns,
+hold +0.051741 ns, power 69.046 mW, cell area 5.0138e+05 um2; top setup
++0.10016 ns, hold +0.069451 ns, power 295.44 mW, 806 excepted endpoints),
+as do the own checks' lines (flat timing slow setup 0.100 ns and hold
+0.083 ns, fast hold 0.052 ns; insertion 3.595 ns, skew 0.699 ns;
+utilization 52.5%; read latency 11 cycles; idle power 2.1% of 237.325 mW).
+
+The two builds were then compared file by file (``cmp``):
+
+* every stage database of both levels (``floorplan``, ``global``,
+  ``placed_legal``, ``placed``, ``cts_legal``, ``cts``, ``grouted``,
+  ``trunks``, ``routed``, each ECO pass, ``eco`` and ``final``), the final
+  DEF and both final netlists are equal byte for byte;
+* the final SPEF files differ only in their ``*DATE`` line;
+* the GDS files differ in 412 bytes at the top, the time stamps of the
+  library and cell records; KLayout's ``LayoutDiff`` finds the two
+  layouts of each level identical (197 cells in the partition, 205 at
+  the top).
+
+The build repeats at the pinned thread counts. The databases of the build
+of ab654a4 were not kept, so the comparison with it stands on its figures
+alone.
+
+Refusal runs
+~~~~~~~~~~~~
+
+In the checkout of ab654a4, ``make own-checks-refuse`` stopped at the
+idle-power case: its edit of the final top (tying the clock gates' enables
+high) failed with ``[ERROR ODB-0370] Attempt to disconnect term GATE of
+dont_touch instance u_root_gate.u_cell``, read again by running that
+commit's edit on the final top of ``clean17a``. Since 5251b96 the flow marks
+every cell of a clock trunk dont_touch (flow/common/trunk.tcl,
+``hold_trunks``), the root gate among them. The case now takes the mark off
+the edited copy before it disconnects the pin, and matches the root gate by
+its full name; the edit then ties 5 enables, as it must.

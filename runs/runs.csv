@@ -39,3 +39,7 @@ clean_960f8ba,rake_branch,sign-off,0.222,,0.053,0,0,501388,,release_1_2.rst
 clean_960f8ba,rake_top,sign-off,0.156,,0.083,0,0,213220,,release_1_2.rst
 clean_ab654a4,rake_branch,sign-off,0.215,,0.052,0,0,501377,,release_1_2.rst
 clean_ab654a4,rake_top,sign-off,0.100,,0.069,0,0,214059,,release_1_2.rst
+clean17a_4bcc941,rake_branch,sign-off,0.215,,0.052,0,0,501377,,release_1_2.rst
+clean17a_4bcc941,rake_top,sign-off,0.100,,0.069,0,0,214059,,release_1_2.rst
+clean17b_4bcc941,rake_branch,sign-off,0.215,,0.052,0,0,501377,,release_1_2.rst
+clean17b_4bcc941,rake_top,sign-off,0.100,,0.069,0,0,214059,,release_1_2.rst

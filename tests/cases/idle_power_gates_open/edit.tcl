@@ -1,6 +1,7 @@
 # The root gate's enable and each partition's ctl_enable are tied high, so no
-# gated clock stops in idle. The root gate is matched by its full name, since
-# other cells of the tree may have names that begin with u_root_gate.
+# gated clock stops in idle. The flow marks the root gate dont_touch, with
+# every cell of a clock trunk (flow/common/trunk.tcl), and the database
+# refuses to disconnect its pins (ODB-0370): the mark comes off first.
 set block [ord::get_db_block]
 set high [odb::dbNet_create $block power_case_high]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] power_case_tie]
@@ -16,6 +17,7 @@ foreach inst [$block getInsts] {
     } else {
         continue
     }
+    $inst setDoNotTouch 0
     $enable disconnect
     $enable connect $high
     incr tied

@@ -19,25 +19,26 @@ enter. The partition alone is in doc/images/rake_branch.png.
 
 ## Release 1.2
 
-Release 1.2 is the flow of commit ab654a4. Its figures come from
-`make signoff` run in a clean checkout of that commit with an empty
-`build/` and an empty HOME, followed in the same checkout by
-`signoff run --record` and `signoff run --release` at both levels and
-`make handoff` (runs/release_1_2.rst). The commit that lands with this
-README adds the renewed runs/signoff.csv, an empty signoff/pending and
-documents; it changes no input of any stage.
+Release 1.2 is commit 4bcc941: the flow of commit ab654a4 with records,
+documents and an edit of a refusal case, none of them an input of any stage.
+`make signoff` ran in two clean checkouts of 4bcc941 side by side, each
+with an empty `build/`, and in a clean checkout of ab654a4 before them
+(runs/release_1_2.rst). The figures below come from those builds, which
+gave the same sign-off figures and own checks' lines in every digit; the
+two builds of 4bcc941 gave byte-equal databases, DEF and netlists at every
+stage of both levels.
 
-**Both levels are signed off**: `signoff run --release` gives SIGNOFF PASS
-for `rake_branch` (29 checks passed) and for `rake_top` (30). In
-`make signoff` the partition passed (29) and the top failed on the record
-item alone: 806 endpoints under timing exceptions against the 804
-recorded from release 1.1, since this build's antenna repair put one diode
-on the buffered reset port's net and the sign-off counts the diode's input
-as an endpoint of the two reset exceptions. The record was renewed from the
-build (`signoff run --record`, both levels PASS) before the release runs.
-Every own check passes, the top's clock trunks among them (7 of 7 nets, the
-last open target of release 1.1) and the skew over both levels (0.699 ns
-against 0.7 ns). signoff/pending is empty.
+**Both levels are signed off**: `make signoff` from a clean checkout of
+4bcc941 gives SIGNOFF PASS for `rake_branch` (29 checks passed) and for
+`rake_top` (30), and every own check passes, the top's clock trunks among
+them (7 of 7 nets) and the skew over both levels (0.699 ns against
+0.7 ns). The record (runs/signoff.csv) was renewed from the build of
+ab654a4 with `signoff run --record`, where the top had failed on the record
+item alone (806 endpoints under timing exceptions against 804 recorded
+before, one antenna diode on the buffered reset port's net counted as an
+endpoint). `signoff run --release` passed at both levels in the checkout of
+ab654a4, and `make handoff` passed there; the same runs on a checkout of
+4bcc941 are recorded in runs/release_1_2.rst. signoff/pending is empty.
 
 Release 1.2 follows release 1.1 (commit c77e1ce, runs/release_1_1.rst) with
 these flow changes, each at the cause of a finding of an earlier build
@@ -84,8 +85,9 @@ Measured on the release 1.2 build (runs/release_1_2.rst).
   200), where a hold buffer beside the pin shares the top's Metal2 wire
   while the port's diode joins on Metal3, and two SRAM inputs inside the
   partition (225.1 and 203.2 at Metal3) whose long Metal3 runs join their
-  drivers only on Metal4 (runs/release_1_2.rst). Placing each port diode
-  under its pin is under trial.
+  drivers only on Metal4 (runs/release_1_2.rst). A flow change that fixes
+  each port diode in the row site under its pin is under trial and is not
+  in this release.
 * A trunk net lost its wire in an ECO pass of a trial before it was held,
   for a reason not found (FLW-0057); the flow then routes it with the rest.
   It did not happen in the release build.
