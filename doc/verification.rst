@@ -652,7 +652,8 @@ Results
 ~~~~~~~
 
 The checks below were run by ``make own-checks`` inside ``make signoff`` on
-a clean checkout of commit ab654a4, release 1.2 (runs/release_1_2.rst).
+a clean checkout of commit ab654a4 and again on two clean checkouts of
+4bcc941, release 1.2, which printed the same lines (runs/release_1_2.rst).
 Release 1.1's are in runs/release_1_1.rst, release 1.0's in
 runs/release.rst, and those of the earlier passes in
 runs/signoff_closure.rst,
@@ -713,19 +714,21 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        2.1%, at the typical corner, on the final netlists of both levels
        with their SPEF, with every pin annotated.
 
-``make own-checks-refuse`` was run on the last working build (before the
-clean-checkout build) and passed: every check failed on its bad input. The
-lines that it printed include:
+``make own-checks-refuse`` was run on the final databases of a clean
+checkout of 4bcc941, with the idle-power case mended to take the clock
+trunk's dont_touch mark off the root gate (in the checkout of ab654a4 that
+case's edit had stopped with ODB-0370), and passed: every check failed on
+its bad input (runs/release_1_2.rst). The lines that it printed include:
 
 .. code-block:: text
 
    scan shift FAIL: 19 of 20 chains wrong on the edited netlist of rake_top
    reset X FAIL: 3 of 7396 cycles after reset with an unknown control output (rtl with lane_combiner.patch)
-   flat timing FAIL (func, slow): setup -4.476 ns, hold 0.024 ns
+   flat timing FAIL (func, slow): setup -4.598 ns, hold 0.083 ns
    clk_core: Metal4 2.1 um, Metal2 30.2 um; 1 misses, first {30.20 um on Metal2}
-   clock latency FAIL: clk_core insertion 8.807 ns, skew 6.171 ns
+   clock latency FAIL: clk_core insertion 9.180 ns, skew 6.284 ns
    utilization FAIL: partition 45.0%
    read latency FAIL: ping-pong read of the newest word to chip 0 at the despreader input in 14 cycles at most
-   idle power FAIL: idle 157.206 mW is 66.7% of full load 235.741 mW in standard cells (limit 15%), slow corner (1.08 V, 125 C), typical 68.6%
+   idle power FAIL: idle 156.803 mW is 66.1% of full load 237.335 mW in standard cells (limit 15%), slow corner (1.08 V, 125 C), typical 68.4%
    grade: no transition or fanout limit found in tests/cases/grade_no_transition/stdcell.lib
    grade: max transition data 2.507 ns, clock 0.450 ns (kit 2.5074 ns)

@@ -656,3 +656,57 @@ every cell of a clock trunk dont_touch (flow/common/trunk.tcl,
 ``hold_trunks``), the root gate among them. The case now takes the mark off
 the edited copy before it disconnects the pin, and matches the root gate by
 its full name; the edit then ties 5 enables, as it must.
+
+``make own-checks-refuse`` then ran on the final databases of ``clean17a``
+with the mended case and passed: every check failed on its bad input. The
+idle-power case's line:
+
+.. code-block:: text
+
+   idle power FAIL: idle 156.803 mW is 66.1% of full load 237.335 mW in standard cells (limit 15%), slow corner (1.08 V, 125 C), typical 68.4%, final netlists with SPEF, 100.0% of pins annotated
+
+Release runs of 4bcc941
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the checkout ``clean17b``, ``signoff run --release`` ran at both levels
+side by side (14:19:16 to 14:28:16, 6 jobs each, own ``--out``), and
+``make handoff`` after them with ``SIGNOFF_DIR`` naming those reports and
+the build's own checks' log (to 14:31:04):
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS rake_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 1389.12 x 926.1 um as the GDS outline; 0 antenna statements in the LEF
+   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 2848.32 x 2037.42 um as the GDS outline; 0 antenna statements in the LEF
+
+The manifest's latency figures were not compared with those of the
+checkout of ab654a4 in this record.
+
+Trial: port diodes fixed under their pins
+-----------------------------------------
+
+A flow change (kept off the release, on a branch of its own) places each
+input port's diode FIRM in the free row site nearest to the pin, with its
+pin A under the pin's centre where that site is free and two sites of gap
+to every fixed cell, and stops the flow (FLW-0027) where no site lies
+within four rows of the nearest row and 24 sites of the pin. Its first run
+stopped at the partition's placement on ``scan_in[1]``, whose pin lies
+beside ``u_branch_gate`` and whose search then took the first row alone;
+the search was widened (rows counted from the nearest one) and the build
+run again from a clean checkout, niced, beside the release runs:
+
+.. code-block:: text
+
+   [INFO FLW-0092] 49 input port diodes placed under their pins
+   SIGNOFF PASS rake_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   [ERROR FLW-0027] no free row site near port ring_in for its diode
+
+The partition was signed off with every port diode under its pin (its
+record item passed too). The top stopped at placement: ``ring_in`` lies
+where no row is within the search, since the top's ring and scan ports
+sit a partition's height from the nearest row of the spine (the comment in
+flow/common/place.tcl). The joins of the partition's diodes to their pins
+were not probed and the strict antenna deck was not run on this trial. The
+top needs its own rule for such ports (the diode beside the port buffer,
+as now) before the change can be built through.

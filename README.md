@@ -38,7 +38,7 @@ item alone (806 endpoints under timing exceptions against 804 recorded
 before, one antenna diode on the buffered reset port's net counted as an
 endpoint). `signoff run --release` passed at both levels in the checkout of
 ab654a4, and `make handoff` passed there; the same runs on a checkout of
-4bcc941 are recorded in runs/release_1_2.rst. signoff/pending is empty.
+4bcc941 passed too (runs/release_1_2.rst). signoff/pending is empty.
 
 Release 1.2 follows release 1.1 (commit c77e1ce, runs/release_1_1.rst) with
 these flow changes, each at the cause of a finding of an earlier build
@@ -87,7 +87,8 @@ Measured on the release 1.2 build (runs/release_1_2.rst).
   partition (225.1 and 203.2 at Metal3) whose long Metal3 runs join their
   drivers only on Metal4 (runs/release_1_2.rst). A flow change that fixes
   each port diode in the row site under its pin is under trial and is not
-  in this release.
+  in this release; its trial signed the partition off and stopped at the
+  top's placement (runs/release_1_2.rst).
 * A trunk net lost its wire in an ECO pass of a trial before it was held,
   for a reason not found (FLW-0057); the flow then routes it with the rest.
   It did not happen in the release build.
