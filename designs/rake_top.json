@@ -50,7 +50,8 @@
       "+test=carrier_loss +case=tests/cases/carrier_loss",
       "+test=registers +case=tests/cases/workload_sf8",
       "+test=dll_loop",
-      "+test=test_mode +case=tests/cases/core_reset"
+      "+test=test_mode +case=tests/cases/core_reset",
+      "+test=reset_pulse +case=tests/cases/core_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -352,6 +352,130 @@ whose clock arrives about 2.5 ns before the partition's mean register
 arrival, so its outside budget is at most 4.0 ns from that mean. The top
 drives it from an always-on register beside the partition pin.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change can be made in the
+metal layers alone. ``place_spares`` (``flow/common/spares.tcl``) adds them
+in the placement stage, after global placement and scan stitching and
+before ``check_setup`` and the first repair, and they are legalized with
+the other cells.
+
+The set is sized at 1% of the level's standard cells at that point. It is
+made of groups of eleven gates, and every fourth group also holds a scan
+flop with reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - master
+     - cells in a group
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 2
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2
+   * - AOI21
+     - ``sg13g2_a21oi_2``
+     - 1
+   * - OAI21
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 1
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - 1
+   * - buffer
+     - ``sg13g2_buf_4``
+     - 1
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 1 in every fourth group
+   * - tie low
+     - ``sg13g2_tielo``
+     - 3, or 4 with a flop
+   * - tie high
+     - ``sg13g2_tiehi``
+     - 1 with a flop
+
+Every spare input is tied and every output is left open. The gate inputs
+and the flop's ``D``, ``SCD`` and ``SCE`` are tied low, and the flop's
+``RESET_B`` high, so a spare flop never resets and never shifts. The tie
+cells of a group serve that group alone, and each drives eight pins at
+most, which is the kit's fanout limit. Cells are named
+``spare_<group>_<function>`` (``spare_12_nand_1``, ``spare_12_flop``,
+``spare_12_tie_low_0``) and tie nets ``spare_<group>_low_<n>`` and
+``spare_<group>_high_0``. The names and places follow from the database
+alone, so two builds give the same set.
+
+The groups stand on a regular grid over the rows that are open for
+placement. Rows under a placement blockage are left out, so at the top only
+the spine counts, and grid points under an SRAM, a partition or a blockage
+are skipped. The grid starts with one point a group, at the pitch that
+gives each group an equal share of the row area, and gains a column or a
+line until every group finds a point with room for its widest form in one
+row. Where points are left over, the groups take points spread evenly in
+grid order. The cells of a group are placed side by side in one row, about
+40 um long, or 61 um with a flop, and are left to the detailed placer.
+
+Gates and ties are ``dont_touch``, so repair, the tree stage and the ECO
+passes neither resize nor remove them. Their supply pins are joined before
+they are marked, because ``global_connect`` skips a ``dont_touch`` cell.
+The flops stay free, since a ``dont_touch`` sink stops the tree builder.
+Each flop is put on the clock net of the nearest functional flop, so the
+tree builder takes it as a sink of that branch and no register is left
+unclocked. The spare flops are on no scan chain.
+
+The figures below come from trial runs of the placement stage, with the
+spare cells added, on copies of both levels' ``global.odb`` from a build
+of the flow after release 1.2, not from a full build. ``place_spares``
+prints its counts and pitch as FLW-0028.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - partition
+     - top
+   * - standard cells at the call
+     - 28,848
+     - 12,298
+   * - groups
+     - 26
+     - 11
+   * - grid pitch
+     - 195.6 x 180.7 um
+     - 255.3 um along the spine, one line
+   * - gates (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, buffers)
+     - 286 (52, 52, 52, 26, 26, 26, 26, 26)
+     - 121 (22, 22, 22, 11, 11, 11, 11, 11)
+   * - flops
+     - 7, all on the clock behind ``u_branch_gate``
+     - 3, one behind ``u_root_gate``, one on the free ``clk_core`` tree,
+       one on ``ring_clk``
+   * - tie cells, low and high
+     - 85 and 7
+     - 36 and 3
+   * - cell area
+     - 4,509 um2
+     - 1,911 um2
+   * - utilization after legalization
+     - 49.61%, against 49.25% without spares
+     - spine rows at 48.25%, against 47.77% without spares
+   * - largest move of a spare cell in legalization
+     - 9.5 um
+     - 7.6 um
+
+The spares add about 0.4 points to the partition's utilization, so a routed
+partition is expected at about 52.9% against the 52.5% of release 1.2.
+
 Floorplan check
 ---------------
 

@@ -404,6 +404,36 @@ had the same lengths in the builds of releases 1.1 and 1.2.
 shifts a pattern through all 20 chains of the final netlists and passed on
 the clean-checkout build of ab654a4 (:doc:`verification`, Own checks).
 
+Spare cells
+-----------
+
+The block holds spare cells for changes in the metal layers alone: about
+1% of each level's standard cells, in groups of inverters, NAND2, NOR2,
+AOI21, OAI21, MUX2, XOR2 and buffers, with a scan flop with reset in every
+fourth group. The groups are spread on a regular grid over each partition's
+rows and along the top's spine. Each partition copy has 26 groups (286
+gates and 7 flops) and the top 11 groups (121 gates and 3 flops), from a
+trial placement of both levels rather than a full build. The set, its
+masters and its placement are described in :doc:`floorplan` (Spare cells).
+
+Every spare is named ``spare_<group>_<function>``, and its inputs sit on
+the group's tie nets (``spare_<group>_low_<n>``, and ``spare_<group>_high_0``
+for a flop's ``RESET_B``). Outputs are open. Gates and ties are
+``dont_touch``, and the flops are clock sinks of the tree like any other
+register, each on the leaf net nearest to it. The spare flops are on no
+scan chain and are never reset.
+
+A metal-only change is made on the final database of the level. It picks
+spares near the logic to be changed, takes each input that it needs off
+its tie net, connects it to the new driver and connects the spare's output
+to the new loads. A spare flop keeps its leaf net, or is moved to a leaf
+net of the domain that it serves, and its ``RESET_B`` is moved to that
+domain's reset net where the change needs a reset. The changed nets lose
+their wires and are routed again incrementally, and every cell keeps its
+master and place, so the base layers are unchanged. The change's own
+sign-off configuration holds them with ``[frozen]`` (``base_layers``).
+Unused spares stay tied.
+
 Routing over the block
 ----------------------
 
@@ -414,6 +444,92 @@ block, and signals reach its pins from outside, on the pin's layer. The
 margins inside the outline hold no rows, and the block keeps its own cells
 clear of them. No further keep-out around the outline is required by the
 block, and the modem top's own spacing rules apply at the edge.
+
+Antenna data
+------------
+
+Every signal pin of the LEF abstract carries LEF 5.8 antenna statements, so
+that an antenna checker at the modem top can judge the wires that it routes
+to the block's pins. ``scripts/lef_antenna.py`` adds them to the abstract
+that ``write_abstract_lef`` writes, from the same final database and the
+LEF of the cells and SRAMs that it holds. The same script writes them into
+the partition abstract (``build/rake_branch/abstract/rake_branch.lef``) from
+the routed partition, so the top is placed, routed, repaired and signed off
+against partition pins that carry them. The quick abstract of the placed
+partition (``make abstract-rake_branch``) carries none, because the routed
+partition's views replace it before the top's floorplan reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - pins
+     - figure
+   * - ``ANTENNAGATEAREA`` (model ``OXIDE1``)
+     - every input, and an output whose net also feeds gates inside
+     - gate area of the cell inputs on the port's net, from the
+       ``ANTENNAGATEAREA`` of their masters' LEF. At the top, a partition
+       input counts with the figure of the partition abstract.
+   * - ``ANTENNADIFFAREA``
+     - every output, and an input with an antenna diode joined on the pin's
+       layer
+     - diffusion area of the driver's output pin and of the antenna diodes
+       (``sg13g2_antennanp``, 2.0154 um2) on the net, from their masters'
+       LEF
+   * - ``ANTENNAPARTIALMETALAREA``
+     - every signal pin, always on the pin's own layer
+     - area of the net's wire segments and via pads on the layer, as the
+       union of their rectangles, without the pin shape
+   * - ``ANTENNAPARTIALCUTAREA``
+     - pins whose wire contains vias
+     - area of the via cuts on the cut layer
+
+The figures are stated by layer. The script follows the net's routed shapes
+from the pin: shapes on one layer are joined where they touch, and a via
+joins its two metals from its upper metal on, as on the wafer once that metal
+is made. A cell pin is joined at the lowest layer L for which a path from the
+block pin exists on layers up to L. Each gate or diffusion statement names
+one such layer and gives the area that is joined through that layer or
+below, so the figures grow from layer to layer and the last one is the whole
+net's. Metal and cut areas count on a layer only where they are joined to
+the pin through that layer or below (a cut through its lower metal), because
+metal that joins the pin only from a higher layer is not part of the pin's
+antenna when that layer is made.
+
+An input states only the diodes that join it on the pin's own layer. The
+antenna checker of the installed OpenROAD (26Q2) takes the largest gate and
+diffusion figure of a macro pin whatever its ``LAYER``, and would otherwise
+count a port diode that
+joins on Metal3 (as that of ``est_addr[3]`` does in the partition) for a
+Metal2 wire into the pin, which it does not protect on the wafer. Gate areas
+and the diffusion of an output's driver are kept at every layer, because the
+gate area must be the whole net's and an output needs its driver. A checker
+that reads ``LAYER`` as the layer from which a figure applies reads them
+exactly. One that takes the largest figure counts, at the pin's own layer,
+gates and drivers that join the pin only higher up, and so understates the
+ratio of the modem top's own gates on such a net on that layer.
+
+The script fails, and the abstract is not written, if any signal pin has no
+figure: a port without a net, a cell on the net that the port's wire does not
+reach, a master without antenna data, an input that reaches no gate or an
+output without a driver. A clock pin is treated like any other input.
+
+``make handoff-check`` holds the statements to the netlist. Every signal pin
+must carry them, every input an ``ANTENNAGATEAREA`` and every output an
+``ANTENNADIFFAREA``, and each pin's largest ``ANTENNAGATEAREA`` must equal,
+within 0.0002 um2, the sum over the cell inputs on the port's net in the
+hand-off netlist (``<level>.v``), taken from the cells' LEF, the SRAM LEF and,
+at the top, the partition's hand-off LEF. ``make handoff-check-refuses`` shows
+the check failing on a partition abstract without the statements of
+``est_addr[3]`` (tests/cases/handoff_lef_antenna_removed).
+
+The modem top should read the LEF with its antenna checker and repair, which
+then see the gates, diodes and metal behind each input, and the driver behind
+each output. A wire into an input that states no diffusion is unprotected on
+the pin's layer, and a long run there needs a diode at the modem top or a
+jump to a higher layer. Where the modem top's own gates share a net with an
+output of the block, or with an input whose gates join above the pin's layer,
+their ratio on the pin's layer should be checked with the merged GDS.
 
 Views
 -----

@@ -211,6 +211,24 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
        register reads its reset value, segment 1 is bit-exact again and
        ``SYMBOL_COUNT`` counts its symbols.
      - Resets, Scan
+   * - reset_pulse (core_reset)
+     - ``test_mode`` is high from time zero. In place of the case's reset,
+       ``rst_n`` falls at the falling edge of ``clk_core`` before the FIFO
+       write edge of the first symbol written at or after the edge of
+       sample 1736 (symbol 75 of segment 0) and rises a quarter cycle
+       later, so no rising edge of ``clk_core`` falls inside the reset. A
+       stray ``smp_first`` comes with the sample of the first cycle after
+       it, and a read of ``ID`` starts on the first ring edge after
+       ``rst_n`` rises.
+     - No symbol leaves between the pulse and the first symbol of segment 1,
+       and segment 1 is bit-exact. ``ID`` reads correctly after error or busy
+       answers, estimate slots 2 and 3 read zero in live blocks 1 and 2 of
+       segment 1, registers read their reset values, and ``SYMBOL_COUNT``
+       counts from the pulse.
+     - Resets, Scan
+
+The reset_pulse run is one of the design's own runs (``designs/rake_top.json``),
+so the bench, gate-level and mutants checks all run it.
 
 Every run that plays a case ends by reading ``STATUS`` bits 4 to 1, which must
 equal ``seg<N>_saturated.hex`` of the segment played last, and then clears
@@ -430,10 +448,91 @@ configuration, and a release counts the design's own bench alone.
      - 18 of 20 (1 equivalent, 1 set aside)
      - 19 of 20
 
-The top catches 28 of 30 (1 equivalent, 1 set aside) and 15 of 20 in control
-logic. The control figure was 16 of 20 with the gates closed in reset.
-``acc_done`` of the despreader without reset was caught by the idle run then,
-and it survives now that the open root gate gives it a clock edge in reset.
+At the top, the default draw leaves the survivors below after the reset_pulse
+run was added, each with its number in the sign-off's ``mutants/mutants.csv``.
+A flop "without reset" keeps its clock and its input while the reset is
+asserted. Because the gates are open in reset and the reset synchronizer holds
+a domain in reset for at least two edges of its clock, such a flop loads its
+input at least once before the reset ends. That input is low in reset for
+every flop below, so in the functional mode it holds its reset value when the
+reset ends. Only a pulse in test mode, where the pin drives the domain
+directly, can end before the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why it survives
+   * - 25
+     - bit 8 of the restart value of ``dll_late_q`` inverted
+       (``estimate_store``, ``u_branch0``), so a restart loads 0x0100
+     - The top reads ``dll_late_q`` only in the 16-cycle sequence of the
+       delay-lock loop that follows ``dll_valid`` of ``u_branch0``. The
+       smoothed write of tap c+1 loads ``dll_late_q`` and raises
+       ``dll_valid`` at the same edge, so the restart value is replaced
+       before it is read. No sequence spans a restart, because a restart
+       starts only from idle, the drain ends only when the loop is idle, and
+       a core reset clears the loop.
+   * - 26
+     - ``clear_done`` stuck at 0 (``estimate_store``, ``u_branch1``)
+     - The clearing runs for all 264 cycles of the restart instead of 256
+       and writes zero again to words 0 to 7, which hold zero already. A
+       readback that waits behind the clearing is then served up to eight
+       cycles later, at the end of the restart. That delays its result on
+       the ring side by up to two ring cycles. The specification gives
+       neither the latency of the register file and bridge nor the ring
+       cycle from which a result can be collected, so no check taken from
+       it can see the shift. A readback after the restart returns the cleared word either
+       way (core_reset, carrier_loss and reset_pulse runs).
+   * - 93, 109
+     - ``psum_strobe`` stuck at 1 as the load enable of ``psum_q``
+       (``lane_combiner``, ``u_branch2`` and ``u_branch3``), so the port
+       loads in every cycle
+     - The top registers the partial sums of all four partitions in every
+       cycle but uses them only in the cycle after ``psum_valid`` of
+       ``u_branch0``, and the four partitions run on one timing. The
+       mutated register still loads at the edge that raises ``psum_valid``,
+       so it holds the same value in the cycle that is used.
+   * - 95
+     - ``u_ring_bridge.u_core_up_sync.q`` without reset
+     - Its input is the first stage of the same synchronizer, which the ring
+       reset clears. After a ring reset pulse in test mode with no
+       ``ring_clk`` edge inside it, the flop can keep a 1 until the next
+       ring edge, and the ring side of the bridge then leaves its release
+       state at that edge instead of two edges later. The ring node is
+       reset by the same pulse and decides no frame before bit 17 of a
+       frame that starts after it. The early release shows only when a core
+       reset overlaps the ring reset: in the first ring cycle after the ring
+       side sees the core leave reset, a frame is accepted where the
+       unmutated design answers busy. The specification does not say in
+       which ring cycle after a core reset the bridge is free again, so
+       both answers meet it, and the frame is accepted when it is repeated.
+   * - 104
+     - ``issued_readback`` without reset (``estimate_store``,
+       ``u_branch0``)
+     - After a core reset pulse in test mode that comes in the cycle after
+       a readback was granted and has no rising edge inside, the partition
+       raises ``est_ack`` for one cycle with no request and reloads
+       ``est_data``. The register file, reset by the same pulse, ignores
+       ``est_ack`` while no readback is in progress. None can be in
+       progress, because the core side of the bridge takes a new request
+       only after the ring side has seen the core reset, at least two ring
+       cycles later. Every readback loads ``est_data`` again at the edge
+       that raises ``est_ack``.
+
+``acc_done`` of the despreader without reset (mutant 105) survived the
+design's own runs and is caught by the reset_pulse run. A pulse in test mode
+that has no rising edge inside leaves the flop high in the cycle before a FIFO
+write edge, and the FIFO, out of reset at that edge, takes a zero symbol. The
+run then fails with ``1 symbols left between the reset pulse and the first
+symbol of segment 1``. With the gates closed in reset the idle run had caught
+it, because the flop saw no clock edge in reset then.
+
+At the top the draw gives 28 of 30 (1 equivalent, 1 set aside) and 16 of 20
+in control logic (1 set aside). The design's own runs alone give 15 of 20,
+the figure that a release counts (runs/mutants_top.rst).
 
 Gate-level simulation
 ---------------------

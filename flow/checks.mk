@@ -22,17 +22,19 @@ FLAT_VIEWS := NETLIST_rake_top=$(NETLIST_rake_top) NETLIST_rake_branch=$(NETLIST
 .PHONY: utilization read-latency idle-power
 .PHONY: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses
 .PHONY: utilization-refuses read-latency-refuses idle-power-refuses grade-refuses
+.PHONY: diode-joins antenna-strict antenna-strict-rake_branch antenna-strict-rake_top diode-joins-refuses antenna-strict-refuses
 
 # Every check runs, so one miss hides no other, and the target fails after
 # the last if any check failed.
 OWN_CHECKS := scan-shift-rake_branch scan-shift-rake_top reset-x reset-x-synth flat-timing \
-	clock-trunks-rake_branch clock-trunks-rake_top clock-latency utilization read-latency idle-power
+	clock-trunks-rake_branch clock-trunks-rake_top clock-latency utilization read-latency idle-power \
+	diode-joins antenna-strict
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
 own-checks-refuse: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses \
-	utilization-refuses read-latency-refuses idle-power-refuses grade-refuses
+	utilization-refuses read-latency-refuses idle-power-refuses grade-refuses diode-joins-refuses antenna-strict-refuses
 
 # scan shift through every chain
 scan-shift: scan-shift-rake_branch scan-shift-rake_top
@@ -81,6 +83,51 @@ read-latency:
 
 idle-power:
 	$(FLAT_VIEWS) tclsh scripts/idle_power.tcl
+
+# port diodes reached from the port's pin on its own layer and below
+OWN_PYTHON := openroad -python -threads 1
+
+diode-joins:
+	@failed=0; for level in $(LEVELS); do \
+	  LEVEL=$$level DATABASE=build/$$level/final.odb $(OWN_PYTHON) scripts/diode_joins.py 2>&1 \
+	    | grep -v "$(OWN_NOISE)\|ORD-0039" || failed=1; \
+	done; exit $$failed
+
+# The kit's antenna deck counts a diode or a driver at every layer once the
+# net has one, even where only a higher metal joins it. The strict copy
+# counts each from the layer that joins it on, as the sign-off command's help
+# gives it (closing, ihp-sg13g2), which also lets a ratio up to 220 stand. A
+# kit deck that no longer takes every edit would run as the stock deck, so
+# the copy is checked for all of them.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS := 3
+ANTENNA_TIMEOUT := 5400
+ANTENNA_LEVELS := $(addprefix antenna-strict-,$(LEVELS))
+
+$(OWN)/antenna/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.edit
+	@grep -q "put('has_diode', 0)" $@.edit && grep -q '{ "d" => diode, var =>' $@.edit \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $@.edit && grep -q "^script_dir = '$(ANTENNA_DECKS)'" $@.edit \
+	  || { echo "antenna strict FAIL: $< no longer takes the strict edits"; rm -f $@.edit; exit 1; }
+	mv $@.edit $@
+
+antenna-strict:
+	@failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory antenna-strict-$$level || failed=1; done; exit $$failed
+
+# The deck writes a relative report path beside its input, so the path is
+# made absolute.
+$(ANTENNA_LEVELS): antenna-strict-%: $(OWN)/antenna/strict.drc
+	@rm -f $(OWN)/antenna/$*.lyrdb
+	@test -f build/$*/final.gds || { echo "antenna strict FAIL ($*): no build/$*/final.gds"; exit 1; }
+	@echo "antenna strict ($*): KLayout at $(ANTENNA_THREADS) threads from $$(date +%T)"
+	@timeout $(ANTENNA_TIMEOUT) klayout -b -r $(OWN)/antenna/strict.drc -rd input=build/$*/final.gds -rd topcell=$* \
+	  -rd report=$(abspath $(OWN))/antenna/$*.lyrdb -rd threads=$(ANTENNA_THREADS) > $(OWN)/antenna/$*.log 2>&1 \
+	  || { echo "antenna strict FAIL ($*): KLayout stopped or ran out of time at $$(date +%T), see $(OWN)/antenna/$*.log"; exit 1; }
+	@echo "antenna strict ($*): KLayout done at $$(date +%T)"
+	@LEVEL=$* REPORT=$(OWN)/antenna/$*.lyrdb DATABASE=build/$*/final.odb PARTITION_DATABASE=build/rake_branch/final.odb \
+	  LEFS="$(GDS_LEF_rake_branch)" $(OWN_PYTHON) scripts/antenna_strict.py 2>&1 | grep -v "$(OWN_NOISE)\|ORD-0039"
 
 # Each check must refuse its bad input from tests/cases.
 scan-shift-refuses:
@@ -155,3 +202,27 @@ grade-refuses:
 	  kit=$$(echo "$$line" | sed -n 's/^grade: max transition data \([0-9.]*\) ns, .*(kit \([0-9.]*\) ns)$$/\2/p'); \
 	  if [ -z "$$data" ] || [ "$$data" != "$$(printf %.3f "$$kit")" ]; then \
 	    echo "grade kept a 3.0 ns requirement above the kit's $$kit ns"; exit 1; fi
+
+diode-joins-refuses:
+	@mkdir -p $(OWN)/refuse
+	DATABASE=build/rake_branch/final.odb OUT=$(OWN)/refuse/diode_joins.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/diode_joins_port_edits/edit.tcl > $(OWN)/refuse/diode_joins_edit.log 2>&1
+	if LEVEL=rake_branch DATABASE=$(OWN)/refuse/diode_joins.odb $(OWN_PYTHON) scripts/diode_joins.py \
+	    > $(OWN)/refuse/diode_joins.log 2>&1; then echo "diode joins passed a port without its diode"; exit 1; fi
+	grep "^  smp_first: no diode of its own" $(OWN)/refuse/diode_joins.log
+	grep "^  smp_valid: net .* has no routed wire" $(OWN)/refuse/diode_joins.log
+	grep "^diode joins FAIL" $(OWN)/refuse/diode_joins.log
+
+# a window of the partition around one port pin, quick to run
+antenna-strict-refuses: $(OWN)/antenna/strict.drc
+	@mkdir -p $(OWN)/refuse
+	@rm -f $(OWN)/refuse/antenna.gds $(OWN)/refuse/antenna.lyrdb
+	DATABASE=build/rake_branch/final.odb GDS=build/rake_branch/final.gds OUT=$(OWN)/refuse/antenna.gds \
+	  $(OWN_PYTHON) tests/cases/antenna_port_without_diode/edit.py > $(OWN)/refuse/antenna_edit.log 2>&1
+	klayout -b -r $(OWN)/antenna/strict.drc -rd input=$(OWN)/refuse/antenna.gds -rd topcell=rake_branch \
+	  -rd report=$(abspath $(OWN))/refuse/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(OWN)/refuse/antenna_klayout.log 2>&1
+	if LEVEL=rake_branch REPORT=$(OWN)/refuse/antenna.lyrdb DATABASE=build/rake_branch/final.odb LEFS="$(GDS_LEF_rake_branch)" \
+	    $(OWN_PYTHON) scripts/antenna_strict.py > $(OWN)/refuse/antenna.log 2>&1; then \
+	  echo "antenna strict passed 1 mm of Metal2 on a port without its diode"; exit 1; fi
+	grep "on net est_addr\[3\]" $(OWN)/refuse/antenna.log
+	grep "^antenna strict FAIL" $(OWN)/refuse/antenna.log

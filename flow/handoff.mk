@@ -51,10 +51,15 @@ $(OUT)/$(1)/$(1).spef: $(HANDOFF_FINAL)/$(1)/final/$(1).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(OUT)/$(1)/$(1).lef: $(HANDOFF_FINAL)/$(1)/final.odb flow/handoff/abstract.tcl flow/$(1)/setup.tcl
+# abstract, then the antenna figures of each signal pin from the same database
+$(OUT)/$(1)/$(1).lef: $(HANDOFF_FINAL)/$(1)/final.odb flow/handoff/abstract.tcl flow/$(1)/setup.tcl scripts/lef_antenna.py
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	LEVEL=$(1) DATABASE=$$< LEF=$$@ $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl \
+	LEVEL=$(1) DATABASE=$$< LEF=$(HANDOFF_WORK)/$(1)/abstract.lef $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_WORK)/$(1)/abstract.log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(1)/abstract.log; exit 1; }
+	openroad -python -no_init -exit scripts/lef_antenna.py $$< $(HANDOFF_WORK)/$(1)/abstract.lef $$@.part \
+	  --report $(HANDOFF_WORK)/$(1)/lef_antenna.txt > $(HANDOFF_WORK)/$(1)/lef_antenna.log 2>&1 \
+	  || { tail -30 $(HANDOFF_WORK)/$(1)/lef_antenna.log; exit 1; }
+	mv $$@.part $$@
 
 $(OUT)/signoff/$(1).report.json: $(HANDOFF_SIGNOFF)/$(1)/report.json
 	@mkdir -p $$(@D)
@@ -136,8 +141,12 @@ $(OUT)/manifest.txt: $(HANDOFF_FILES) $(OUT)/views_check.txt flow/handoff/manife
 	tclsh flow/handoff/manifest.tcl $(OUT) $(HANDOFF_FINAL) "$(LEVELS)" "$(CORNERS)" "$(HANDOFF_MODES)" > $@.part
 	mv $@.part $@
 
-# view comparison: ports of LEF, Liberty and netlists, LEF size against the GDS
-HANDOFF_CHECK := $(PYTHON_EXE) scripts/handoff_views.py --layer-map $(KIT)/sg13g2.map --corners "$(CORNERS)"
+# view comparison: ports of LEF, Liberty and netlists, LEF size against the
+# GDS, and the gate area of each LEF pin against the netlist's cells
+HANDOFF_CELL_LEFS := $(KIT)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(OUT)/rake_branch/rake_branch.lef
+HANDOFF_CHECK := $(PYTHON_EXE) scripts/handoff_views.py --layer-map $(KIT)/sg13g2.map --corners "$(CORNERS)" \
+	$(foreach lef,$(HANDOFF_CELL_LEFS),--cell-lef $(lef))
 
 handoff-check:
 	@failed=0; for level in $(LEVELS); do \
@@ -147,7 +156,8 @@ handoff-check:
 $(OUT)/views_check.txt:
 	$(MAKE) --no-print-directory handoff-check
 
-# The check must refuse a partition abstract that has lost a pin.
+# The check must refuse a partition abstract that has lost a pin, and one
+# that has lost a pin's antenna statements.
 handoff-check-refuses: $(filter $(OUT)/rake_branch/%,$(HANDOFF_FILES))
 	@mkdir -p $(HANDOFF_WORK)/refused
 	tclsh tests/cases/handoff_lef_pin_removed/edit.tcl $(OUT)/rake_branch/rake_branch.lef $(HANDOFF_WORK)/refused/rake_branch.lef
@@ -156,6 +166,13 @@ handoff-check-refuses: $(filter $(OUT)/rake_branch/%,$(HANDOFF_FILES))
 	  echo "handoff views passed an abstract without sts_saturated"; exit 1; fi
 	@echo "handoff views refused the abstract without sts_saturated, as it must:"
 	grep -E "sts_saturated|^handoff views FAIL" $(HANDOFF_WORK)/refused/check.log
+	@mkdir -p $(HANDOFF_WORK)/refused_antenna
+	tclsh tests/cases/handoff_lef_antenna_removed/edit.tcl $(OUT)/rake_branch/rake_branch.lef $(HANDOFF_WORK)/refused_antenna/rake_branch.lef
+	if $(HANDOFF_CHECK) $(OUT)/rake_branch rake_branch --replace $(HANDOFF_WORK)/refused_antenna/rake_branch.lef \
+	    > $(HANDOFF_WORK)/refused_antenna/check.log 2>&1; then \
+	  echo "handoff views passed an abstract without the antenna statements of est_addr[3]"; exit 1; fi
+	@echo "handoff views refused the abstract without the antenna statements of est_addr[3], as it must:"
+	grep -E "est_addr\[3\]|^handoff views FAIL" $(HANDOFF_WORK)/refused_antenna/check.log
 
 # layout figures of the top for the integration notes, printed only
 integration-figures: $(HANDOFF_FINAL)/rake_top/final.odb

@@ -136,10 +136,12 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
 # every register a scan register
+# Spare flops stand off the chains until a metal-only change uses them.
 set plain {}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match sg13g2_sdf* $name]} {
     lappend scan_flops [$inst getName]
   } elseif {[string match sg13g2_df* $name]} {
@@ -330,11 +332,23 @@ if {$design eq "rake_top"} {
     report [expr {![llength $inside]}] "partition keep-out" \
       "[llength $inside] cells on a partition[expr {[llength $inside] ? ": [lrange $inside 0 3]" : ""}]"
 
-    # the channel between the columns is plain outside the spine
+    # the channel between the columns is plain outside the spine, but for
+    # the port diodes in its diode rows
     set crowded {}
+    set diode_rows {}
+    foreach row [$block getRows] {
+      if {[string match diode_row_* [$row getName]]} { lappend diode_rows [$row getBBox] }
+    }
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} continue
       set box [$inst getBBox]
+      if {[string match port_diode_* [$inst getName]]} {
+        set in_row 0
+        foreach row $diode_rows {
+          if {[$box yMin] == [$row yMin] && [$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax]} { set in_row 1 }
+        }
+        if {$in_row} continue
+      }
       if {[$box xMax] > [$north_west xMax] && [$box xMin] < [$north_east xMin]
           && ([$box yMin] < [$south_west yMax] || [$box yMax] > [$north_west yMin])} {
         lappend crowded [$inst getName]

@@ -6,6 +6,7 @@ from pathlib import Path
 import klayout.db as db
 
 DIRECTIONS = ("input", "output", "inout")
+ANTENNA_ROUNDING = 0.0002
 
 
 class Refused(Exception):
@@ -45,12 +46,94 @@ def lef_view(path, level):
         raise Refused(f"{path}: {pins} PIN statements, {len(signals) + len(supplies)} read")
     antenna = len(re.findall(r"^\s*ANTENNA\w+", body, re.M))
     return {
+        "pins": dict(re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.S | re.M)),
         "size": (float(size.group(1)), float(size.group(2))),
         "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0),
         "signals": signals,
         "supplies": supplies,
         "antenna": antenna,
     }
+
+
+# gate area of each input pin of the cells, the largest of its statements
+def cell_gate_areas(paths):
+    cells = {}
+    for path in paths:
+        text = read(path)
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1$", text, re.S | re.M):
+            pins = {}
+            for pin, statements in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", statements)
+                if not direction:
+                    raise Refused(f"{path}: pin {pin} of {name} has no direction")
+                areas = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", statements)]
+                pins[pin] = (direction.group(1).lower(), max(areas, default=0.0))
+            cells[name] = pins
+    return cells
+
+
+# gate area on each port's net, summed over the cell inputs of the netlist
+def netlist_gate_areas(path, level, cells):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", read(path), flags=re.S)
+    module = re.search(rf"\bmodule\s+{re.escape(level)}\s*\(.*?\);(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        raise Refused(f"{path} has no module {level}")
+    body = module.group(1)
+    net = r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+    joined = {}
+
+    def root(name):
+        while joined.get(name, name) != name:
+            name = joined[name]
+        return name
+
+    for left, right in re.findall(rf"^\s*assign\s+{net}\s*=\s*{net}\s*;", body, re.M):
+        joined[root(left.lstrip("\\"))] = root(right.lstrip("\\"))
+    areas = {}
+    instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", body, re.S | re.M)
+    for master, instance, connections in instances:
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        if master not in cells:
+            raise Refused(f"{path}: {instance} is a {master}, which no cell LEF describes")
+        for pin, value in re.findall(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^\s(){}]+)?\s*\)", connections):
+            if not value:
+                continue
+            if value.startswith("{"):
+                names = [name.strip() for name in value[1:-1].split(",")]
+                bits = [f"{pin}[{bit}]" for bit in range(len(names) - 1, -1, -1)]
+            else:
+                names, bits = [value], [pin]
+            for bit, name in zip(bits, names):
+                if not re.fullmatch(net, name):
+                    raise Refused(f"{path}: {instance} has {name} on {bit}, which is not a net")
+                if bit not in cells[master]:
+                    raise Refused(f"{path}: {master} has no pin {bit} in its LEF")
+                direction, area = cells[master][bit]
+                if direction == "input":
+                    key = root(name.lstrip("\\"))
+                    areas[key] = areas.get(key, 0.0) + area
+    if not instances:
+        raise Refused(f"{path}: no instances read in {level}")
+    return lambda port: areas.get(root(port), 0.0)
+
+
+# antenna statements of the abstract against the netlist
+def antenna_misses(lef, gate_area):
+    misses = []
+    for name, direction in lef["signals"].items():
+        statements = lef["pins"][name]
+        gates = [float(value) for value in re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", statements)]
+        diffusions = re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", statements)
+        if direction == "input" and not gates:
+            misses.append(f"{name}: input without ANTENNAGATEAREA")
+        elif direction == "output" and not diffusions:
+            misses.append(f"{name}: output without ANTENNADIFFAREA")
+        expected = gate_area(name)
+        stated = max(gates, default=0.0)
+        if abs(stated - expected) > ANTENNA_ROUNDING:
+            misses.append(f"{name}: ANTENNAGATEAREA {stated:.4f} in the LEF, {expected:.4f} from the netlist")
+    return misses
 
 
 # timing view
@@ -203,14 +286,18 @@ def check(arguments):
         if max(abs(value) for value in offsets) > dbu / 2:
             misses.append(f"GDS {label} {box} differs from the LEF's {expected}")
 
+    cells = cell_gate_areas(map(Path, arguments.cell_lef))
+    misses += antenna_misses(lef, netlist_gate_areas(netlist_path, level, cells))
+
     signals = len(views["LEF"])
     inputs = sum(direction == "input" for direction in views["LEF"].values())
     summary = (
         f"{signals} signal ports ({inputs} in, {signals - inputs} out) in LEF, netlist and Liberty "
         f"{', '.join(corners)}, supplies {', '.join(sorted(lef['supplies']))}, "
-        f"SIZE {width:g} x {height:g} um as the GDS outline"
+        f"SIZE {width:g} x {height:g} um as the GDS outline; {lef['antenna']} antenna statements in the LEF, "
+        f"on every signal pin, gate areas as the netlist's"
     )
-    return misses, summary, lef["antenna"]
+    return misses, summary
 
 
 def main():
@@ -219,10 +306,11 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--corners", required=True, help="corner names, separated by spaces")
     parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--cell-lef", action="append", required=True, help="a LEF of the cells, SRAMs or partitions that the netlist places")
     parser.add_argument("--replace", action="append", default=[], help="a view that stands for the folder's view of its name")
     arguments = parser.parse_args()
     try:
-        misses, summary, antenna = check(arguments)
+        misses, summary = check(arguments)
     except Refused as error:
         print(f"handoff views FAIL ({arguments.level}): {error}")
         return 1
@@ -231,7 +319,7 @@ def main():
     if misses:
         print(f"handoff views FAIL ({arguments.level}): {len(misses)} disagreement{'s' if len(misses) > 1 else ''} between LEF, netlists, Liberty and GDS")
         return 1
-    print(f"handoff views PASS ({arguments.level}): {summary}; {antenna} antenna statements in the LEF")
+    print(f"handoff views PASS ({arguments.level}): {summary}")
     return 0
 
 

@@ -1047,6 +1047,71 @@ module rake_tb;
     check_saturation(1, "after leaving test mode");
   endtask
 
+  // with test_mode high the reset pin acts directly, so a quarter-cycle pulse after a falling edge
+  // resets the core with no rising edge inside it. it comes in the cycle before the FIFO write edge
+  // of the first symbol written at or after the case's reset.
+  task automatic run_reset_pulse();
+    longint first;
+    longint write_edge;
+    longint release_ring_cycle;
+    int cut;
+    logic [1:0] status;
+    logic [31:0] value;
+    load_case();
+    symbols_whole[0] = 1'b0;
+    test_mode = 1'b1;
+    start_up();
+    write_config();
+    begin_traffic(SOURCE_VECTORS, READY_HIGH);
+    core_reset_edge = -1;
+
+    cut = 0;
+    while (fifo_write_edge(0, cut) < t0 + 2 * case_word[3])
+      cut++;
+    write_edge = fifo_write_edge(0, cut);
+    while (cycle < write_edge - 1)
+      @(negedge clk_core);
+    rst_n = 1'b0;
+    segment = 1;
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    release_ring_cycle = ring_cycle;
+
+    // a stray smp_first with the sample of the first cycle after the reset
+    smp_first = 1'b1;
+
+    // nothing may leave before the first symbol of segment 1
+    fork
+      begin
+        while (cycle < fifo_write_edge(1, 0))
+          @(negedge clk_core);
+        if (symbol_pointer[1] != 0)
+          fail($sformatf("%0d symbols left between the reset pulse and the first symbol of segment 1", symbol_pointer[1]));
+        else
+          note($sformatf("no symbol left between the reset pulse, which cut symbol %0d of segment 0, and segment 1", cut));
+      end
+    join_none
+
+    // a read from the first ring edge after rst_n rose
+    ring_send(1'b0, 16'h1000, 32'h0, first, 1'b1);
+    if (first != release_ring_cycle + 1)
+      fail($sformatf("start bit taken at ring edge %0d, rst_n rose before edge %0d", first, release_ring_cycle + 1));
+    ring_collect(first, 1'b1, 16'h1000, 32'h0, status, value);
+    note($sformatf("read from the first ring edge after the reset pulse answered %b", status));
+    for (int attempt = 0; attempt < RETRIES && status !== OK; attempt++)
+      ring_read(16'h1000, status, value, 1'b0);
+    if (status !== OK || value !== ID_VALUE)
+      fail($sformatf("ID after the reset pulse: %b, %h", status, value));
+
+    check_restart_clear(1);
+    for (int n = 1; n < 8; n++)
+      register_expect(12'(n), REGISTER_RESET[n], 32'hFFFF_FFFF, "register after the reset pulse");
+    wait_traffic_end();
+    report_traffic();
+    register_expect(SYMBOL_COUNT, symbol_pointer[1], 32'hFFFF_FFFF, "SYMBOL_COUNT counts from the reset pulse");
+    check_saturation(1, "after the reset pulse");
+  endtask
+
   logic [11:0] unmapped [4] = '{12'h00A, 12'h7FF, 12'hC00, 12'hFFF};
 
   task automatic check_register_file();
@@ -1214,6 +1279,7 @@ module rake_tb;
       "registers": run_registers();
       "dll_loop": run_dll_loop();
       "test_mode": run_test_mode();
+      "reset_pulse": run_reset_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,9 +1,9 @@
 # Antenna diodes placed by design, ahead of routing.
 #
 # A level cannot know how long a wire outside it runs to one of its input
-# ports, so every input port gets a diode inside the level, beside the cell
-# that the port drives. The antenna repair after routing then has no port
-# net to mend. Clock ports get theirs once the tree is built (trunk.tcl and
+# ports, so every input port gets a diode inside the level, fixed in the row
+# site under the port's pin, where the router joins it on the pin's layer or
+# below. The antenna repair after routing then has no port net to mend. Clock ports get theirs once the tree is built (trunk.tcl and
 # clock_port_diodes), since a diode on a clock net before the tree would be
 # taken for a clock sink.
 
@@ -29,47 +29,181 @@ proc make_diode {name net x y} {
   return $diode
 }
 
+# routing direction of a port's pin layer
+proc pin_direction {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [[$box getTechLayer] getDirection]
+    }
+  }
+  return VERTICAL
+}
+
 # centre of a pin in database units
 proc term_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# One diode on each input port net, at the input pin nearest to the port.
-# Clock ports and ports that drive no cell input are left out.
+# Obstacles for pinned diodes: fixed and firm cells, by row height band.
+proc diode_obstacles {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# The free row site whose diode pin lies nearest to a pin's centre, with a
+# gap of two sites to every obstacle. Rows up to four row heights beyond the
+# nearest one and 24 sites either side of the point are searched. An offset
+# across the pin's routing direction costs ten times one along it, so that
+# the pin's own layer runs straight onto the diode, in a further row if need
+# be, rather than from a column beside it through the layer above.
+proc diode_site {x y width obstacles direction} {
+  set master [[ord::get_db] findMaster $::diode_master]
+  set anode [[$master findMTerm A] getBBox]
+  set cell_height [$master getHeight]
+  set block [ord::get_db_block]
+  set nearest ""
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    set distance [expr {$dx + $dy}]
+    lappend rows [list $distance $row]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  if {$nearest eq ""} { return "" }
+  set best ""
+  set best_cost 0
+  foreach entry $rows {
+    lassign $entry distance row
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    if {$distance > $nearest + 4 * $height} continue
+    set gap [expr {2 * $site_width}]
+    set origin [$box xMin]
+    set sites [expr {([$box xMax] - $origin) / $site_width}]
+    set span [expr {$width / $site_width}]
+    set centre [expr {round(double($x - $width / 2 - $origin) / $site_width)}]
+    set centre [expr {max(0, min($sites - $span, $centre))}]
+    for {set offset -24} {$offset <= 24} {incr offset} {
+      set column [expr {$centre + $offset}]
+      if {$column < 0 || $column + $span > $sites} continue
+      set left [expr {$origin + $column * $site_width}]
+      set right [expr {$left + $width}]
+      set clear 1
+      foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1
+        if {$oy1 <= [$box yMin] || $oy0 >= [$box yMax]} continue
+        if {$ox1 + $gap <= $left || $ox0 >= $right + $gap} continue
+        set clear 0
+        break
+      }
+      if {!$clear} continue
+      set pin_left [expr {$left + [$anode xMin]}]
+      set pin_right [expr {$left + [$anode xMax]}]
+      if {[$row getOrient] eq "MX"} {
+        set pin_bottom [expr {[$box yMin] + $cell_height - [$anode yMax]}]
+        set pin_top [expr {[$box yMin] + $cell_height - [$anode yMin]}]
+      } else {
+        set pin_bottom [expr {[$box yMin] + [$anode yMin]}]
+        set pin_top [expr {[$box yMin] + [$anode yMax]}]
+      }
+      set dx [expr {max(0, max($pin_left - $x, $x - $pin_right))}]
+      set dy [expr {max(0, max($pin_bottom - $y, $y - $pin_top))}]
+      if {$direction eq "VERTICAL"} {
+        set cost [expr {10 * $dx + $dy}]
+      } else {
+        set cost [expr {$dx + 10 * $dy}]
+      }
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $left [$box yMin] [$row getOrient]]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
+# A diode fixed in the row site nearest to a pin, so that the router joins
+# it to the pin before the net goes anywhere else.
+proc pin_diode {name net x y direction obstacles_var} {
+  upvar $obstacles_var obstacles
+  set master [[ord::get_db] findMaster $::diode_master]
+  set width [$master getWidth]
+  set site [diode_site $x $y $width $obstacles $direction]
+  if {$site eq ""} {
+    utl::error FLW 27 "no free row site near [format {(%.2f, %.2f)} [expr {$x / 1000.0}] [expr {$y / 1000.0}]] for $name"
+  }
+  lassign $site left bottom orient
+  set diode [make_diode $name $net $left $bottom]
+  $diode setOrient $orient
+  $diode setLocation $left $bottom
+  $diode setPlacementStatus FIRM
+  lappend obstacles [list $left $bottom [expr {$left + $width}] [expr {$bottom + [$master getHeight]}]]
+  return $diode
+}
+
+# One diode on each input port net, fixed under the port's pin. Clock ports
+# and ports that drive no cell input are left out.
 proc port_diodes {skip} {
   set block [ord::get_db_block]
+  set obstacles [diode_obstacles]
   set count 0
-  foreach bterm [$block getBTerms] {
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     if {[$bterm getIoType] ne "INPUT"} continue
     if {[lsearch -exact $skip [$bterm getName]] >= 0} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    lassign [term_centre $bterm] px py
-    set nearest ""
-    set best 0
+    set sinks 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [term_centre $iterm] x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $iterm
-        set best $distance
-      }
+      if {[$iterm isInputSignal]} { incr sinks }
     }
-    if {$nearest eq ""} continue
-    set location [[$nearest getInst] getLocation]
-    make_diode [diode_name port_diode [$bterm getName]] $net [lindex $location 0] [lindex $location 1]
+    if {!$sinks} continue
+    lassign [term_centre $bterm] x y
+    pin_diode [diode_name port_diode [$bterm getName]] $net $x $y [pin_direction $bterm] obstacles
     incr count
   }
-  utl::info FLW 92 "$count input port diodes placed"
+  utl::info FLW 92 "$count input port diodes placed under their pins"
   return $count
 }
 
-# Clock ports that are not trunk nets: one diode beside the first cell that
-# the port drives, once the tree is built.
+# One diode on each SRAM input but the clock, fixed in the row site nearest
+# to the pin. The SRAM's pins lie on Metal2 along its lower edge, and a net
+# that reaches one on a long Metal3 run before any wire joins its driver
+# would otherwise charge the pin's gate through that run alone.
+proc sram_diodes {} {
+  set block [ord::get_db_block]
+  set obstacles [diode_obstacles]
+  set count 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} [$inst getITerms]] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[string match *_CLK $pin]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lassign [term_centre $iterm] x y
+      pin_diode [diode_name sram_diode [$inst getName]_$pin] $net $x $y VERTICAL obstacles
+      incr count
+    }
+  }
+  utl::info FLW 38 "$count SRAM input diodes placed beside their pins"
+  return $count
+}
+
+# Clock ports that are not trunk nets: one diode fixed under the pin, once
+# the tree is built.
 proc clock_port_diodes {ports} {
   set block [ord::get_db_block]
+  set obstacles [diode_obstacles]
   set count 0
   foreach name $ports {
     set bterm [$block findBTerm $name]
@@ -77,54 +211,114 @@ proc clock_port_diodes {ports} {
       utl::error FLW 93 "no clock port $name"
     }
     set net [$bterm getNet]
-    set sink ""
+    set sinks 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { set sink $iterm; break }
+      if {[$iterm isInputSignal]} { incr sinks }
     }
-    if {$sink eq ""} {
+    if {!$sinks} {
       utl::error FLW 94 "clock port $name drives no cell"
     }
-    set location [[$sink getInst] getLocation]
-    make_diode [diode_name port_diode $name] $net [lindex $location 0] [lindex $location 1]
+    lassign [term_centre $bterm] x y
+    pin_diode [diode_name port_diode $name] $net $x $y [pin_direction $bterm] obstacles
     incr count
   }
-  utl::info FLW 95 "$count clock port diodes placed"
+  utl::info FLW 95 "$count clock port diodes placed under their pins"
 }
 
-# Repair that buffers a port's net leaves the port's diode on whichever net
-# its pin ends up on, behind the new buffers, and the port's own wire is
-# then unprotected. Each port diode goes back onto its port's net, beside
-# the input pin there nearest to the port, ahead of legalization.
+# Repair that buffers a port's or an SRAM pin's net leaves the pin's diode
+# on whichever net its own pin ends up on, behind the new buffers. Each such
+# diode goes back onto the net of the pin it serves, and stays where it is.
 proc restore_port_diodes {} {
   set block [ord::get_db_block]
-  set moved 0
+  set served {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT"} continue
-    set diode [$block findInst [diode_name port_diode [$bterm getName]]]
-    if {$diode eq "NULL"} continue
-    set net [$bterm getNet]
-    set pin [$diode findITerm A]
-    if {[[$pin getNet] getName] eq [$net getName]} continue
-    lassign [term_centre $bterm] px py
-    set nearest ""
-    set best 0
-    foreach iterm [$net getITerms] {
+    lappend served [diode_name port_diode [$bterm getName]] [$bterm getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      lassign [term_centre $iterm] x y
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $iterm
-        set best $distance
-      }
+      lappend served [diode_name sram_diode [$inst getName]_[[$iterm getMTerm] getName]] [$iterm getNet]
     }
-    if {$nearest eq ""} continue
+  }
+  set moved 0
+  foreach {name net} $served {
+    set diode [$block findInst $name]
+    if {$diode eq "NULL" || $net eq "NULL"} continue
+    set pin [$diode findITerm A]
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getName] eq [$net getName]} continue
     $pin disconnect
     $pin connect $net
-    set location [[$nearest getInst] getLocation]
-    $diode setLocation {*}$location
-    $diode setPlacementStatus PLACED
     incr moved
   }
-  utl::info FLW 54 "$moved port diodes put back on their port nets"
+  utl::info FLW 54 "$moved pin diodes put back on the nets of their pins"
   return $moved
+}
+
+# Rows named diode_row_* (the top's channel) hold port diodes alone. The
+# channel's placement blockage gives way over them, since the placer takes
+# a cell under a blockage for one outside the rows, and new blockages cover
+# the sites that the diodes leave free. Run again after each diode placed.
+proc open_diode_rows {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    if {[string match diode_row_* [$row getName]]} { lappend rows $row }
+  }
+  if {![llength $rows]} return
+
+  # blockages cut around the rows
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set spans [list [list [$box yMin] [$box yMax]]]
+    foreach row $rows {
+      set band [$row getBBox]
+      if {[$band xMax] <= [$box xMin] || [$band xMin] >= [$box xMax]} continue
+      set cut {}
+      foreach span $spans {
+        lassign $span low high
+        if {[$band yMax] <= $low || [$band yMin] >= $high} {
+          lappend cut $span
+          continue
+        }
+        if {[$band yMin] > $low} { lappend cut [list $low [$band yMin]] }
+        if {[$band yMax] < $high} { lappend cut [list [$band yMax] $high] }
+      }
+      set spans $cut
+    }
+    if {$spans eq [list [list [$box yMin] [$box yMax]]]} continue
+    set left [$box xMin]
+    set right [$box xMax]
+    odb::dbBlockage_destroy $blockage
+    foreach span $spans {
+      odb::dbBlockage_create $block $left [lindex $span 0] $right [lindex $span 1]
+    }
+  }
+
+  # free sites between the diodes
+  set count 0
+  foreach row $rows {
+    set band [$row getBBox]
+    set taken {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box yMin] != [$band yMin] || [$box xMax] <= [$band xMin] || [$box xMin] >= [$band xMax]} continue
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+    set edge [$band xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+      lassign $span low high
+      if {$low > $edge} {
+        odb::dbBlockage_create $block $edge [$band yMin] $low [$band yMax]
+        incr count
+      }
+      set edge [expr {max($edge, $high)}]
+    }
+    if {$edge < [$band xMax]} {
+      odb::dbBlockage_create $block $edge [$band yMin] [$band xMax] [$band yMax]
+      incr count
+    }
+  }
+  utl::info FLW 49 "[llength $rows] diode rows opened, $count blockages over their free sites"
 }

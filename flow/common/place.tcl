@@ -53,6 +53,10 @@ write_db build/$design/global.odb
 # chains stitched by location
 source flow/scan/stitch.tcl
 
+# spare cells on a grid, off the chains
+source flow/common/spares.tcl
+place_spares
+
 # Unconstrained endpoints, loops and unclocked registers are checked once the
 # chains are stitched, since the scan flops' SCD and SCE pins float until then.
 utl::teeStringBegin
@@ -66,10 +70,11 @@ if {$messages ne ""} {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
-# A diode on every input port net, beside the cell that the port drives,
-# legalized with the rest (flow/common/diodes.tcl).
+# diodes fixed at input ports and SRAM inputs
 source flow/common/diodes.tcl
 port_diodes $clock_ports
+sram_diodes
+open_diode_rows
 
 # The port buffers of the ring and scan ports start in the top's plain
 # channel, a partition's height from the nearest row of the spine, so the

@@ -83,6 +83,27 @@ set channel_right $east
 create_blockage -region [list $channel_left $margin_y $channel_right $spine_bottom]
 create_blockage -region [list $channel_left $spine_top $channel_right [expr {$die_height - $margin_y}]]
 
+# Diode rows at both ends of the channel, under the ring and scan ports, so
+# that each port's diode stands under its pin (flow/common/diodes.tcl). The
+# channel's placement blockage covers them, and only diodes go there.
+set diode_rows 3
+set site [[lindex [$block getRows] 0] getSite]
+set row_gap [expr {4 * $site_width}]
+set diode_sites [expr {int(($channel_right - $channel_left - 2 * $row_gap) / $site_width + 1e-6)}]
+set reference [lindex [$block getRows] 0]
+set reference_index [expr {round(([lindex [$reference getOrigin] 1] / double($dbu) - $margin_y) / $row_height)}]
+set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+for {set step 0} {$step < $diode_rows} {incr step} {
+  foreach row_index [list $step [expr {$core_rows - 1 - $step}]] {
+    set flipped [expr {[$reference getOrient] eq "R0" ? "MX" : "R0"}]
+    set orient [expr {($row_index - $reference_index) % 2 == 0 ? [$reference getOrient] : $flipped}]
+    odb::dbRow_create $block diode_row_$row_index $site \
+      [expr {round(($channel_left + $row_gap) * $dbu)}] [expr {round(($margin_y + $row_index * $row_height) * $dbu)}] \
+      $orient HORIZONTAL $diode_sites [$site getWidth]
+  }
+}
+utl::info FLW 39 "[expr {2 * $diode_rows}] diode rows of $diode_sites sites at the ends of the channel"
+
 # ports by edge, the ring and scan through the channel between the columns
 set pins_west {}
 set pins_east {}
@@ -192,7 +213,9 @@ if {$margin_open <= 0.0 || $margin_open > 50.0} {
   utl::error FLW 33 [format "partition Metal2 obstruction leaves a margin of %.2f um" $margin_open]
 }
 utl::info FLW 34 [format "Metal2 closed over the channel and %.2f um of each partition's margin" $margin_open]
-foreach {bottom top} [list $margin_y [expr {$spine_bottom - 5.0}] [expr {$spine_top + 5.0}] [expr {$die_height - $margin_y}]] {
+set diode_band [expr {$diode_rows * $row_height + 1.0}]
+foreach {bottom top} [list [expr {$margin_y + $diode_band}] [expr {$spine_bottom - 5.0}] \
+    [expr {$spine_top + 5.0}] [expr {$die_height - $margin_y - $diode_band}]] {
   odb::dbObstruction_create $block $metal2 [expr {round(($channel_left - $margin_open) * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round(($channel_right + $margin_open) * $dbu)}] [expr {round($top * $dbu)}]
 }
