@@ -57,7 +57,8 @@ proc diode_obstacles {} {
 }
 
 # The free row site whose diode pin lies nearest to a pin's centre, with a
-# gap of two sites to every obstacle. Rows up to four row heights beyond the
+# gap of two sites to every obstacle, in rows that no placement blockage
+# covers and in the diode rows. Rows up to four row heights beyond the
 # nearest one and 24 sites either side of the point are searched. An offset
 # across the pin's routing direction costs ten times one along it, so that
 # the pin's own layer runs straight onto the diode, in a further row if need
@@ -67,10 +68,19 @@ proc diode_site {x y width obstacles direction} {
   set anode [[$master findMTerm A] getBBox]
   set cell_height [$master getHeight]
   set block [ord::get_db_block]
+  set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
   set nearest ""
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
+    if {![string match diode_row_* [$row getName]]} {
+      set covered 0
+      foreach blockage $blockages {
+        if {[$blockage xMin] <= [$box xMin] && [$blockage xMax] >= [$box xMax] \
+            && [$blockage yMin] <= [$box yMin] && [$blockage yMax] >= [$box yMax]} { set covered 1 }
+      }
+      if {$covered} continue
+    }
     set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
     set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
     set distance [expr {$dx + $dy}]
@@ -196,6 +206,35 @@ proc sram_diodes {} {
     }
   }
   utl::info FLW 38 "$count SRAM input diodes placed beside their pins"
+  return $count
+}
+
+# The partition's abstract states the diffusion of each output's driver,
+# which the top's antenna repair then counts at every layer, while on the
+# wafer a long top wire into a gate is not protected by a driver that joins
+# it only higher up. Each gate that a partition output drives at the top
+# gets a diode beside it, legalized with the rest.
+proc partition_sink_diodes {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} [$inst getITerms]] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [[$sink getInst] getMaster] eq $master} continue
+        if {[[[$sink getInst] getMaster] isBlock]} continue
+        set location [[$sink getInst] getLocation]
+        make_diode [diode_name sink_diode [[$sink getInst] getName]_[[$sink getMTerm] getName]] $net \
+          [lindex $location 0] [lindex $location 1]
+        incr count
+      }
+    }
+  }
+  utl::info FLW 78 "$count diodes beside the gates that partition outputs drive"
   return $count
 }
 

@@ -74,6 +74,7 @@ repair_design -slew_margin 10 -cap_margin 10
 source flow/common/diodes.tcl
 port_diodes $clock_ports
 sram_diodes
+partition_sink_diodes
 open_diode_rows
 
 # The port buffers of the ring and scan ports start in the top's plain

@@ -13,16 +13,13 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Tree below the gate. Its wires are buffered within the tree, so that
-# every branch of a level has the same buffers; long-wire repair after the
-# tree added one or two buffers to some branches only, which spread the
-# register arrivals by 0.35 ns. Buffers every 200 um give six levels where
-# 100 um gave eleven, and the top's registers are balanced against a
-# partition 0.4 ns shorter, so both levels carry less delay below the point
-# where a top register's clock parts from a partition register's.
+# Tree below the gate. Its wires are buffered every 100 um within the tree,
+# so that every branch of a level has the same buffers; long-wire repair
+# after the tree added one or two buffers to some branches only, which
+# spread the register arrivals by 0.35 ns.
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
 # The tree's root stands at the centre of the registers, 700 um from the
 # gate, and the one-size gate can't drive that wire within the clock slew

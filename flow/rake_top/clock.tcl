@@ -40,69 +40,6 @@ foreach root {clkbuf_regs_0_clk_core clkbuf_regs_1_clk_core} index {0 1} {
   utl::info FLW 53 "planned delay clkdelay_regs_$index ahead of $root"
 }
 
-# Planned delay on the earliest leaves. A few leaf nets of the top's own
-# trees hang nearer their root than the rest, and their registers set the
-# early end of the skew over both levels (0.661 ns in a trial whose latest
-# register was at 3.162 ns and earliest at 2.501 ns, all of the earliest on
-# a few leaves of the gated tree). Each clk_core leaf whose latest register
-# arrives before the second percentile of the top's register arrivals gets
-# one sg13g2_buf_2 ahead of its buffer.
-proc clock_port_of {inst} {
-  while 1 {
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-    set net [$input getNet]
-    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-  }
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaves {}
-set arrivals {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
-      set sinks {}
-      break
-    }
-    lappend sinks [get_property [sta::find_pin [[$iterm getInst] getName]/CLK] arrival_max_rise]
-  }
-  if {![llength $sinks] || [clock_port_of [$driver getInst]] ne "clk_core"} continue
-  lappend leaves [list [$driver getInst] [tcl::mathfunc::max {*}$sinks]]
-  lappend arrivals {*}$sinks
-}
-set arrivals [lsort -real $arrivals]
-set early_target [lindex $arrivals [expr {[llength $arrivals] / 50}]]
-set index 0
-foreach leaf [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $leaves] {
-  lassign $leaf leaf_buffer latest
-  if {$latest >= $early_target} continue
-  set made [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$leaf_buffer getName]/A] \
-    -buffer_name clkdelay_early_$index -net_name clkdelay_early_net_$index]
-  set delay_inst [$block findInst [get_full_name $made]]
-  if {$delay_inst eq "NULL"} {
-    utl::error FLW 35 "planned delay ahead of [$leaf_buffer getName] not inserted"
-  }
-  $delay_inst rename clkdelay_early_$index
-  set delay_net [[$delay_inst findITerm X] getNet]
-  $delay_net rename clkdelay_early_net_$index
-  $delay_net setSigType CLOCK
-  utl::info FLW 36 [format "planned delay clkdelay_early_%d ahead of %s (latest register %.3f ns, target %.3f ns)" \
-    $index [$leaf_buffer getName] $latest $early_target]
-  incr index
-}
-unset_propagated_clock [all_clocks]
-
 # trunk from the port through u_root_gate to each partition
 assign_trunk [level_trunk_nets]
 

@@ -84,19 +84,29 @@ create_blockage -region [list $channel_left $margin_y $channel_right $spine_bott
 create_blockage -region [list $channel_left $spine_top $channel_right [expr {$die_height - $margin_y}]]
 
 # Diode rows at both ends of the channel, under the ring and scan ports, so
-# that each port's diode stands under its pin (flow/common/diodes.tcl). The
-# channel's placement blockage covers them, and only diodes go there.
+# that each port's diode stands under its pin (flow/common/diodes.tcl). They
+# take the place of the channel's own rows there. The channel's placement
+# blockage covers them, and only diodes go there.
 set diode_rows 3
 set site [[lindex [$block getRows] 0] getSite]
 set row_gap [expr {4 * $site_width}]
 set diode_sites [expr {int(($channel_right - $channel_left - 2 * $row_gap) / $site_width + 1e-6)}]
 set reference [lindex [$block getRows] 0]
 set reference_index [expr {round(([lindex [$reference getOrigin] 1] / double($dbu) - $margin_y) / $row_height)}]
+set reference_orient [$reference getOrient]
 set core_rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+set diode_band [expr {round(($diode_rows * $row_height) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < round($channel_left * $dbu) || [$box xMax] > round($channel_right * $dbu)} continue
+  if {[$box yMin] < round($margin_y * $dbu) + $diode_band || [$box yMax] > round(($die_height - $margin_y) * $dbu) - $diode_band} {
+    odb::dbRow_destroy $row
+  }
+}
 for {set step 0} {$step < $diode_rows} {incr step} {
   foreach row_index [list $step [expr {$core_rows - 1 - $step}]] {
-    set flipped [expr {[$reference getOrient] eq "R0" ? "MX" : "R0"}]
-    set orient [expr {($row_index - $reference_index) % 2 == 0 ? [$reference getOrient] : $flipped}]
+    set flipped [expr {$reference_orient eq "R0" ? "MX" : "R0"}]
+    set orient [expr {($row_index - $reference_index) % 2 == 0 ? $reference_orient : $flipped}]
     odb::dbRow_create $block diode_row_$row_index $site \
       [expr {round(($channel_left + $row_gap) * $dbu)}] [expr {round(($margin_y + $row_index * $row_height) * $dbu)}] \
       $orient HORIZONTAL $diode_sites [$site getWidth]
