@@ -346,3 +346,47 @@ Each names the record in runs/ that found it.
        7 top trunk nets meet the rule and sign-off's routing, DRC and LVS
        checks pass (runs/release_1_2.rst).
      - clock trunk report at both levels; sign-off routing and LVS checks
+   * - C12
+     - A hold buffer beside a partition input shares the top's Metal2 wire
+       to the pin while the port's diode joins only on Metal3, and the
+       stricter reading of the kit's antenna deck puts that gate at 271.5
+       against 200 (``est_addr[3]`` in ``u_branch3``, release 1.2). Only 2
+       of the partition's 50 and 65 of the top's 95 input ports had their
+       diode joined on the pin's layer or below. Neither sign-off nor the
+       flow's antenna repair sees it, since the abstract carried no antenna
+       data and the kit's deck credits a driver joined higher up.
+     - medium
+     - Each input port's diode is fixed in the row site under its pin
+       before legalization, in a diode row at the channel's ends for the
+       top's ring and scan ports, and aligned to the pin's routing track.
+       The abstracts carry LEF antenna statements on every signal pin, and
+       each gate that a partition output drives at the top gets a diode
+       (runs/release_1_3.rst).
+     - ``make diode-joins`` and ``make antenna-strict`` at both levels
+   * - C13
+     - Two SRAM address and data nets reach the SRAM pin on a long Metal3
+       run before any wire joins their driver (225.1 and 203.2 against 200
+       in the strict deck, every partition copy).
+     - medium
+     - A diode beside every SRAM input but the clock, fixed before
+       legalization (456 in the partition). The partition's strict check
+       found no gate above 200 in the first trial (runs/release_1_3.rst).
+     - ``make antenna-strict``
+   * - C14
+     - The skew over both levels passes by 1 ps (0.699 ns against 0.7 ns),
+       so any change of a tree can break it. Its pair lies on the top's
+       two register trees, which part at the port, and about 0.45 ns of it
+       is the derates on the 3 ns below that point.
+     - medium
+     - Not fixed. A partition tree with half the levels gave 0.661 ns in
+       one build and 0.748 ns in another, and a planned delay on early
+       leaves chosen at the tree stage gave 0.745 ns; the top's two trees
+       came out unbalanced by up to 0.1 ns in each (runs/release_1_3.rst).
+     - ``make clock-latency`` on every build
+   * - C15
+     - A metal-only change has no cells to use in the layout.
+     - low
+     - Spare groups (about 1% of each level's cells, with scan flops with
+       reset) on a grid over the rows, tied, ``dont_touch`` but for the
+       flops (flow/common/spares.tcl; :doc:`floorplan`, Spare cells).
+     - floorplan check (spare flops counted apart from the chains)

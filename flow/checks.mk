@@ -78,6 +78,11 @@ clock-latency:
 utilization:
 	DATABASE=$(DATABASE_rake_branch) $(OWN_OPENROAD) scripts/utilization.tcl 2>&1 | grep -v "$(OWN_NOISE)"
 
+# placed cells of both levels, a report and not a check
+.PHONY: cell-count
+cell-count:
+	$(OWN_OPENROAD) scripts/cell_count.tcl 2>&1 | grep -v "$(OWN_NOISE)"
+
 read-latency:
 	tclsh scripts/read_latency.tcl
 

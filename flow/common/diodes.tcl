@@ -50,6 +50,7 @@ proc diode_obstacles {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    if {[string match diode_row_fill_* [$inst getName]]} continue
     set box [$inst getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -297,8 +298,8 @@ proc restore_port_diodes {} {
 
 # Rows named diode_row_* (the top's channel) hold port diodes alone. The
 # channel's placement blockage gives way over them, since the placer takes
-# a cell under a blockage for one outside the rows, and new blockages cover
-# the sites that the diodes leave free. Run again after each diode placed.
+# a cell under a blockage for one outside the rows. Run again after each
+# diode placed.
 proc open_diode_rows {} {
   set block [ord::get_db_block]
   set rows {}
@@ -335,29 +336,48 @@ proc open_diode_rows {} {
     }
   }
 
-  # free sites between the diodes
+  # Free sites between the diodes are filled now and held, since the
+  # placer would take a cell under a blockage for one outside the rows,
+  # and empty sites leave notches between the wells of diodes in
+  # neighbouring rows (NW.b).
+  foreach inst [$block getInsts] {
+    if {[string match diode_row_fill_* [$inst getName]]} { odb::dbInst_destroy $inst }
+  }
+  set masters {}
+  foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+    set master [[ord::get_db] findMaster $name]
+    lappend masters [list [$master getWidth] $master]
+  }
   set count 0
   foreach row $rows {
     set band [$row getBBox]
+    set site_width [[$row getSite] getWidth]
     set taken {}
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
       if {[$box yMin] != [$band yMin] || [$box xMax] <= [$band xMin] || [$box xMin] >= [$band xMax]} continue
       lappend taken [list [$box xMin] [$box xMax]]
     }
+    lappend taken [list [$band xMax] [$band xMax]]
     set edge [$band xMin]
     foreach span [lsort -integer -index 0 $taken] {
       lassign $span low high
-      if {$low > $edge} {
-        odb::dbBlockage_create $block $edge [$band yMin] $low [$band yMax]
+      while {$edge < $low} {
+        foreach entry $masters {
+          lassign $entry width master
+          if {$edge + $width <= $low} break
+        }
+        set column [expr {($edge - [$band xMin]) / $site_width}]
+        set fill [odb::dbInst_create $block $master diode_row_fill_[$row getName]_$column]
+        $fill setOrient [$row getOrient]
+        $fill setLocation $edge [$band yMin]
+        $fill setPlacementStatus FIRM
+        set edge [expr {$edge + $width}]
         incr count
       }
       set edge [expr {max($edge, $high)}]
     }
-    if {$edge < [$band xMax]} {
-      odb::dbBlockage_create $block $edge [$band yMin] [$band xMax] [$band yMax]
-      incr count
-    }
   }
-  utl::info FLW 49 "[llength $rows] diode rows opened, $count blockages over their free sites"
+  utl::info FLW 49 "[llength $rows] diode rows opened, $count fill cells over their free sites"
 }
+

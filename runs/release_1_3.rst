@@ -1,0 +1,189 @@
+Antennas across the partition edge, spare cells, skew: release 1.3
+==================================================================
+
+Release 1.3 changes the flow of release 1.2 at each finding below, each
+decided by a trial build whose figures are given before and after. The
+release build itself is the last section. The trials ran in folders of
+their own, each from a copy of the working tree with its inputs copied
+from an earlier build of the same stage, at 4 to 6 threads beside each
+other. A rebuild of release 1.2 (commit ddcce79, the flow of ab654a4) from
+a clean clone at the flow's own thread counts gave every release 1.2
+figure again (clock latency line below), and serves as the "before" of
+each table.
+
+.. code-block:: text
+
+   clock latency PASS: clk_core insertion 3.595 ns, skew 0.699 ns; ring_clk insertion 1.211 ns, skew 0.181 ns (limits 5.1 ns and 0.7 ns, slow corner with derates, 16662 register clock pins)
+
+The two new own checks were first run on release 1.2 itself
+(runs/antenna_checks.rst):
+
+.. code-block:: text
+
+   diode joins FAIL (rake_branch): 2 of 50 input ports have their diode joined on the pin's layer or below, 48 not, from build/rake_branch/final.odb
+   diode joins FAIL (rake_top): 65 of 95 input ports have their diode joined on the pin's layer or below, 30 not, from build/rake_top/final.odb
+   antenna strict FAIL (rake_branch): 2 gates above the metal ratio of 200, largest 225.1, 1 over the allowance of 220 or another rule's limit; 20 items in 31 categories of build/own_checks/antenna/rake_branch.lyrdb
+   antenna strict FAIL (rake_top): 3 gates above the metal ratio of 200, largest 271.5, 2 over the allowance of 220 or another rule's limit; 32 items in 31 categories of build/own_checks/antenna/rake_top.lyrdb
+
+The probe of runs/release_1_2.rst had its counts the other way round: it
+found the diode joined on the pin's layer or below on 2 of the partition's
+49 inputs and on 64 of the top's 94, not above it.
+
+Port and SRAM diodes fixed at their pins
+----------------------------------------
+
+``port_diodes`` (flow/common/diodes.tcl) now places each input port's
+diode FIRM in the free row site whose pin A lies nearest to the port pin's
+centre, before legalization, and ``sram_diodes`` does the same for every
+SRAM input but the clock (456 diodes in the partition, 152 an SRAM,
+FLW-0038). ``restore_port_diodes`` now only puts a diode back on its pin's
+net and no longer moves it. The top's ring and scan ports lie a
+partition's height from the nearest free row, so the top's floorplan puts
+three diode rows at each end of the channel between the columns, in place
+of the channel's own rows there, and ``open_diode_rows`` cuts the
+channel's placement blockage around them and blocks the sites that the
+diodes leave free (FLW-0039, FLW-0049). The first trial of the partition
+(diodes alone) routed with no violation and no antenna round after
+detailed routing.
+
+The first trial of the whole flow (trial B: diodes, spare cells and the
+partition tree of the skew attempt below) placed every diode, but its
+diode-join check showed that the router still joined many of them through
+the layer above the pin:
+
+.. code-block:: text
+
+   diode joins FAIL (rake_branch): 35 of 50 input ports have their diode joined on the pin's layer or below, 15 not, from build/rake_branch/final.odb
+   diode joins FAIL (rake_top): 84 of 95 input ports have their diode joined on the pin's layer or below, 11 not, from build/rake_top/final.odb
+   antenna strict PASS (rake_branch): 0 gates above the metal ratio of 200, largest 0.0, 0 over the allowance of 220 or another rule's limit; 0 items in 31 categories of build/own_checks/antenna/rake_branch.lyrdb
+   antenna strict FAIL (rake_top): 15 gates above the metal ratio of 200, largest 393.0, 13 over the allowance of 220 or another rule's limit; 80 items in 31 categories of build/own_checks/antenna/rake_top.lyrdb
+
+The misses were Metal2 pins whose diode stood one or more sites beside the
+pin's track, where the router took Metal3 across. The site search now
+weighs an offset across the pin's routing direction ten times one along
+it, so that the pin's own track runs onto the diode's pin, in a further
+row if need be. The SRAM diodes cleared both SRAM inputs of release 1.2 in
+the partition (strict check PASS).
+
+The top's 15 new gates were all top registers fed by partition outputs
+(``psum_q[62]`` into ``u_partial_adder.input_q[62]_reg/D`` at 371.2 from
+Metal3, and so on). The partition abstract now states each output's driver
+diffusion (below), and the top's antenna repair counts it at every layer,
+so the repair no longer put diodes on those long Metal3 runs, which the
+strict deck does not credit to a driver. ``partition_sink_diodes`` puts a
+diode beside every gate that a partition output drives (539 at the top,
+FLW-0078), as the sign-off's notes for this kit advise.
+
+A first build of the whole change from a clean clone (858c50a) stopped at
+the top's placement: the channel already had rows under its blockage, the
+diode rows overlapped them, and the new site search put the diode of
+``test_mode`` in a channel row under the blockage (DPL-0004). The diode
+rows now replace the channel rows at its ends, and the search takes only
+rows that no placement blockage covers, besides the diode rows.
+
+Antenna data in the abstracts
+-----------------------------
+
+``scripts/lef_antenna.py`` writes LEF antenna statements on every signal
+pin of the partition abstract that the top is built against (after the
+views of the routed partition) and of both hand-off abstracts
+(doc/integration.rst, Antenna data). In a trial build of the top against
+the annotated partition abstract, ``check_antennas`` read the partition
+inputs as gates, routing found 9 antenna nets and mended them in two
+rounds, and the final top had none. With the statements stripped from the
+same abstract, the same routed top read 95 violations; with diodes stated
+at every layer, 0, because the installed OpenROAD takes the largest gate
+and diffusion figure of a macro pin whatever its layer. An input therefore
+states only the diodes joined on its own layer. The hand-off views check
+compares the gate areas with the netlist and refused an abstract without
+the statements of ``est_addr[3]``:
+
+.. code-block:: text
+
+   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 1389.12 x 926.1 um as the GDS outline; 950 antenna statements in the LEF, on every signal pin, gate areas as the netlist's
+   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast, supplies VDD, VSS, SIZE 2848.32 x 2037.42 um as the GDS outline; 626 antenna statements in the LEF, on every signal pin, gate areas as the netlist's
+     est_addr[3]: input without ANTENNAGATEAREA
+     est_addr[3]: ANTENNAGATEAREA 0.0000 in the LEF, 0.1092 from the netlist
+   handoff views FAIL (rake_branch): 2 disagreements between LEF, netlists, Liberty and GDS
+
+These lines come from the trial build of the release 1.2 flow with the
+script added; the release build's lines are in the last section.
+
+Spare cells
+-----------
+
+``place_spares`` (flow/common/spares.tcl) places 1% of each level's cells
+as spare groups on a grid after the chains are stitched (FLW-0028):
+
+.. code-block:: text
+
+   [INFO FLW-0028] 26 spare groups on a 195.6 x 180.7 um grid over 28848 cells, 4509 um2: sg13g2_a21oi_2 26, sg13g2_buf_4 26, sg13g2_inv_2 52, sg13g2_mux2_2 26, sg13g2_nand2_2 52, sg13g2_nor2_2 52, sg13g2_o21ai_1 26, sg13g2_sdfrbpq_1 7, sg13g2_tiehi 7, sg13g2_tielo 85, sg13g2_xor2_1 26
+   [INFO FLW-0028] 11 spare groups on a 255.3 x 147.4 um grid over 12318 cells, 1911 um2: sg13g2_a21oi_2 11, sg13g2_buf_4 11, sg13g2_inv_2 22, sg13g2_mux2_2 11, sg13g2_nand2_2 22, sg13g2_nor2_2 22, sg13g2_o21ai_1 11, sg13g2_sdfrbpq_1 3, sg13g2_tiehi 3, sg13g2_tielo 36, sg13g2_xor2_1 11
+
+Each tie drives eight inputs at most, the kit's fanout limit, so a group
+has three or more ties rather than one of each. The floorplan check counts
+the spare flops apart from the chains (scripts/check_floorplan.tcl).
+
+Skew
+----
+
+The skew over both levels is set by a pair of top registers on the two
+register trees of the top, the free one (behind ``delaybuf_*`` from the
+port) and the gated one (behind ``u_root_gate``), which part at the port.
+Of the 0.699 ns of release 1.2, the same pin reads 3.162 ns late and
+2.715 ns early in the trial below: the derates alone (cell delay 1.113
+late and 0.95 early at the slow aged corner) put about 0.45 ns between the
+two ends of any path of 3 ns below the parting point, and the spread of
+the arrivals does the rest. Two attempts were built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - build
+     - insertion
+     - skew (slow, derated)
+     - worst pair
+   * - none (release 1.2)
+     - rebuild of ddcce79
+     - 3.595 ns
+     - 0.699 ns
+     - ``u_dll_controller.square_input[12]_reg`` (gated, late),
+       ``u_symbol_fifo.storage[74]_reg`` (free, early)
+   * - 1. partition tree buffered every 200 um (six levels, not eleven)
+     - trial S1, release 1.2 otherwise
+     - 3.162 ns
+     - 0.661 ns
+     - ``ring_rdata[14]_reg`` (free), ``branch_q[6]_reg`` (gated)
+   * - 1, with the diodes and spares of 1.3
+     - trial B
+     - 3.026 ns
+     - 0.748 ns
+     - ``ki_shift[0]_reg``, ``u_sample_capture.i_captured[24]_reg``
+       (gated, early)
+   * - 2. attempt 1 and a sg13g2_buf_2 ahead of each top leaf whose
+       latest register came before the second percentile at the tree
+       stage
+     - trial S2, top of S1 rebuilt from its tree
+     - 3.245 ns
+     - 0.745 ns
+     - ``ring_rdata[3]_reg`` (free), ``branch_q[6]_reg`` (gated)
+
+Attempt 1 shortened the partition's own latency by 0.4 ns at the slow
+corner (views of the routed partition: 1.559 to 2.017 ns, against 1.902 to
+2.424 ns) and the top's insertion delay by 0.4 to 0.6 ns, and its partition
+setup slack fell from +0.215 to +0.151 ns. The skew moved both ways,
+because the top's two register trees came out unbalanced by up to 0.1 ns
+(early medians, free, gated and partitions, in ns: S1 2.628, 2.563,
+2.652; trial B 2.514, 2.432, 2.550; release 1.2 2.960, 2.990, 2.998). In
+trial B one leaf of the gated tree reached 2.278 ns against its fifth
+percentile of 2.391 ns. Attempt 2 lifted three leaves by the estimates of
+the tree stage, which were not the early ones after routing, and the late
+end rose. The top of S1 also stopped in its fifth ECO pass with DRT-0300
+("Preferred access point is not found"); its figures above come from the
+fourth pass's database taken through the finish stage by hand.
+
+A third attempt, balancing the two top trees by their median arrivals at
+the tree stage, was not built. The release keeps the partition tree and
+the top's planned delays of release 1.2 (attempt 1 was built beside it as
+a second candidate, below).

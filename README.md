@@ -152,7 +152,7 @@ Other targets:
 | `make abstract-rake_branch` | the partition's LEF and timing views from the placed partition |
 | `make final-rake_branch`, `make views-rake_branch`, `make final-rake_top` | clock tree, routing, ECO (`make eco-<level>`), GDS and hand-off views |
 | `make images-final` | pictures of the routed levels into doc/images |
-| `make own-checks` | the project's own checks (scan shift, four-state reset, flat timing, trunks, insertion and skew, utilization, read latency, idle power) |
+| `make own-checks` | the project's own checks (scan shift, four-state reset, flat timing, trunks, insertion and skew, utilization, read latency, idle power, port diode joins, strict antenna reading of both GDS) |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks (the partition's sign-off beside the top's layout, the own checks beside the top's sign-off) |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, checked against each other (`make handoff-check`) |
 | `make own-checks-refuse`, `make handoff-check-refuses` | each own check on its bad input from tests/cases, which it must fail |
