@@ -657,9 +657,9 @@ antenna rule than the sign-off's flags three gates inside the partitions.
      - effect on the modem top
    * - ``clk_core`` skew over all registers of both levels
        (``make clock-latency``)
-     - 0.699 ns against 0.7 ns at the slow corner with derates, within the
-       limit by 1 ps (0.263 ns at the fast corner). The late and the early
-       register are both on the top's register trees.
+     - 0.699 ns against 0.7 ns at the slow corner with derates in release
+       1.2, within the limit by 1 ps (0.263 ns at the fast corner). The
+       flow of 1.3 gave 0.744 ns (build of 7761f37), over the limit.
      - none at the ports, whose budgets count from the mean arrival at the
        port registers. A change to the block's clock tree must be checked
        against the limit again.
@@ -668,19 +668,24 @@ antenna rule than the sign-off's flags three gates inside the partitions.
        top's registers
      - none while the port budgets are kept
    * - antenna ratio of partition inputs and SRAM inputs, read with the
-       kit's deck in a copy that counts a diode or driver only from the
-       layer that joins it
-     - ``est_addr[3]`` of ``u_branch3`` reaches 271.5 at Metal2 (limit
-       200), where the top's Metal2 wire and a hold buffer beside the pin
-       share one piece before the port's diode joins on Metal3. Two SRAM
-       inputs of every partition reach 225.1 and 203.2 at Metal3. The
-       sign-off's antenna check and the kit's deck as shipped pass all
-       three (runs/release_1_2.rst).
-     - The modem top's wires into the block's own inputs are not in this
-       reading. On the final top, 64 of the 94 input port diodes are joined
-       to their pins on the pin's layer or below (the rest on a higher
-       metal), so a long wire into an input on its pin layer should be
-       checked with the merged GDS.
+       kit's deck in a copy that counts a diode only from the layer that
+       joins it and no driver (``make antenna-strict``)
+     - In release 1.2, ``est_addr[3]`` of ``u_branch3`` reaches 271.5 at
+       Metal2 (limit 200) and two SRAM inputs of every partition 225.1 and
+       203.2 at Metal3. With the flow of 1.3 (build of 7761f37,
+       runs/release_1_3.rst) one SRAM input of every partition
+       (``A_ADDR[5]`` on ``net5654``) reaches 246.1 at Metal3, and three
+       gates lie between 200 and the allowance of 220, each at Metal3:
+       ``branch_i[10]_reg/D`` on ``net3237`` (200.8), ``place3647/A`` on
+       ``ring_reset_n`` (200.1) and ``_32556_/B`` on ``net5539`` in every
+       partition (200.0). The sign-off's antenna check passes.
+     - The modem top's wires into the block's inputs are judged with the
+       block's LEF antenna data (Antenna data). In that build 91 of the
+       top's 95 input port diodes join their pins on the pin's layer or
+       below; ``scan_in[0]``, ``scan_in[5]``, ``scan_in[6]`` and
+       ``scan_in[8]`` join through Metal3 or Metal4, so a long modem-top
+       wire into those pins on their own layer should be checked with the
+       merged GDS.
 
 The top's gate-level simulation passes from every start, since the gates
 are held open in reset.

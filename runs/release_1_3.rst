@@ -184,6 +184,48 @@ end rose. The top of S1 also stopped in its fifth ECO pass with DRT-0300
 fourth pass's database taken through the finish stage by hand.
 
 A third attempt, balancing the two top trees by their median arrivals at
-the tree stage, was not built. The release keeps the partition tree and
-the top's planned delays of release 1.2 (attempt 1 was built beside it as
-a second candidate, below).
+the tree stage, was not built. The flow keeps the partition tree and the
+top's planned delays of release 1.2, and attempt 1 was built beside it as
+a second candidate (below).
+
+Clean-clone build of 7761f37
+----------------------------
+
+A clean clone of 7761f37 (the diodes, spares and antenna data above, with
+the clock trees of release 1.2) ran ``make signoff`` with an empty HOME
+from 20:15. The partition was signed off; the top failed DRC and the
+record:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  drc          3 of 4 items passed, 844 s
+           fail rule/NW.b: 12 of '5.1.NW.b : Min. NWell space or notch (same net). NWell regions separated by less than this value will be merged. is 0.62 um' at (1420.32, 23.50) in rake_top, (1423.68, 21.47) in rake_top, (1422.72, 23.89) in rake_top and 9 more
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 804, recorded as 806 (within 0.02)
+   SIGNOFF FAIL rake_top (not signed off): 28 passed; failed: drc, record; not applicable: lock, frozen, rebuilt, faults
+   clock latency FAIL: clk_core insertion 3.581 ns, skew 0.744 ns; ring_clk insertion 1.317 ns, skew 0.184 ns (limits 5.1 ns and 0.7 ns, slow corner with derates, 16693 register clock pins)
+   utilization PASS: partition 53.1% (cells 508629 um2, SRAMs 148465 um2, core 1236746 um2), target 52% within 2 points, from build/rake_branch/final.odb
+
+The NW.b markers lie between the first two diode rows at the south end of
+the channel. The sites that the diodes left free were blocked and never
+filled, so the wells of diodes in neighbouring rows left notches. The free
+sites are now filled with fill cells held FIRM when the rows are opened
+(commit 0e185ff); the stage's ``remove_fillers`` takes them with the rest,
+and the fill placement after it fills the rows again. The record item
+counts 804 excepted endpoints against the 806 of release 1.2 (the two
+reset exceptions covered an antenna diode each in release 1.2; which
+endpoints left was not read), and the record is renewed from the release
+build.
+
+The skew failed by 44 ps. Its pair is ``u_register_file.symbol_count[20]_reg``
+on the top's free tree (late, 3.581 ns) and
+``u_branch0/held_sum_q[3]_reg`` in a partition (early, 2.837 ns). The same
+partition register was the earliest of release 1.2 as well (in
+``u_branch1``), about 0.1 ns ahead of the partitions' fifth percentile
+(2.944 ns here), and the free tree came out about 0.05 ns later than the
+partitions (early medians, free, gated and partitions: 3.006, 2.909 and
+2.958 ns). Every other own check of the build passed: scan shift (24
+chains), four-state reset, flat timing (func slow +0.125 ns setup, +0.097
+ns hold; fast hold +0.055 ns), trunks (1 of 1, 7 of 7), utilization and
+read latency.

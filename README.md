@@ -17,6 +17,38 @@ in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
+## Release 1.3, not signed off
+
+The flow of release 1.3 (commit 0e185ff and its records) adds antenna data
+to both abstracts and to the partition abstract that the top is built
+against, fixes each input port's diode under its pin (diode rows at the
+ends of the top's channel for the ring and scan ports), puts a diode beside
+every SRAM input and beside every gate that a partition output drives,
+places spare cells (about 1% of each level, `spare_*`), and adds two own
+checks, `make diode-joins` and `make antenna-strict`
+(runs/release_1_3.rst). It is not yet a release. The clean-clone build of
+7761f37, the same flow before the fill of the diode rows, gave:
+
+| item | state in that build |
+| --- | --- |
+| sign-off, `rake_branch` | SIGNOFF PASS, 29 checks |
+| sign-off, `rake_top` | SIGNOFF FAIL on DRC (NW.b, 12 markers between the top's diode rows, mended in 0e185ff) and on the record item (804 excepted endpoints against 806 recorded, to be renewed) |
+| skew over both levels | 0.744 ns against 0.7 ns, FAIL |
+| diode joins | 44 of 50 partition inputs, 91 of 95 top inputs joined on the pin's layer or below, FAIL |
+| strict antenna reading | FAIL on one SRAM input per partition (`A_ADDR[5]`, 246.1 against the allowance of 220); three gates between 200 and 220 (below) |
+| other own checks | PASS (scan shift, four-state reset, flat timing, trunks, utilization 53.1%, read latency 11 cycles, idle power 2.2%) |
+| placed cells | 31,479 a partition, 14,202 at the top, 140,118 in all with 12 SRAM macros (`make cell-count`) |
+
+Gates between 200 and 220 in the strict reading of that build's top GDS:
+`branch_i[10]_reg/D` on `net3237` (200.8, Metal3), `place3647/A` on
+`ring_reset_n` (200.1, Metal3) and `_32556_/B` on `net5539` in every
+partition (200.0, Metal3), each a long Metal3 run into a gate whose driver
+joins it higher up. A build of 0e185ff from a clean clone was running when
+this was written; its figures are not in this table.
+
+Release 1.2 below stays the signed-off release and builds from its own
+commit.
+
 ## Release 1.2
 
 Release 1.2 is commit 4bcc941: the flow of commit ab654a4 with records,
@@ -69,26 +101,29 @@ Measured on the release 1.2 build (runs/release_1_2.rst).
 | static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.18%/0.20% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 52.5% after routing | `make utilization` |
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,464 um2 and 5,803,224 um2 | sign-off runs (goals) |
-| cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off | runs/synth_first.rst, sign-off runs |
+| cells per branch | about 17,000 | 23,047 after synthesis (buffers and ties aside), 26,972 counted by sign-off; 31,479 placed in the build of 7761f37, 140,118 over both levels with 12 SRAM macros | runs/synth_first.rst, sign-off runs, `make cell-count` (runs/release_1_3.rst) |
 
 ## What is open
 
-* The skew over both levels passes by 1 ps (0.699 ns against 0.7 ns). Of
-  the 0.7 ns, 0.22 ns is the spread of the late arrivals themselves; the
-  rest is the derates on the part of each pair's paths below the point
-  where they part. More margin needs the trees to part later or to be
-  shorter below the parting point.
-* Antennas across the partition edge are judged by neither the sign-off
-  nor an own check. A stricter copy of the kit's antenna deck, run on the
-  top's GDS of the release build, flags one partition input
-  (`est_addr[3]` in `u_branch3`, cumulative ratio 271.5 at Metal2 against
-  200), where a hold buffer beside the pin shares the top's Metal2 wire
-  while the port's diode joins on Metal3, and two SRAM inputs inside the
-  partition (225.1 and 203.2 at Metal3) whose long Metal3 runs join their
-  drivers only on Metal4 (runs/release_1_2.rst). A flow change that fixes
-  each port diode in the row site under its pin is under trial and is not
-  in this release; its trial signed the partition off and stopped at the
-  top's placement (runs/release_1_2.rst).
+* The skew over both levels: 0.699 ns in release 1.2, 0.744 ns with the
+  changes of 1.3 (limit 0.7 ns). A partition tree with half the levels gave
+  0.661 ns in one build and 0.748 ns in another, and a planned delay on
+  early top leaves chosen at the tree stage 0.745 ns (runs/release_1_3.rst).
+  The pair parts at the port, the derates give about 0.45 ns of it, and a
+  partition register (`held_sum_q[3]_reg`) and one of the top's two trees
+  stand about 0.05 to 0.1 ns apart from the rest in every build. A fix
+  needs a delay measured on the routed trees, at both levels.
+* Port diodes under their pins: the router still joins 6 of the
+  partition's 50 and 4 of the top's 95 input port diodes through the layer
+  above the pin (`make diode-joins`), among them the partition's clock
+  port, whose trunk diode joins on Metal5.
+* The strict antenna reading still finds one SRAM input of each partition
+  (`A_ADDR[5]`, 246.1) over the allowance of 220, with its diode beside the
+  pin; why the diode did not protect it was not read.
+* The partition abstract states each output's driver diffusion at every
+  layer, since the installed OpenROAD reads the largest figure of a macro
+  pin whatever its layer (doc/integration.rst, Antenna data); the top puts
+  a diode beside each gate that a partition output drives for that reason.
 * A trunk net lost its wire in an ECO pass of a trial before it was held,
   for a reason not found (FLW-0057); the flow then routes it with the rest.
   It did not happen in the release build.
