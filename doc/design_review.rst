@@ -360,8 +360,9 @@ Each names the record in runs/ that found it.
        before legalization, in a diode row at the channel's ends for the
        top's ring and scan ports, and aligned to the pin's routing track.
        The abstracts carry LEF antenna statements on every signal pin, and
-       each gate that a partition output drives at the top gets a diode
-       (runs/release_1_3.rst).
+       each gate that a partition output drives at the top gets a diode.
+       The router still joins 6 of 50 and 4 of 95 diodes from the layer
+       above the pin: open (runs/release_1_3.rst).
      - ``make diode-joins`` and ``make antenna-strict`` at both levels
    * - C13
      - Two SRAM address and data nets reach the SRAM pin on a long Metal3
@@ -370,7 +371,9 @@ Each names the record in runs/ that found it.
      - medium
      - A diode beside every SRAM input but the clock, fixed before
        legalization (456 in the partition). The partition's strict check
-       found no gate above 200 in the first trial (runs/release_1_3.rst).
+       found no gate above 200 in the first trial, and one (``A_ADDR[5]``,
+       246.1) in the clean-clone builds, whose cause was not read: open
+       (runs/release_1_3.rst).
      - ``make antenna-strict``
    * - C14
      - The skew over both levels passes by 1 ps (0.699 ns against 0.7 ns),
@@ -381,7 +384,9 @@ Each names the record in runs/ that found it.
      - Not fixed. A partition tree with half the levels gave 0.661 ns in
        one build and 0.748 ns in another, and a planned delay on early
        leaves chosen at the tree stage gave 0.745 ns; the top's two trees
-       came out unbalanced by up to 0.1 ns in each (runs/release_1_3.rst).
+       came out unbalanced by up to 0.1 ns in each. With the diodes and
+       spares of 1.3 the release 1.2 trees gave 0.744 and 0.753 ns, over
+       the limit: open (runs/release_1_3.rst).
      - ``make clock-latency`` on every build
    * - C15
      - A metal-only change has no cells to use in the layout.

@@ -175,6 +175,17 @@ first and last row of the spine beside them (37 spine rows stay), and placement
 blockages keep the channel between the columns free outside the spine. The
 channel and the margins are plain routing channels.
 
+The first three rows at each end of the channel are diode rows
+(``diode_row_*``, 54 sites each, four sites in from the partitions), in
+place of the channel's own rows there. They hold the diodes of the ring and
+scan input ports, each fixed under its pin, and the sites that the diodes
+leave free are filled and held, so that no other cell is placed there and
+the wells of neighbouring diodes merge. Metal2 is open over the diode rows
+and closed above them. Every other input port's diode, and the diode of
+every SRAM input but the clock, is fixed in the free row site whose pin
+lies on the pin's routing track, before legalization
+(flow/common/diodes.tcl).
+
 .. list-table::
    :header-rows: 1
 

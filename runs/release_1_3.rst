@@ -229,3 +229,109 @@ partitions (early medians, free, gated and partitions: 3.006, 2.909 and
 chains), four-state reset, flat timing (func slow +0.125 ns setup, +0.097
 ns hold; fast hold +0.055 ns), trunks (1 of 1, 7 of 7), utilization and
 read latency.
+
+Clean-clone build of 0e185ff
+----------------------------
+
+A clean clone of 0e185ff (the fill of the diode rows added) ran
+``make signoff`` with an empty HOME from 21:10. The partition was signed
+off again. The top's DRC passed, so the filled diode rows cleared NW.b, and
+the top failed on slew and on the record:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  electrical   13 of 19 items passed, 157 s
+           fail slew/func/slow_1p08V_125C: 19 pins over; worst ANTENNA_13/A 2.412 ns (at most 0.9), fanout4321/A 2.412 ns (at most 0.9)
+   FAIL  record       19 of 21 items passed, 0 s
+           fail excepted_endpoints: 804, recorded as 806 (within 0.02)
+           fail wire_length_um: 9.5431e+05, recorded as 9.12e+05 (within 1.82e+04)
+   SIGNOFF FAIL rake_top (not signed off): 28 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, faults
+   [WARNING FLW-0058] rake_top: the last ECO pass still changed the layout
+   clock latency FAIL: clk_core insertion 3.596 ns, skew 0.753 ns; ring_clk insertion 1.330 ns, skew 0.180 ns (limits 5.1 ns and 0.7 ns, slow corner with derates, 16693 register clock pins)
+
+The partition's final database is byte-equal to that of the build of
+7761f37. The diode-join check, run by hand on both final databases:
+
+.. code-block:: text
+
+   diode joins FAIL (rake_branch): 44 of 50 input ports have their diode joined on the pin's layer or below, 6 not, from build/rake_branch/final.odb
+   diode joins FAIL (rake_top): 91 of 95 input ports have their diode joined on the pin's layer or below, 4 not, from build/rake_top/final.odb
+
+In the partition the misses are ``clk_core`` (a trunk pin on Metal4 whose
+trunk diode joins on Metal5), ``ctl_ref_tap[0]``, ``ctl_ref_tap[3]``,
+``ctl_sum_shift[3]``, ``smp_i[4]`` and ``test_mode``; at the top four
+``scan_in`` bits. Each of these diodes stands under its pin, and the
+router joined it from the layer above. The strict antenna check had not
+finished on this build when this record was written. On the build of
+7761f37 it gave:
+
+.. code-block:: text
+
+   antenna strict FAIL (rake_branch): 2 gates above the metal ratio of 200, largest 246.1, 1 over the allowance of 220 or another rule's limit; 20 items in 31 categories of build/own_checks/antenna/rake_branch.lyrdb
+   antenna strict FAIL (rake_top): 4 gates above the metal ratio of 200, largest 246.1, 1 over the allowance of 220 or another rule's limit; 45 items in 31 categories of build/own_checks/antenna/rake_top.lyrdb
+
+with ``u_estimates.u_est.u_macro/A_ADDR[5]`` on ``net5654`` at 246.1 from
+Metal3 in every partition, ``branch_i[10]_reg/D`` (200.8),
+``place3647/A`` on ``ring_reset_n`` (200.1) and ``_32556_/B`` in every
+partition (200.0). The partition input of release 1.2 (271.5) and the
+top registers on partition outputs of trial B (up to 393.0) are gone.
+
+The top's ECO passes did not settle in six (their inputs read 28, 15, 41,
+22, 19 and 19 pins over 95% of the slew limit, and setup -1.290 ns at the
+third). The pins over the limit are on ``net4340``, which ``wire4340``
+(sg13g2_buf_8, beside the channel at the spine) drives to three
+sg13g2_buf_1 and three antenna diodes of the repair spread over 400 um of
+the spine. Why its slew stayed at 2.4 ns through two passes that repaired
+was not found. The skew pair is that of the build of 7761f37
+(``u_register_file.symbol_count[20]_reg``, late, 3.596 ns;
+``u_branch0/held_sum_q[3]_reg``, early, 2.843 ns). The wire length grew by
+4.6% over the recorded release 1.2 figure, beyond the record's bound, with
+the diodes and spares; the record was not renewed, since the top is not
+signed off.
+
+Clean-clone build of 6a08f74 (attempt 1 with the 1.3 changes)
+--------------------------------------------------------------
+
+A clean clone of 6a08f74, 0e185ff with the partition tree of attempt 1
+(branch ``skew-tree200``, not on main), ran ``make signoff`` beside the
+build above at a lower priority. The partition failed the record item
+alone, its figures having moved with the shorter tree; the top stopped in
+its fifth ECO pass, where the detailed router crashed (signal 11 in
+``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``),
+so its skew was not read:
+
+.. code-block:: text
+
+   FAIL  record       18 of 20 items passed, 0 s
+           fail power_mw: 66.751, recorded as 69.046 (within 1.38)
+           fail setup_slack_ns: 0.032538, recorded as 0.21491 (within 0.15)
+   SIGNOFF FAIL rake_branch (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+   rake_top: ECO pass 4: 1 1 (repair, antenna rounds)
+   /bin/bash: line 1: 11466 Segmentation fault      DESIGN=rake_top ECO_INPUT=$input ECO_OUTPUT=$output openroad -exit -no_init -threads 8 flow/common/eco.tcl
+
+The partition's setup slack at sign-off fell to +0.033 ns with the shorter
+tree (+0.215 ns in release 1.2). The trial S1 top had stopped in an ECO
+pass with DRT-0300 from the same step of the router.
+
+Open after these builds
+-----------------------
+
+* Skew over both levels, 0.744 and 0.753 ns against 0.7 ns: a partition
+  register (``held_sum_q[3]_reg``) about 0.1 ns ahead of the partitions'
+  fifth percentile in every build, and a top register tree that comes out
+  0.05 to 0.1 ns away from the others. Both need a delay chosen on the
+  routed trees, at both levels. Not fixed.
+* The top's ECO passes did not settle in the build of 0e185ff (one net at
+  2.412 ns of slew), and the router crashed in an ECO pass of two other
+  builds.
+* The fill that holds the diode rows' free sites goes with the rest of the
+  fill at each ``remove_fillers`` after routing, and in the build of
+  0e185ff one repair buffer (``wire4877``) was legalized into a diode row.
+  Opening the rows again after each ``remove_fillers`` would hold them; it
+  was not built.
+* The record was not renewed, since the top is not signed off.
+* ``signoff run --release``, ``make handoff`` and ``make own-checks-refuse``
+  were not run on these builds. The new checks' refusals ran on the build
+  of release 1.2 (runs/antenna_checks.rst) and the hand-off's antenna
+  refusal on a trial build (above).

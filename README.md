@@ -26,25 +26,25 @@ ends of the top's channel for the ring and scan ports), puts a diode beside
 every SRAM input and beside every gate that a partition output drives,
 places spare cells (about 1% of each level, `spare_*`), and adds two own
 checks, `make diode-joins` and `make antenna-strict`
-(runs/release_1_3.rst). It is not yet a release. The clean-clone build of
-7761f37, the same flow before the fill of the diode rows, gave:
+(runs/release_1_3.rst). It is not yet a release. Two clean-clone builds
+of it ran `make signoff`: 7761f37, and 0e185ff, which adds the fill of the
+diode rows that the first build's DRC asked for.
 
-| item | state in that build |
-| --- | --- |
-| sign-off, `rake_branch` | SIGNOFF PASS, 29 checks |
-| sign-off, `rake_top` | SIGNOFF FAIL on DRC (NW.b, 12 markers between the top's diode rows, mended in 0e185ff) and on the record item (804 excepted endpoints against 806 recorded, to be renewed) |
-| skew over both levels | 0.744 ns against 0.7 ns, FAIL |
-| diode joins | 44 of 50 partition inputs, 91 of 95 top inputs joined on the pin's layer or below, FAIL |
-| strict antenna reading | FAIL on one SRAM input per partition (`A_ADDR[5]`, 246.1 against the allowance of 220); three gates between 200 and 220 (below) |
-| other own checks | PASS (scan shift, four-state reset, flat timing, trunks, utilization 53.1%, read latency 11 cycles, idle power 2.2%) |
-| placed cells | 31,479 a partition, 14,202 at the top, 140,118 in all with 12 SRAM macros (`make cell-count`) |
+| item | 7761f37 | 0e185ff |
+| --- | --- | --- |
+| sign-off, `rake_branch` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| sign-off, `rake_top` | FAIL: DRC (NW.b, 12 markers between the diode rows) and record | FAIL: slew (19 pins on one net, 2.412 ns; the ECO passes did not settle) and record (804 excepted endpoints against 806, wire length 4.6% over) |
+| skew over both levels | 0.744 ns, FAIL (limit 0.7 ns) | 0.753 ns, FAIL |
+| diode joins | 44 of 50 partition, 91 of 95 top inputs, FAIL | 44 of 50 partition, 91 of 95 top inputs, FAIL |
+| strict antenna reading | FAIL: `A_ADDR[5]` of every partition's estimate SRAM at 246.1 (allowance 220), three gates between 200 and 220 (below) | not finished when this was written; the partition database is byte-equal to that of 7761f37 |
+| other own checks | PASS (scan shift, four-state reset, flat timing, trunks, utilization 53.1%, read latency 11 cycles, idle power 2.2%) | PASS (the same, flat timing setup +0.125 ns) |
+| placed cells | 31,479 a partition, 14,202 at the top, 140,118 in all with 12 SRAM macros (`make cell-count`) | the same (the partition database is byte-equal) |
 
-Gates between 200 and 220 in the strict reading of that build's top GDS:
+Gates between 200 and 220 in the strict reading of the top GDS of 7761f37:
 `branch_i[10]_reg/D` on `net3237` (200.8, Metal3), `place3647/A` on
 `ring_reset_n` (200.1, Metal3) and `_32556_/B` on `net5539` in every
 partition (200.0, Metal3), each a long Metal3 run into a gate whose driver
-joins it higher up. A build of 0e185ff from a clean clone was running when
-this was written; its figures are not in this table.
+joins it higher up.
 
 Release 1.2 below stays the signed-off release and builds from its own
 commit.
