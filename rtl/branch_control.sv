@@ -51,6 +51,7 @@ module branch_control
   logic [1:0] previous_slot;
   logic [1:0] next_slot;
   logic [4:0] reference_raw;
+  logic [4:0] reference_clamped;
 
   // chip phase and chip count, aligned by every accepted smp_first
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,11 +87,11 @@ module branch_control
 
   always_comb begin
     if (reference_raw < 5'd1)
-      reference_tap = 5'd1;
+      reference_clamped = 5'd1;
     else if (reference_raw > 5'(TAPS - 2))
-      reference_tap = 5'(TAPS - 2);
+      reference_clamped = 5'(TAPS - 2);
     else
-      reference_tap = reference_raw;
+      reference_clamped = reference_raw;
   end
 
   // block history
@@ -164,7 +165,8 @@ module branch_control
   // estimate SRAM schedule, 20 cycles per tap. A tap sits at position 0 of its lane's history
   // ring in phase u = turn - 1, so its raw and smoothed writes of the previous block go out in
   // that phase and its four raw words are read in phase u + 1, three cycles before their sum
-  // and r_k-4 are written back into the ring.
+  // and r_k-4 are written back into the ring. The reference tap is taken when the schedule
+  // starts and held to its end, so that a block's early and late taps come from one value.
   logic       schedule_active;
   logic [4:0] frame;
   logic [1:0] schedule_turn;
@@ -186,10 +188,12 @@ module branch_control
       schedule_writes <= 1'b0;
       write_slot <= 2'd0;
       prep_slot <= 2'd0;
+      reference_tap <= 5'd1;
     end else if (restart) begin
       schedule_active <= 1'b0;
     end else if (phase == 2'd3 && chip == 8'(SCHEDULE_CHIP - 1)) begin
       schedule_active <= 1'b1;
+      reference_tap <= reference_clamped;
       frame <= 5'd0;
       schedule_tap <= 5'd0;
       schedule_lane <= 3'd0;

@@ -30,6 +30,8 @@ module despreader
   logic [5:0]                  chip_count;
   logic [5:0]                  chip_position;
   logic [5:0]                  last_chip;
+  logic [3:0]                  shift_sampled;
+  logic [3:0]                  symbol_shift;
   logic [14:0]                 rounding;
   logic signed [ACC_BITS-1:0]  acc_i;
   logic signed [ACC_BITS-1:0]  acc_q;
@@ -87,25 +89,32 @@ module despreader
   end
 
   // accumulation from the rounding offset, so that only a shift is left at the output
+  // The shift is taken with a symbol's first chip and kept to its end, because a
+  // register write in between would otherwise round with one shift and scale with another.
+  assign rounding = (shift_sampled == 4'd0) ? '0 : 15'(1) << (shift_sampled - 4'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rounding <= '0;
+      shift_sampled <= '0;
+      symbol_shift <= '0;
       acc_i <= '0;
       acc_q <= '0;
       acc_done <= 1'b0;
     end else begin
-      rounding <= (sym_shift == 4'd0) ? '0 : 15'(1) << (sym_shift - 4'd1);
+      shift_sampled <= sym_shift;
       acc_done <= input_valid & input_end;
       if (input_valid) begin
         acc_i <= (input_start ? ACC_BITS'(rounding) : acc_i) + ACC_BITS'(input_i);
         acc_q <= (input_start ? ACC_BITS'(rounding) : acc_q) + ACC_BITS'(input_q);
+        if (input_start)
+          symbol_shift <= shift_sampled;
       end
     end
   end
 
   // scaling into the symbol FIFO
   assign symbol_write = acc_done;
-  assign symbol_data = {scale_symbol(acc_i, sym_shift), scale_symbol(acc_q, sym_shift)};
+  assign symbol_data = {scale_symbol(acc_i, symbol_shift), scale_symbol(acc_q, symbol_shift)};
 
   assign busy = coded_valid | input_valid | acc_done;
 

@@ -23,6 +23,9 @@ module dll_controller (
   logic                               trigger;
   logic                               sequence_active;
   logic [3:0]                         sequence_count;
+  logic [4:0]                         loop_err_shift;
+  logic [3:0]                         loop_ki_shift;
+  logic [15:0]                        loop_threshold;
 
   logic [3:0][15:0]                   estimate_word;
   logic                               word_valid;
@@ -88,6 +91,20 @@ module dll_controller (
         sequence_active <= 1'b1;
         sequence_count <= '0;
       end
+    end
+  end
+
+  // The loop settings are taken when a block's sequence starts and held through it,
+  // because its four branches use them over some twenty cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_err_shift <= '0;
+      loop_ki_shift <= '0;
+      loop_threshold <= '0;
+    end else if (trigger && enable && !sequence_active) begin
+      loop_err_shift <= err_shift;
+      loop_ki_shift <= ki_shift;
+      loop_threshold <= threshold;
     end
   end
 
@@ -162,7 +179,7 @@ module dll_controller (
   end
 
   // scaled error
-  assign error_shifted = error >>> err_shift;
+  assign error_shifted = error >>> loop_err_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,7 +239,7 @@ module dll_controller (
       filter_valid <= 1'b0;
       filter_branch <= '0;
     end else begin
-      integral_term <= integrator_updated >>> ki_shift;
+      integral_term <= integrator_updated >>> loop_ki_shift;
       term_scaled <= update_scaled;
       term_valid <= update_valid;
       term_branch <= update_branch;
@@ -233,7 +250,7 @@ module dll_controller (
   end
 
   // phase steps, all four presented together
-  assign limit = FILTER_BITS'(threshold);
+  assign limit = FILTER_BITS'(loop_threshold);
 
   always_comb begin
     if (filter > limit) begin

@@ -3,6 +3,7 @@ module lane_combiner
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic [1:0]             phase,
   input  logic [3:0]             sum_shift,
   input  logic                   psum_strobe,
   input  logic                   psum_start,
@@ -18,8 +19,23 @@ module lane_combiner
 
   localparam int COMBINED_BITS = 25;
 
+  // A chip's rounding constant enters lane 0 in phase 0 and its sum is scaled in
+  // phase 1 of the next chip, so each chip carries the shift it started with.
+  logic [3:0] start_shift;
+  logic [3:0] chip_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_shift <= '0;
+      chip_shift <= '0;
+    end else if (phase == 2'd3) begin
+      start_shift <= sum_shift;
+      chip_shift <= start_shift;
+    end
+  end
+
   // the rounding constant of rnd(y, sum_shift) enters through lane 0
-  assign start_value = (sum_shift == 4'd0) ? 23'd0 : 23'd1 << (sum_shift - 4'd1);
+  assign start_value = (start_shift == 4'd0) ? 23'd0 : 23'd1 << (start_shift - 4'd1);
 
   function automatic logic [PSUM_BITS:0] saturate_psum(input logic [COMBINED_BITS-1:0] value);
     if (value[COMBINED_BITS-1:PSUM_BITS-1] == '0 || value[COMBINED_BITS-1:PSUM_BITS-1] == '1)
@@ -60,8 +76,8 @@ module lane_combiner
   logic [PSUM_BITS:0]       clipped_i;
   logic [PSUM_BITS:0]       clipped_q;
 
-  assign shifted_i = $signed(combined_i) >>> sum_shift;
-  assign shifted_q = $signed(combined_q) >>> sum_shift;
+  assign shifted_i = $signed(combined_i) >>> chip_shift;
+  assign shifted_q = $signed(combined_q) >>> chip_shift;
   assign clipped_i = saturate_psum(shifted_i);
   assign clipped_q = saturate_psum(shifted_q);
 

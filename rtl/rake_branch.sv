@@ -278,6 +278,7 @@ module rake_branch
   lane_combiner u_combiner (
     .clk           (clk),
     .rst_n         (rst_n),
+    .phase         (phase),
     .sum_shift     (sum_shift),
     .psum_strobe   (psum_strobe),
     .psum_start    (psum_start),
