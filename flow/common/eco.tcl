@@ -135,7 +135,12 @@ if {$repair} {
   # and the extraction those of every other net. Without the first, changed
   # nets were estimated without wires (EST-0027) and one scan-enable net
   # came out of the ECO at 1.31 ns.
+  # remove_fillers also takes the held fill of the diode rows, and the
+  # legalization below then put a repair buffer there, far from its loads,
+  # so the rows are filled and held again first.
   remove_fillers
+  source flow/common/diodes.tcl
+  open_diode_rows
   global_route -start_incremental
   set index 0
   foreach net $sram_nets {
@@ -159,7 +164,6 @@ if {$repair} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
     repair_timing -hold -hold_margin 0.04
   }
-  source flow/common/diodes.tcl
   restore_port_diodes
   # new buffers over a partition move to the nearest row
   detailed_placement -max_displacement {1200 1200}
