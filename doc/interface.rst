@@ -143,15 +143,17 @@ What is seen at the ports
   the cadence of one sample every second cycle and ``smp_first`` every 1024
   cycles while ``smp_carrier`` is high. Samples with ``smp_valid`` or
   ``smp_carrier`` low count as zero.
-* A block is decoded only if its ``smp_first`` comes at least 300 cycles after
+* A block is decoded if its ``smp_first`` comes at least 300 cycles after
   ``smp_carrier`` rises, or after ``rst_n`` is released with the carrier
-  present. Below 280 cycles it is never decoded.
+  present, and never if it comes fewer than 280 cycles after; between the two
+  either can happen.
 * Soft symbols of live block k leave in order, 256/SF of them, after about one
   block and 17 cycles. The first symbol's transfer with an empty FIFO and
   ``sym_ready`` high comes 1041 cycles after the newest sample of its last chip
   is captured, and never later than 1043.
 * ``phs_valid`` pulses once per live block while the delay-lock loop is
-  enabled, after the last window of that block. The step codes are 00 in
+  enabled, after the last window of that block and at most 64 cycles after
+  the estimate SRAM schedule that follows it ends. The step codes are 00 in
   every cycle without ``phs_valid``.
 * While ``rst_n`` is low, ``sym_valid`` and ``phs_valid`` are low. While
   ``ring_rst_n`` is low, ``ring_out`` is low.
@@ -339,6 +341,8 @@ Requests that meet
      - the flag stays set
    * - ring writes ``SYMBOL_COUNT`` as a symbol is counted
      - the written value stands; that count is lost
+   * - ring writes a setting while the datapath uses it
+     - each formula takes one value of it, old or new
    * - ring readback and the branch's own use of its estimate SRAM
      - the branch's schedule and clearing go first; the readback waits for a
        free cycle of the estimate SRAM, which comes within 64 cycles outside
@@ -352,3 +356,9 @@ Requests that meet
      - answered busy; the frame has no effect
    * - ring frame during a core reset
      - answered error
+   * - read result waiting when a core reset comes
+     - kept; frames of its address during the reset answer error and leave it,
+       and the next read frame of its address after the reset answers ok with
+       it (the word as it was at the read), or error if the read had failed
+   * - bridge transfer overlapped by a core reset
+     - ends with the error status

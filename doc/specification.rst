@@ -292,7 +292,9 @@ samples and is played as a delayed block. No later block is live. The drain
 state ends when all of the following hold: 2112 cycles have passed since the
 last accepted ``smp_first``, the despreader and the path into the symbol FIFO
 are empty, the delay-lock loop is idle with ``phs_valid`` low, and no estimate
-readback is pending. The root gate then closes. The carrier must stay low for
+readback is pending. Without an accepted ``smp_first`` since the carrier rose,
+the first condition holds at once. The root gate closes, and ``STATUS`` bit 9
+falls, at most two cycles after all four hold. The carrier must stay low for
 at least 2400 cycles; a carrier that returns during the drain is acted on
 when the drain ends.
 
@@ -342,8 +344,9 @@ Frames
 The ring is a bit-serial loop in the ``ring_clk`` domain. ``ring_in`` is
 sampled and ``ring_out`` is driven on the rising edge of ``ring_clk``. The
 node forwards every bit to ``ring_out`` exactly two cycles after it arrives,
-and replaces the data and status fields of frames addressed to it. The line
-is low between frames.
+and replaces the data and status fields of read frames addressed to it and
+the status field of write frames, whose data passes unchanged. The line is low
+between frames. A frame may start in the cycle after bit 51 of the one before.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +368,7 @@ is low between frames.
      - 32 bits, most significant first
    * - 50 and 51
      - status
-     - sent as 00; set by the addressed node
+     - sent as 00; set by the addressed node, most significant first
 
 This node answers addresses 0x1000 to 0x1FFF. It looks for a start bit only
 between frames. The controller must not release ``ring_rst_n`` within a
@@ -403,12 +406,17 @@ waits discards that result and starts a new read if the bridge is idle.
 Writes do not touch a waiting result, so a controller that writes an address
 between the two frames of a read of it gets the value from before the write.
 
+With the bridge idle, a write takes effect, and a register read samples its
+register, within 64 ``clk_core`` cycles after the frame's bit 50 or bit 17.
+
 Writes are posted: the ok status says that the write was accepted. A write
 that is overlapped by a core reset after it was accepted is lost without an
 error status, and the register file returns to its reset values anyway.
 
-While the node has not seen the core leave reset, every frame addressed to it
-answers error.
+A frame addressed to the node is judged at its bit 17 (read) or bit 50
+(write). It answers error if the node has not yet seen the core leave reset,
+which it sees within 8 ring cycles after the reset ends. A core reset that the
+node has seen end before then does not affect the frame.
 
 Clock-domain bridge
 ~~~~~~~~~~~~~~~~~~~
@@ -435,7 +443,10 @@ Register file
 
 The register file is in the ``clk_core`` domain on the ungated clock. Its
 registers are listed in :doc:`interface`. Configuration changes take effect at
-once; the bench writes them while the carrier is absent.
+once. Each formula of the Function section is evaluated with one value of each
+of its settings, from before or after the write, and a seed takes effect when
+its code next loads it. The symbols of a delayed block during which ``SPREAD``
+changes are undefined.
 
 When a ring write and a core update act on one register in the same cycle:
 
@@ -453,7 +464,8 @@ SRAM of branch ``addr[9:8]``. The request goes to the branch over
 ``clk_core``). The branch serves it at the lowest priority of its estimate
 SRAM, after clearing and its own schedule, and the word returned is the one
 held at the cycle of the read. A readback while the gates are closed is
-answered with the error status at once and never reaches the partition.
+answered like an unmapped read, busy and then error with data zero, and never
+reaches the partition.
 
 Estimate SRAM layout, each word I in bits 31 to 16 and Q in bits 15 to 0:
 
@@ -558,6 +570,7 @@ Estimate SRAM schedule
 After every live block, the branch gives each tap 20 cycles of the estimate
 SRAM, starting at phase 0 of chip TAPS/2 + 1: the raw write of r_j,k, the
 smoothed write of s_j,k and the four raw reads that prepare the next block.
+Tap j has cycles 20 j to 20 j + 19 of the schedule.
 The schedule ends at chip TAPS/2 + 1 + 5 TAPS (67 at the chosen 12 taps, 133 at 24),
 long before the last window of the block. A readback waits at most two
 cycles outside a restart, and ``est_ack`` follows ``est_req`` by four edges
@@ -619,6 +632,9 @@ the top captures x(2n+TAPS-1), the newest sample of chip n:
      - in the branch input register (phase 2)
    * - 1027
      - ping-pong read launched (edge 0 above)
+   * - 1036
+     - ``STATUS`` bit b + 1 set for a chip n whose partial sum of branch b was
+       clipped
    * - 1038
      - chip n at the despreader input register
    * - 1040
