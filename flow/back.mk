@@ -27,7 +27,7 @@ eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: build/$(1)/placed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/cts_mirror.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/cts_mirror.tcl flow/common/leaf_depth.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1 \

@@ -27,6 +27,9 @@ create_trunk_rule $grade_trunk
 # tree
 source flow/$design/clock.tcl
 
+source flow/common/leaf_depth.tcl
+level_leaf_depths sg13g2_buf_2
+
 # The tree builder can give a root more branches than the kit's fanout limit
 # allows, where the upper levels of its H-tree fall together. Such a net is
 # split by x into groups under new buffers.
