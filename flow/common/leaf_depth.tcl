@@ -31,6 +31,9 @@ proc level_leaf_depths {buffer_cell} {
     dict lappend depths $origin [list $depth $pin]
   }
 
+  # the tree stage edits nets after its last estimate, and insert_buffer
+  # refuses stale parasitics (EST-0104)
+  estimate_parasitics -placement
   set index 0
   dict for {origin sinks} $depths {
     set deepest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
