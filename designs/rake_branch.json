@@ -50,7 +50,9 @@
       "+test=ring_reset +case=tests/cases/workload_sf8",
       "+test=carrier_loss +case=tests/cases/carrier_loss",
       "+test=registers +case=tests/cases/workload_sf8",
-      "+test=dll_loop"
+      "+test=dll_loop",
+      "+test=sum_shift_write",
+      "+test=ref_tap_write"
     ]
   },
   "spec": "doc/specification.rst",

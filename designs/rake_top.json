@@ -51,7 +51,8 @@
       "+test=registers +case=tests/cases/workload_sf8",
       "+test=dll_loop",
       "+test=test_mode +case=tests/cases/core_reset",
-      "+test=reset_pulse +case=tests/cases/core_reset"
+      "+test=reset_pulse +case=tests/cases/core_reset",
+      "+test=config_writes"
     ]
   },
   "spec": "doc/specification.rst",

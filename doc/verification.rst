@@ -226,6 +226,31 @@ Each run is started with ``+test=NAME`` and, except the closed loop, with
        segment 1, registers read their reset values, and ``SYMBOL_COUNT``
        counts from the pulse.
      - Resets, Scan
+   * - sym_shift_write (none), part of config_writes
+     - Bursts of one live block of zero samples, the carrier falling at
+       sample 64, so that the delayed block plays in the drain. While it
+       plays, ``SCALE`` is written with only ``sym_shift`` changed, back, and
+       changed again: 15 to 10 at SF 64, 14 to 2 at SF 32 and 13 to 9 at
+       SF 16, five bursts each, the writes placed over one symbol in tenths.
+     - every symbol of the block is 0x0000, and 256/SF of them leave
+     - Register file, Despreading
+   * - sum_shift_write (none), part of config_writes
+     - Bursts of two live blocks, block 0 of random full-scale samples and
+       block 1 of zero samples. While the delayed block 1 plays, ``SCALE`` is
+       written with only ``sum_shift`` changed, back, and changed again: 9 to
+       5 at SF 32, 12 to 3 at SF 8 and 6 to 0 at SF 16, with ``sym_shift`` 0,
+       the writes placed over 15 cycles of the chip pattern in steps of 3.
+     - every symbol of block 1 is 0x0000
+     - Register file, Combining
+   * - ref_tap_write (none), part of config_writes
+     - Bursts of one live block of random samples with the loop enabled, the
+       carrier falling at sample 160. The block is played with ``REF_TAP`` 2
+       and with 10 throughout, then with a write from 2 to 10 or from 10 to 2
+       at 14 moments, 20 cycles apart, from just before the estimate schedule
+       to its end.
+     - exactly one ``phs_valid`` pulse per block, after its last window, with
+       the steps of tap 2 or of tap 10 alone, which differ
+     - Register file, Delay-lock loop
 
 The reset_pulse run is one of the design's own runs (``designs/rake_top.json``),
 so the bench, gate-level and mutants checks all run it.

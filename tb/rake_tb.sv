@@ -15,7 +15,9 @@ module rake_tb;
   localparam int DRAIN_CYCLES = 2112;
 
   // register map
+  localparam logic [11:0] SPREAD = 12'h001;
   localparam logic [11:0] SCALE = 12'h002;
+  localparam logic [11:0] REF_TAP = 12'h003;
   localparam logic [11:0] DLL_CONFIG = 12'h006;
   localparam logic [11:0] DLL_THRESHOLD = 12'h007;
   localparam logic [11:0] STATUS = 12'h008;
@@ -274,6 +276,14 @@ module rake_tb;
                    loop_enabled[0] ? "enabled" : "disabled"));
   endtask
 
+  // bursts of the configuration-write runs record what leaves instead of comparing it
+  bit recording = 1'b0;
+  int recorded_symbols = 0;
+  logic [15:0] recorded_symbol [64];
+  int recorded_steps = 0;
+  logic [7:0] recorded_step [4];
+  longint recorded_step_edge [4];
+
   // soft symbols and phase steps
   function automatic void symbol_received(logic [15:0] data, longint at_edge);
     int index;
@@ -281,6 +291,12 @@ module rake_tb;
     int block;
     longint captured;
     logic [15:0] expected;
+    if (recording) begin
+      if (recorded_symbols < 64)
+        recorded_symbol[recorded_symbols] = data;
+      recorded_symbols++;
+      return;
+    end
     if (segment < 0 || symbol_pointer[segment] >= symbol_count[segment]) begin
       fail($sformatf("unexpected symbol %h at edge %0d", data, at_edge));
       return;
@@ -319,6 +335,14 @@ module rake_tb;
         fail($sformatf("phs_b%0d_step is 11 at edge %0d", b, at_edge));
     if (segment < 0 || !loop_enabled[segment]) begin
       fail($sformatf("phs_valid pulsed at edge %0d with the loop disabled", at_edge));
+      return;
+    end
+    if (recording) begin
+      if (recorded_steps < 4) begin
+        recorded_step[recorded_steps] = steps;
+        recorded_step_edge[recorded_steps] = at_edge;
+      end
+      recorded_steps++;
       return;
     end
     if (step_pointer[segment] >= step_count[segment]) begin
@@ -1261,6 +1285,255 @@ module rake_tb;
     end
   endtask
 
+  // configuration writes during a burst
+  longint rest_end = 0;
+
+  // a write frame that starts at an edge reaches the register file WRITE_DELAY edges later, give
+  // or take three, as the phase of ring_clk decides
+  localparam int WRITE_DELAY = 281;
+
+  function automatic int unsigned next_random(input int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  // random full-scale samples from a fixed seed, so that every burst of a run sees the same block
+  function automatic void random_samples(input int first, input int count, input int unsigned seed);
+    int unsigned state;
+    state = seed;
+    for (int n = first; n < first + count; n++) begin
+      state = next_random(state);
+      sample_word[n][63:32] = state;
+      state = next_random(state);
+      sample_word[n][31:0] = state;
+    end
+  endfunction
+
+  function automatic void zero_samples(input int first, input int count);
+    for (int n = first; n < first + count; n++)
+      sample_word[n] = 64'h0;
+  endfunction
+
+  // t0 becomes the burst's first accepted smp_first. the carrier rises CARRIER_LEAD cycles before
+  // it, falls at sample fall and then stays low for at least 2400 cycles.
+  task automatic start_burst(input int blocks, input int fall);
+    while (t0 < cycle + CARRIER_LEAD + 4 || t0 < rest_end + CARRIER_LEAD)
+      t0 += 1024;
+    recording = 1'b1;
+    recorded_symbols = 0;
+    recorded_steps = 0;
+    segment = 0;
+    sample_source = SOURCE_VECTORS;
+    ready_mode = READY_HIGH;
+    samples_end = 512 * blocks;
+    carrier_rise = -CARRIER_LEAD / 2;
+    carrier_fall = fall;
+    carrier_return = samples_end;
+    carrier_enabled = 1'b1;
+    rest_end = t0 + 2 * fall + 2400;
+  endtask
+
+  // the last delayed block and its phase step are done one block after it started
+  task automatic finish_burst(input int blocks);
+    while (cycle < t0 + 1024 * (blocks + 1) + 64)
+      @(negedge clk_core);
+  endtask
+
+  task automatic write_at(input longint due, input logic [11:0] offset, input logic [31:0] value);
+    if (cycle > due - WRITE_DELAY)
+      fail($sformatf("write of %h to offset %h due at edge %0d came too late", value, offset, due));
+    while (cycle < due - WRITE_DELAY)
+      @(negedge clk_core);
+    register_write(offset, value);
+  endtask
+
+  function automatic int nonzero_symbols(input int first, input int count, output int at, output logic [15:0] value);
+    int found;
+    found = 0;
+    at = -1;
+    value = 16'h0;
+    for (int m = first; m < first + count; m++)
+      if (recorded_symbol[m] !== 16'h0) begin
+        if (found == 0) begin
+          at = m - first;
+          value = recorded_symbol[m];
+        end
+        found++;
+      end
+    return found;
+  endfunction
+
+  // every burst writes from the old value to the new, back, and to the new again. the two writes to
+  // the new value come half a symbol apart in phase, and the bursts step the first through the other
+  // half, so together they sweep one symbol in steps of a tenth.
+  localparam int SYM_BURSTS = 5;
+
+  task automatic sym_shift_write();
+    logic [31:0] setting [3][3] = '{'{3, 32'h0FE4, 32'h0AE4}, '{2, 32'h0EE4, 32'h02E4}, '{1, 32'h0DE4, 32'h09E4}};
+    int per_block;
+    int symbol_cycles;
+    int first;
+    int third;
+    int wrong;
+    int at;
+    logic [15:0] value;
+    loop_enabled[0] = 1'b0;
+    register_write(DLL_CONFIG, REGISTER_RESET[6]);
+    zero_samples(0, 512);
+    for (int burst = 0; burst < SYM_BURSTS; burst++)
+      foreach (setting[n]) begin
+        spreading[0] = 8 << setting[n][0];
+        per_block = 256 / spreading[0];
+        symbol_cycles = 4 * spreading[0];
+        first = 1100 + burst * symbol_cycles / (2 * SYM_BURSTS);
+        third = first + symbol_cycles * ((612 - symbol_cycles / 2 + symbol_cycles - 1) / symbol_cycles) + symbol_cycles / 2;
+        register_write(SPREAD, setting[n][0]);
+        register_write(SCALE, setting[n][1]);
+        start_burst(1, 64);
+        write_at(t0 + first, SCALE, setting[n][2]);
+        write_at(t0 + (first + third) / 2, SCALE, setting[n][1]);
+        write_at(t0 + third, SCALE, setting[n][2]);
+        finish_burst(1);
+        wrong = nonzero_symbols(0, per_block, at, value);
+        if (recorded_symbols != per_block)
+          fail($sformatf("sym_shift %0d to %0d at SF %0d: %0d symbols from one block, expected %0d", setting[n][1][11:8],
+                         setting[n][2][11:8], spreading[0], recorded_symbols, per_block));
+        else if (wrong > 0)
+          fail($sformatf("sym_shift %0d to %0d at SF %0d, writes at about t0 + %0d, %0d and %0d: %0d of %0d symbols %0s",
+                         setting[n][1][11:8], setting[n][2][11:8], spreading[0], first, (first + third) / 2, third,
+                         wrong, per_block, $sformatf("of the all-zero block nonzero, symbol %0d is %h", at, value)));
+      end
+    recording = 1'b0;
+    note($sformatf("sym_shift_write: %0d bursts, writes of sym_shift swept over one symbol of each of %0d settings",
+                   SYM_BURSTS * $size(setting), $size(setting)));
+  endtask
+
+  // as for sym_shift, with the second write to the new value 153 chips and 9 cycles after the
+  // first. the first steps by 3 cycles from burst to burst, so the six moments of a setting step by
+  // 3 cycles through 15 cycles of the chip pattern.
+  localparam int SUM_BURSTS = 3;
+
+  task automatic sum_shift_write();
+    logic [31:0] setting [3][3] = '{'{2, 32'h0093, 32'h0053}, '{0, 32'h00C3, 32'h0033}, '{1, 32'h0063, 32'h0003}};
+    int per_block;
+    int first;
+    int third;
+    int wrong;
+    int at;
+    logic [15:0] value;
+    loop_enabled[0] = 1'b0;
+    register_write(DLL_CONFIG, REGISTER_RESET[6]);
+    random_samples(0, 512, 32'h2F6B_1D37);
+    zero_samples(512, 512);
+    for (int burst = 0; burst < SUM_BURSTS; burst++)
+      foreach (setting[n]) begin
+        spreading[0] = 8 << setting[n][0];
+        per_block = 256 / spreading[0];
+        first = 2150 + 3 * burst;
+        third = first + 612 + 3 * SUM_BURSTS;
+        register_write(SPREAD, setting[n][0]);
+        register_write(SCALE, setting[n][1]);
+        start_burst(2, 576);
+        write_at(t0 + first, SCALE, setting[n][2]);
+        write_at(t0 + (first + third) / 2, SCALE, setting[n][1]);
+        write_at(t0 + third, SCALE, setting[n][2]);
+        finish_burst(2);
+        wrong = nonzero_symbols(per_block, per_block, at, value);
+        if (recorded_symbols != 2 * per_block)
+          fail($sformatf("sum_shift %0d to %0d at SF %0d: %0d symbols from two blocks, expected %0d", setting[n][1][7:4],
+                         setting[n][2][7:4], spreading[0], recorded_symbols, 2 * per_block));
+        else if (wrong > 0)
+          fail($sformatf("sum_shift %0d to %0d at SF %0d, writes at about t0 + %0d, %0d and %0d: %0d of %0d symbols %0s",
+                         setting[n][1][7:4], setting[n][2][7:4], spreading[0], first, (first + third) / 2, third,
+                         wrong, per_block, $sformatf("of the all-zero block nonzero, symbol %0d is %h", at, value)));
+      end
+    recording = 1'b0;
+    note($sformatf("sum_shift_write: %0d bursts, writes of sum_shift swept over %0d cycles for each of %0d settings",
+                   SUM_BURSTS * $size(setting), 6 * SUM_BURSTS - 3, $size(setting)));
+  endtask
+
+  // one live block with the loop enabled, REF_TAP written before the burst and, unless new_tap is
+  // negative, again at t0 + offset
+  task automatic tap_burst(input int old_tap, input int new_tap, input int offset, output int pulses,
+                           output logic [7:0] steps);
+    longint window_done;
+    register_write(REF_TAP, old_tap);
+    start_burst(1, 160);
+    if (new_tap >= 0)
+      write_at(t0 + offset, REF_TAP, new_tap);
+    finish_burst(1);
+    pulses = recorded_steps;
+    steps = recorded_steps > 0 ? recorded_step[0] : 8'h0;
+    window_done = t0 + 2 * (512 + TAPS - 2);
+    for (int n = 0; n < recorded_steps && n < 4; n++)
+      if (recorded_step_edge[n] <= window_done || recorded_step_edge[n] > window_done + 1024)
+        fail($sformatf("phase steps at edge t0 + %0d, the block's last window completed at t0 + %0d",
+                       recorded_step_edge[n] - t0, window_done - t0));
+  endtask
+
+  // the schedule gives tap j the 20 cycles from t0 + 1054 + 20 j. the two directions take turns,
+  // 20 cycles apart, so that together they step through every slot.
+  localparam int TAP_POINTS = 7;
+
+  task automatic ref_tap_write();
+    int tap [2] = '{2, 10};
+    int pulses;
+    int matched [2][2] = '{'{0, 0}, '{0, 0}};
+    int offset;
+    logic [7:0] clean [2];
+    logic [7:0] steps;
+    loop_enabled[0] = 1'b1;
+    register_write(SPREAD, 32'h0);
+    register_write(SCALE, REGISTER_RESET[2]);
+    register_write(DLL_CONFIG, 32'h0000_4041);
+    register_write(DLL_THRESHOLD, 32'd1000);
+    random_samples(0, 512, 32'h6C07_84A5);
+
+    // the block with either tap alone
+    foreach (tap[t]) begin
+      tap_burst(tap[t], -1, 0, pulses, clean[t]);
+      if (pulses != 1)
+        fail($sformatf("REF_TAP %0d throughout: %0d phs_valid pulses for one live block", tap[t], pulses));
+      note($sformatf("REF_TAP %0d throughout: phase steps %b", tap[t], clean[t]));
+    end
+    if (clean[0] === clean[1])
+      fail("REF_TAP 2 and 10 give the same phase steps, so the writes cannot be judged");
+
+    // the write during the schedule
+    for (int point = 0; point < TAP_POINTS; point++)
+      for (int d = 0; d < 2; d++) begin
+        offset = 1034 + 40 * point + 20 * d;
+        tap_burst(tap[d], tap[1 - d], offset, pulses, steps);
+        if (pulses != 1)
+          fail($sformatf("REF_TAP %0d to %0d, write at about t0 + %0d: %0d phs_valid pulses for one live block", tap[d],
+                         tap[1 - d], offset, pulses));
+        else if (steps === clean[d])
+          matched[d][0]++;
+        else if (steps === clean[1 - d])
+          matched[d][1]++;
+        else
+          fail($sformatf("REF_TAP %0d to %0d, write at about t0 + %0d: phase steps %b, expected %b (old) or %b (new)",
+                         tap[d], tap[1 - d], offset, steps, clean[d], clean[1 - d]));
+      end
+    recording = 1'b0;
+    foreach (tap[d])
+      note($sformatf("ref_tap_write: REF_TAP %0d to %0d at %0d write moments gave the old steps %0d times, the new %0d times",
+                     tap[d], tap[1 - d], TAP_POINTS, matched[d][0], matched[d][1]));
+  endtask
+
+  // config_writes runs all three in turn
+  task automatic run_config_writes();
+    start_up();
+    if (test_name == "sym_shift_write" || test_name == "config_writes")
+      sym_shift_write();
+    if (test_name == "sum_shift_write" || test_name == "config_writes")
+      sum_shift_write();
+    if (test_name == "ref_tap_write" || test_name == "config_writes")
+      ref_tap_write();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_dir));
@@ -1280,6 +1553,7 @@ module rake_tb;
       "dll_loop": run_dll_loop();
       "test_mode": run_test_mode();
       "reset_pulse": run_reset_pulse();
+      "sym_shift_write", "sum_shift_write", "ref_tap_write", "config_writes": run_config_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
