@@ -95,8 +95,11 @@ Checks in every cycle
 Runs
 ----
 
-Each run is started with ``+test=NAME`` and, except the closed loop, with
-``+case=tests/cases/CASE``. ``sym_ready`` is high except where stated.
+Each run is started with ``+test=NAME`` and, where the table names a case,
+with ``+case=tests/cases/CASE``. The top runs sym_shift_write,
+sum_shift_write and ref_tap_write in turn as one run, config_writes, since
+the sign-off bench takes at most twelve runs a design. ``sym_ready`` is high
+except where stated.
 
 .. list-table::
    :header-rows: 1

@@ -150,13 +150,18 @@ check passed at both levels (runs/release_1_2.rst).
 
 ## RTL freeze
 
-The RTL was frozen after the second pass. Two changes were made since, each
-for a failing check: the root gate and the partition gates are held open
-while the core reset is asserted (gate-level simulation of the top from
-random starts never reset the partitions), and the weight interpolator's
-hazard assertions are qualified by the reset (they judged random start
-values at the edge that applies the reset). The synthesized partition is
-unchanged by the second.
+The RTL was frozen after the second pass. Three changes were made since,
+each for a failing check: the root gate and the partition gates are held
+open while the core reset is asserted (gate-level simulation of the top from
+random starts never reset the partitions), the weight interpolator's hazard
+assertions are qualified by the reset (they judged random start values at
+the edge that applies the reset), and each setting that a formula uses at
+more than one moment is taken once with the data that it applies to, so
+that a ring write while a block plays gives every symbol, partial sum and
+phase step the old or the new value (`sym_shift` in the despreader,
+`sum_shift` in the lane combiner, the reference tap in the branch control
+and the loop settings in the delay-lock loop). The synthesized partition is
+unchanged by the second. Both levels were laid out again after the third.
 
 ## Tools
 
