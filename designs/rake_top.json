@@ -42,7 +42,7 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload +case=tests/cases/workload_sf8",
-      "+test=workload +case=tests/cases/workload_sf64",
+      "+test=workload +case=tests/cases/workload_sf64 +then=tests/cases/workload_sf32",
       "+test=latency +case=tests/cases/workload_sf8",
       "+test=idle +case=tests/cases/workload_sf8",
       "+test=core_reset +case=tests/cases/core_reset",

@@ -98,8 +98,12 @@ Runs
 Each run is started with ``+test=NAME`` and, where the table names a case,
 with ``+case=tests/cases/CASE``. The top runs sym_shift_write,
 sum_shift_write and ref_tap_write in turn as one run, config_writes, since
-the sign-off bench takes at most twelve runs a design. ``sym_ready`` is high
-except where stated.
+the sign-off bench takes at most twelve runs a design. For the same reason
+both levels play ``workload_sf32`` after ``workload_sf64`` in one workload run
+(``+then=tests/cases/workload_sf32``), and the dll_loop run goes on with
+loop_setting_write. That part is not placed in config_writes, which already
+takes 135,321 of the 150,000 cycles (bench check of ``rake_top`` on the RTL
+before it was added). ``sym_ready`` is high except where stated.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +127,14 @@ except where stated.
      - all 40 symbols and 10 step pulses bit-exact, including the last symbol
        of every block, and cycles per chip
      - Delay-lock loop, DR1, DR9
+   * - workload (workload_sf32), after workload_sf64 in the same run
+     - 10 blocks at SF 32 as above, from a carrier that rises at least 2400
+       cycles after that of workload_sf64 has fallen, with ``sum_shift`` 13,
+       ``weight_shift`` 0, ``sym_shift`` 6 and loop settings that no other
+       case uses
+     - all 80 symbols and 10 step pulses bit-exact, and cycles per chip,
+       which is not printed as a figure
+     - Combining, Despreading, Delay-lock loop, DR1
    * - latency (workload_sf8)
      - as workload, with the link always ready and the carrier rising together
        with the ``smp_first`` of the block before the case
@@ -253,6 +265,17 @@ except where stated.
        to its end.
      - exactly one ``phs_valid`` pulse per block, after its last window, with
        the steps of tap 2 or of tap 10 alone, which differ
+     - Register file, Delay-lock loop
+   * - loop_setting_write (none), part of dll_loop
+     - Bursts as for ref_tap_write with ``REF_TAP`` 2. The block is played
+       with ``DLL_CONFIG`` 0x1041 and with 0x4081 throughout (``err_shift`` 4
+       and 8, ``ki_shift`` 1 and 4), then with a write from one to the other
+       at 12 moments, 5 cycles apart, from about 15 cycles before the loop's
+       sequence starts to after its steps leave. ``DLL_THRESHOLD`` is then
+       played and written in the same way, between 1000 and 20000.
+     - exactly one ``phs_valid`` pulse per block, after its last window, with
+       the steps of the old or of the new value alone, which differ in
+       branch 0, so steps taken partway through the sequence match neither
      - Register file, Delay-lock loop
 
 The reset_pulse run is one of the design's own runs (``designs/rake_top.json``),

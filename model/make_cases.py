@@ -70,6 +70,7 @@ def cases(taps):
     loop = dict(dll_enable=1, err_shift=12, ki_shift=2, threshold=0x200)
     # the scaled error is only a few lsb here, so its lowest bits decide the steps
     fine_loop = dict(dll_enable=1, err_shift=23, ki_shift=1, threshold=2)
+    wide_loop = dict(dll_enable=1, err_shift=14, ki_shift=3, threshold=0x80)
     return [
         Case(
             "workload_sf8", 12,
@@ -82,6 +83,13 @@ def cases(taps):
             Config(sf_code=3, weight_shift=4, sum_shift=3, sym_shift=13, ref_tap=centre,
                    pilot_seed=0x0A5, data_seed=0x3C1, **fine_loop),
             seed=64,
+        ),
+        Case(
+            "workload_sf32", 10,
+            # sum_shift 13 sets bits 3 and 2 of the shift, and weight_shift 0 lets the weights clip
+            Config(sf_code=2, weight_shift=0, sum_shift=13, sym_shift=6, ref_tap=centre,
+                   pilot_seed=0x0E9, data_seed=0x2D7, **wide_loop),
+            seed=32,
         ),
         Case(
             "carrier_loss", 14,

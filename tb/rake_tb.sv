@@ -629,11 +629,9 @@ module rake_tb;
   endtask
 
   // runs
-  task automatic run_workload();
+  task automatic play_case(input bit figures);
     real per_chip;
     int last;
-    load_case();
-    start_up();
     write_config();
     begin_traffic(SOURCE_VECTORS, check_latency ? READY_HIGH : READY_STALLS);
     wait_traffic_end();
@@ -656,10 +654,35 @@ module rake_tb;
         note($sformatf("%0d link stalls; symbols of %0d whole blocks at %.4f cycles per chip", stalls, last, per_chip));
         if (per_chip > 4.0)
           fail($sformatf("throughput %.4f cycles per chip, more than 4", per_chip));
-        $display("FIGURE cycles_per_chip %.4f", per_chip);
+        if (figures)
+          $display("FIGURE cycles_per_chip %.4f", per_chip);
       end
-      print_load_window();
+      if (figures)
+        print_load_window();
     end
+  endtask
+
+  // +then=DIR plays a second case after the first. the figures stay those of the first case.
+  string then_case = "";
+
+  task automatic run_workload();
+    longint rest_done;
+    load_case();
+    start_up();
+    play_case(1'b1);
+    if (then_case == "")
+      return;
+
+    // the carrier stays low past the drain, so the second case starts with a restart
+    rest_done = t0 + 2 * samples_end + 2400;
+    carrier_enabled = 1'b0;
+    case_dir = then_case;
+    symbol_pointer = '{0, 0};
+    step_pointer = '{0, 0};
+    load_case();
+    while (cycle < rest_done)
+      @(negedge clk_core);
+    play_case(1'b0);
   endtask
 
   task automatic run_idle();
@@ -1454,15 +1477,15 @@ module rake_tb;
                    SUM_BURSTS * $size(setting), 6 * SUM_BURSTS - 3, $size(setting)));
   endtask
 
-  // one live block with the loop enabled, REF_TAP written before the burst and, unless new_tap is
-  // negative, again at t0 + offset
-  task automatic tap_burst(input int old_tap, input int new_tap, input int offset, output int pulses,
-                           output logic [7:0] steps);
+  // one live block with the loop enabled, the register written with old_value before the burst
+  // and, unless moment is negative, with new_value at t0 + moment
+  task automatic setting_burst(input logic [11:0] offset, input logic [31:0] old_value, input logic [31:0] new_value,
+                               input int moment, output int pulses, output logic [7:0] steps);
     longint window_done;
-    register_write(REF_TAP, old_tap);
+    register_write(offset, old_value);
     start_burst(1, 160);
-    if (new_tap >= 0)
-      write_at(t0 + offset, REF_TAP, new_tap);
+    if (moment >= 0)
+      write_at(t0 + moment, offset, new_value);
     finish_burst(1);
     pulses = recorded_steps;
     steps = recorded_steps > 0 ? recorded_step[0] : 8'h0;
@@ -1471,6 +1494,11 @@ module rake_tb;
       if (recorded_step_edge[n] <= window_done || recorded_step_edge[n] > window_done + 1024)
         fail($sformatf("phase steps at edge t0 + %0d, the block's last window completed at t0 + %0d",
                        recorded_step_edge[n] - t0, window_done - t0));
+  endtask
+
+  task automatic tap_burst(input int old_tap, input int new_tap, input int offset, output int pulses,
+                           output logic [7:0] steps);
+    setting_burst(REF_TAP, old_tap, new_tap, new_tap >= 0 ? offset : -1, pulses, steps);
   endtask
 
   // the schedule gives tap j the 20 cycles from t0 + 1054 + 20 j. the two directions take turns,
@@ -1523,6 +1551,72 @@ module rake_tb;
                      tap[d], tap[1 - d], TAP_POINTS, matched[d][0], matched[d][1]));
   endtask
 
+  // The loop takes its settings at the first edge after dll_valid of branch 0, t0 + 1120 with REF_TAP 2,
+  // and the steps leave at t0 + 1146. A write due at t0 + m reached the register file at about
+  // t0 + m - 20 in these bursts, so the moments from 1125 to 1180 place it from some 15 cycles before
+  // the sequence to past the steps, in steps of 5 with the two directions taking turns.
+  localparam int LOOP_POINTS = 6;
+  localparam int LOOP_FIRST = 1125;
+
+  task automatic loop_setting_sweep(input string name, input logic [11:0] offset, input logic [31:0] setting [2]);
+    int pulses;
+    int matched [2][2] = '{'{0, 0}, '{0, 0}};
+    int moment;
+    logic [7:0] clean [2];
+    logic [7:0] steps;
+
+    // the block with either setting alone
+    foreach (setting[s]) begin
+      setting_burst(offset, setting[s], setting[s], -1, pulses, clean[s]);
+      if (pulses != 1)
+        fail($sformatf("%s %h throughout: %0d phs_valid pulses for one live block", name, setting[s], pulses));
+      note($sformatf("%s %h throughout: phase steps %b", name, setting[s], clean[s]));
+    end
+    if (clean[0] === clean[1])
+      fail($sformatf("%s %h and %h give the same phase steps, so the writes cannot be judged", name, setting[0], setting[1]));
+
+    // the write around the start of the sequence
+    for (int point = 0; point < LOOP_POINTS; point++)
+      for (int d = 0; d < 2; d++) begin
+        moment = LOOP_FIRST + 10 * point + 5 * d;
+        setting_burst(offset, setting[d], setting[1 - d], moment, pulses, steps);
+        if (pulses != 1)
+          fail($sformatf("%s %h to %h, write at about t0 + %0d: %0d phs_valid pulses for one live block", name, setting[d],
+                         setting[1 - d], moment, pulses));
+        else if (steps === clean[d])
+          matched[d][0]++;
+        else if (steps === clean[1 - d])
+          matched[d][1]++;
+        else
+          fail($sformatf("%s %h to %h, write at about t0 + %0d: phase steps %b, expected %b (old) or %b (new)", name,
+                         setting[d], setting[1 - d], moment, steps, clean[d], clean[1 - d]));
+      end
+    register_write(offset, setting[0]);
+    foreach (setting[d])
+      note($sformatf("loop_setting_write: %s %h to %h at %0d write moments gave the old steps %0d times, the new %0d times",
+                     name, setting[d], setting[1 - d], LOOP_POINTS, matched[d][0], matched[d][1]));
+  endtask
+
+  // err_shift and ki_shift change together in DLL_CONFIG, the threshold alone in DLL_THRESHOLD. The
+  // steps of branch 0 differ between the two values of either register, so a write taken partway
+  // through the sequence gives steps of neither.
+  task automatic loop_setting_write();
+    logic [31:0] config_setting [2] = '{32'h0000_1041, 32'h0000_4081};
+    logic [31:0] threshold_setting [2] = '{32'd1000, 32'd20000};
+    if (rest_end < t0 + 2 * samples_end + 2400)
+      rest_end = t0 + 2 * samples_end + 2400;
+    loop_enabled[0] = 1'b1;
+    spreading[0] = 8;
+    register_write(SPREAD, 32'h0);
+    register_write(SCALE, REGISTER_RESET[2]);
+    register_write(REF_TAP, 32'd2);
+    register_write(DLL_THRESHOLD, threshold_setting[0]);
+    random_samples(0, 512, 32'h6C07_84A5);
+    loop_setting_sweep("DLL_CONFIG", DLL_CONFIG, config_setting);
+    loop_setting_sweep("DLL_THRESHOLD", DLL_THRESHOLD, threshold_setting);
+    recording = 1'b0;
+  endtask
+
   // config_writes runs all three in turn
   task automatic run_config_writes();
     start_up();
@@ -1537,7 +1631,9 @@ module rake_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_dir));
-    note($sformatf("run %s%0s, clk_core %.3f ns, TAPS %0d", test_name, case_dir == "" ? "" : {" ", case_dir}, period_ns, TAPS));
+    void'($value$plusargs("then=%s", then_case));
+    note($sformatf("run %s%0s%0s, clk_core %.3f ns, TAPS %0d", test_name, case_dir == "" ? "" : {" ", case_dir},
+                   then_case == "" ? "" : {" then ", then_case}, period_ns, TAPS));
     case (test_name)
       "workload": run_workload();
       "latency": begin
@@ -1550,7 +1646,14 @@ module rake_tb;
       "ring_reset": run_ring_reset();
       "carrier_loss": run_carrier_loss();
       "registers": run_registers();
-      "dll_loop": run_dll_loop();
+      "dll_loop": begin
+        run_dll_loop();
+        loop_setting_write();
+      end
+      "loop_setting_write": begin
+        start_up();
+        loop_setting_write();
+      end
       "test_mode": run_test_mode();
       "reset_pulse": run_reset_pulse();
       "sym_shift_write", "sum_shift_write", "ref_tap_write", "config_writes": run_config_writes();
