@@ -560,8 +560,8 @@ ab654a4 the views of both levels pass the view comparison.
        same since 960f8ba, and the views of release 1.2 were written from
        the scaled reading
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing model, one a corner, with the propagated clock tree and
-       without derates
+     - timing model, one a corner, with the propagated clock tree. Its
+       setup and hold arcs hold the corner's derates, its delay arcs none
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints as the sign-off reads them, one a mode
    * - ``signoff/<level>.report.json``, ``signoff/<level>.txt``
@@ -593,11 +593,38 @@ ab654a4 the views of both levels pass the view comparison.
      - 1.05, 0.95
      - 1.05, 0.95
 
-The numbers in the Liberty views hold no derate, because
-``write_timing_model`` sets derates aside, so the modem top must time them
-with the derates of their corner (:doc:`grade`). Sign-off times setup and
-hold in both modes at the slow and fast corners with the extracted
-parasitics, and it times ``rake_top`` with the partitions' own views.
+The modem top must time each Liberty view with the derates of its corner
+(:doc:`grade`), as it times its own cells. They act on the delay arcs from
+the clock pins to the outputs, which hold none. Each of these arcs holds the
+latest path to its output, which the modem top also takes as the earliest.
+The setup and hold arcs of the inputs already hold the derates on the
+block's own clock tree and input paths, and they must take no check derate
+(``set_timing_derate -cell_check``) at the modem top. ``write_timing_model``
+sets derates aside, so ``flow/handoff/check_arcs.tcl`` measures the setup
+and hold requirement of each arc in the same session with the corner's
+derates and without, from an input delay of zero at the pin, and adds the
+difference to the arc's value. The views are written without port drivers,
+loads and port delays. A setup or hold value therefore holds for an ideal
+transition at the pin, and a delay arc is read at the modem top's load.
+
+``make handoff-check`` times each view against the level it stands for, at
+its corner. The view is placed as a macro in a netlist of the level's ports,
+and the level is read flat from its hand-off netlist and SPEF (with the
+partition's at ``rake_top``). Both take the grade's derates of the corner and
+the clocks and port constants of the ``func`` SDC. Every input with a check
+arc gets an input delay of zero from the arc's clock, and every clocked
+output an output delay of zero, one pin at a time. The check fails if the
+macro's setup or hold slack of any arc, rise and fall apart, is larger than
+the flat one by more than 5 ps, if any arc cannot be measured, if an input
+without a check arc reaches a check flat, or if a view's header names other
+derates than the grade's. ``make handoff-timing-refuses`` shows it failing on
+the view that ``write_timing_model`` writes alone for a flop behind three
+clock buffers and two data buffers, and passing on the view that the
+hand-off writes (tests/cases/handoff_check_arcs).
+
+Sign-off times setup and hold in both modes at the slow and fast corners
+with the extracted parasitics, and it times ``rake_top`` with the
+partitions' own views.
 
 Power
 -----

@@ -14,7 +14,7 @@ HANDOFF_OWN_LOG := $(abspath $(OWN_LOG))
 HANDOFF_INPUTS := $(HANDOFF_OWN_LOG)
 HANDOFF_FILES :=
 
-.PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-refuses integration-figures
+.PHONY: handoff handoff-inputs handoff-views handoff-check handoff-check-refuses handoff-timing-refuses integration-figures
 
 handoff:
 	$(MAKE) --no-print-directory handoff-inputs
@@ -142,33 +142,59 @@ $(OUT)/manifest.txt: $(HANDOFF_FILES) $(OUT)/views_check.txt flow/handoff/manife
 	mv $@.part $@
 
 # view comparison: ports of LEF, Liberty and netlists, LEF size against the
-# GDS, and the gate area of each LEF pin against the netlist's cells
+# GDS, the gate area of each LEF pin against the netlist's cells, and each
+# Liberty view timed as a macro against the flat netlists with their SPEF
 HANDOFF_CELL_LEFS := $(KIT)/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(OUT)/rake_branch/rake_branch.lef
 HANDOFF_CHECK := $(PYTHON_EXE) scripts/handoff_views.py --layer-map $(KIT)/sg13g2.map --corners "$(CORNERS)" \
 	$(foreach lef,$(HANDOFF_CELL_LEFS),--cell-lef $(lef))
+HANDOFF_CHECK_rake_branch := --work $(HANDOFF_WORK)/rake_branch/timing
+HANDOFF_CHECK_rake_top := --work $(HANDOFF_WORK)/rake_top/timing --partition $(OUT)/rake_branch
 
 handoff-check:
-	@failed=0; for level in $(LEVELS); do \
-	  $(HANDOFF_CHECK) $(OUT)/$$level $$level || failed=1; \
-	done > $(OUT)/views_check.txt; cat $(OUT)/views_check.txt; exit $$failed
+	@failed=0; { $(foreach level,$(LEVELS),$(HANDOFF_CHECK) $(OUT)/$(level) $(level) $(HANDOFF_CHECK_$(level)) || failed=1;) \
+	  } > $(OUT)/views_check.txt; cat $(OUT)/views_check.txt; exit $$failed
 
 $(OUT)/views_check.txt:
 	$(MAKE) --no-print-directory handoff-check
 
+# The timing comparison must refuse the case's view as write_timing_model
+# gives it, at every corner, and pass the view that the hand-off writes.
+HANDOFF_CASE := tests/cases/handoff_check_arcs
+HANDOFF_CASE_WORK := $(HANDOFF_WORK)/check_arcs
+HANDOFF_TIMING := $(PYTHON_EXE) scripts/handoff_timing.py --level flop_case --sdc $(HANDOFF_CASE)/flop_case.sdc \
+	--netlist $(HANDOFF_CASE)/flop_case.v --spef $(HANDOFF_CASE)/flop_case.spef:flop_case --work $(HANDOFF_CASE_WORK)
+
+handoff-timing-refuses:
+	@mkdir -p $(HANDOFF_CASE_WORK)
+	@for corner in $(CORNERS); do for arcs in plain derated; do \
+	  CORNER=$$corner CHECK_ARCS=$$arcs LIB=$(HANDOFF_CASE_WORK)/flop_case_$${arcs}_$$corner.lib \
+	    $(OWN_STA) $(HANDOFF_CASE)/view.tcl > $(HANDOFF_CASE_WORK)/view_$${arcs}_$$corner.log 2>&1 \
+	    || { tail -30 $(HANDOFF_CASE_WORK)/view_$${arcs}_$$corner.log; exit 1; }; \
+	done; done
+	@for corner in $(CORNERS); do \
+	  if $(HANDOFF_TIMING) --corner $$corner --view $(HANDOFF_CASE_WORK)/flop_case_plain_$$corner.lib \
+	      > $(HANDOFF_CASE_WORK)/plain_$$corner.txt; then \
+	    cat $(HANDOFF_CASE_WORK)/plain_$$corner.txt; echo "handoff timing passed the plain view of flop_case at $$corner"; exit 1; fi; \
+	  echo "handoff timing refused the plain view of flop_case at $$corner, as it must:"; \
+	  cat $(HANDOFF_CASE_WORK)/plain_$$corner.txt; \
+	  $(HANDOFF_TIMING) --corner $$corner --view $(HANDOFF_CASE_WORK)/flop_case_derated_$$corner.lib \
+	    || { echo "handoff timing refused the derated view of flop_case at $$corner"; exit 1; }; \
+	done
+
 # The check must refuse a partition abstract that has lost a pin, and one
 # that has lost a pin's antenna statements.
-handoff-check-refuses: $(filter $(OUT)/rake_branch/%,$(HANDOFF_FILES))
+handoff-check-refuses: handoff-timing-refuses $(filter $(OUT)/rake_branch/%,$(HANDOFF_FILES))
 	@mkdir -p $(HANDOFF_WORK)/refused
 	tclsh tests/cases/handoff_lef_pin_removed/edit.tcl $(OUT)/rake_branch/rake_branch.lef $(HANDOFF_WORK)/refused/rake_branch.lef
-	if $(HANDOFF_CHECK) $(OUT)/rake_branch rake_branch --replace $(HANDOFF_WORK)/refused/rake_branch.lef \
+	if $(HANDOFF_CHECK) $(OUT)/rake_branch rake_branch $(HANDOFF_CHECK_rake_branch) --replace $(HANDOFF_WORK)/refused/rake_branch.lef \
 	    > $(HANDOFF_WORK)/refused/check.log 2>&1; then \
 	  echo "handoff views passed an abstract without sts_saturated"; exit 1; fi
 	@echo "handoff views refused the abstract without sts_saturated, as it must:"
 	grep -E "sts_saturated|^handoff views FAIL" $(HANDOFF_WORK)/refused/check.log
 	@mkdir -p $(HANDOFF_WORK)/refused_antenna
 	tclsh tests/cases/handoff_lef_antenna_removed/edit.tcl $(OUT)/rake_branch/rake_branch.lef $(HANDOFF_WORK)/refused_antenna/rake_branch.lef
-	if $(HANDOFF_CHECK) $(OUT)/rake_branch rake_branch --replace $(HANDOFF_WORK)/refused_antenna/rake_branch.lef \
+	if $(HANDOFF_CHECK) $(OUT)/rake_branch rake_branch $(HANDOFF_CHECK_rake_branch) --replace $(HANDOFF_WORK)/refused_antenna/rake_branch.lef \
 	    > $(HANDOFF_WORK)/refused_antenna/check.log 2>&1; then \
 	  echo "handoff views passed an abstract without the antenna statements of est_addr[3]"; exit 1; fi
 	@echo "handoff views refused the abstract without the antenna statements of est_addr[3], as it must:"

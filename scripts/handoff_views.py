@@ -1,9 +1,12 @@
 import argparse
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import klayout.db as db
+
+import handoff_timing
 
 DIRECTIONS = ("input", "output", "inout")
 ANTENNA_ROUNDING = 0.0002
@@ -235,6 +238,42 @@ def gds_outline(path, layer_map, level):
     return boxes[0], top.dbbox(), layout.dbu
 
 
+# derates that a view's header prescribes, as the grade line prints them
+def header_derates(path):
+    header = re.match(r"\s*/\*(.*?)\*/", read(path), re.S)
+    numbers = header and re.search(
+        r"cell late ([\d.]+), cell early ([\d.]+), net late ([\d.]+), net early ([\d.]+)", " ".join(header.group(1).split()))
+    if not numbers:
+        raise Refused(f"{path} names no derates in its header")
+    return numbers.groups()
+
+
+# each corner's view timed as a macro against the flat netlists, corners side by side
+def timing_misses(directory, level, netlist_path, corners, lib_paths, partitions, work):
+    sdc = directory / f"{level}_func.sdc"
+    netlists = [netlist_path] + [Path(folder) / f"{Path(folder).name}.v" for folder in partitions]
+    spefs = [(directory / f"{level}.spef", level)]
+    spefs += [(Path(folder) / f"{Path(folder).name}.spef", Path(folder).name) for folder in partitions]
+
+    def corner_result(corner):
+        try:
+            misses, summary, derates = handoff_timing.compare(
+                lib_paths[corner], level, corner, sdc, netlists, spefs, Path(work))
+            stated = header_derates(lib_paths[corner])
+            if tuple(stated) != tuple(derates[1:]):
+                misses.append(f"{corner}: the Liberty header names derates {', '.join(stated)}, "
+                              f"the grade {', '.join(derates[1:])}")
+            return misses, summary
+        except (Refused, handoff_timing.Refused) as error:
+            return [f"{corner}: timing comparison refused: {error}"], None
+
+    with ThreadPoolExecutor(max_workers=len(corners)) as pool:
+        results = list(pool.map(corner_result, corners))
+    misses = [miss for corner_misses, summary in results for miss in corner_misses]
+    summaries = [summary for corner_misses, summary in results if summary]
+    return misses, summaries
+
+
 def compare(views):
     misses = []
     names = sorted(set().union(*(view.keys() for view in views.values())))
@@ -289,6 +328,10 @@ def check(arguments):
     cells = cell_gate_areas(map(Path, arguments.cell_lef))
     misses += antenna_misses(lef, netlist_gate_areas(netlist_path, level, cells))
 
+    timing, timing_summaries = timing_misses(directory, level, netlist_path, corners, lib_paths, arguments.partition,
+                                             arguments.work)
+    misses += [f"timing {miss}" for miss in timing]
+
     signals = len(views["LEF"])
     inputs = sum(direction == "input" for direction in views["LEF"].values())
     summary = (
@@ -297,7 +340,7 @@ def check(arguments):
         f"SIZE {width:g} x {height:g} um as the GDS outline; {lef['antenna']} antenna statements in the LEF, "
         f"on every signal pin, gate areas as the netlist's"
     )
-    return misses, summary
+    return misses, [summary] + [f"timing {line}" for line in timing_summaries]
 
 
 def main():
@@ -308,19 +351,23 @@ def main():
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--cell-lef", action="append", required=True, help="a LEF of the cells, SRAMs or partitions that the netlist places")
     parser.add_argument("--replace", action="append", default=[], help="a view that stands for the folder's view of its name")
+    parser.add_argument("--partition", action="append", default=[], help="a partition's hand-off folder, read into the flat timing")
+    parser.add_argument("--work", required=True, help="a folder for the timing sessions")
     arguments = parser.parse_args()
     try:
-        misses, summary = check(arguments)
+        misses, summaries = check(arguments)
     except Refused as error:
         print(f"handoff views FAIL ({arguments.level}): {error}")
         return 1
     for miss in misses:
         print(f"  {miss}")
     if misses:
-        print(f"handoff views FAIL ({arguments.level}): {len(misses)} disagreement{'s' if len(misses) > 1 else ''} between LEF, netlists, Liberty and GDS")
-        return 1
-    print(f"handoff views PASS ({arguments.level}): {summary}")
-    return 0
+        print(f"handoff views FAIL ({arguments.level}): {len(misses)} disagreement{'s' if len(misses) > 1 else ''} between LEF, netlists, Liberty, GDS and flat timing")
+    else:
+        print(f"handoff views PASS ({arguments.level}): {summaries[0]}")
+    for line in summaries[1:]:
+        print(f"  {line}")
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":

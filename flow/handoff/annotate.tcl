@@ -44,7 +44,7 @@ if {$kind eq "sdc"} {
   lappend notes ""
   lappend notes "derated: midway between the early and late arrival with the corner's"
   lappend notes "derates, which is what the budgets count from. plain: without derates, as"
-  lappend notes "in the Liberty views, whose clock arcs start at the clock port."
+  lappend notes "in the delay arcs of the Liberty views, which start at the clock port."
   lappend notes ""
   lappend notes "The set_timing_derate lines below are the slow corner's. By corner:"
   lappend notes [format "  %-7s %-10s %-10s %-9s %s" corner "cell late" "cell early" "net late" "net early"]
@@ -56,9 +56,10 @@ if {$kind eq "sdc"} {
   set corner [dict keys $derates]
   lassign [dict get $derates $corner] cell_late cell_early net_late net_early
   lappend notes "$level at the $name corner, from the final database and its SPEF."
-  lappend notes "The numbers hold no derate, because write_timing_model sets derates aside."
   lappend notes "Time this view with the grade's derates for the corner: cell late $cell_late,"
-  lappend notes "cell early $cell_early, net late $net_late, net early $net_early."
+  lappend notes "cell early $cell_early, net late $net_late, net early $net_early. They act on"
+  lappend notes "the delay arcs, which hold none. The setup and hold arcs hold them already, on"
+  lappend notes "the block's own clock tree and input paths, and take no check derate."
   lappend notes "Arcs from a clock pin contain the propagated clock tree. Mean register arrival:"
   foreach row [lsort -index 0 $rows] {
     lassign $row clock - with without reference

@@ -1,16 +1,11 @@
 source flow/handoff/load.tcl
-
-# Port drivers would be counted into every arc of the view, so the
-# constraints are read without them.
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $sdc(func)
-rename set_driving_cell ""
-rename set_driving_cell_kept set_driving_cell
+source flow/handoff/check_arcs.tcl
+read_view_constraints $sdc(func)
 set_propagated_clock [all_clocks]
 
 report_clock_latency -digits 3
 write_timing_model -library_name ${design}_$corner $::env(LIB)
+derate_check_arcs $::env(LIB)
 
 # write_timing_model gives the supply ports as signal inputs, which a reader
 # would take for unconstrained pins, so they become pg_pin groups.

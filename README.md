@@ -135,13 +135,17 @@ Measured on the release 1.2 build (runs/release_1_2.rst).
 
 `make handoff` builds, from the final databases, the views that the modem top
 needs for `rake_top` and `rake_branch` into `build/handoff/<level>/`: GDS,
-LEF abstract, netlists with and without supply pins, Liberty at the slow
-aged, typical and fast unaged corners (one session each), SPEF, SDC for the
-`func` and `shift` modes with the clock latency figures written in, the
-sign-off reports and the own checks' lines, and a manifest that names each
-file, its corner or mode and the commit. `make handoff-check` compares the
-ports of the LEF, the Liberty views and the netlists and the LEF size against
-the GDS outline. doc/integration.rst is written for the engineer who places
+LEF abstract, netlists with and without supply pins, Liberty at the slow,
+typical and fast corners (one session each), SPEF, SDC for the `func` and
+`shift` modes with the clock latency figures written in, the sign-off
+reports and the own checks' lines, and a manifest that names each file, its
+corner or mode and the commit. The setup and hold arcs of each Liberty view
+hold the grade's derates of its corner (aged at the slow and typical
+corners, unaged at the fast one), and its delay arcs hold none, so the modem
+top derates them as its own cells. `make handoff-check` compares the ports
+of the LEF, the Liberty views and the netlists and the LEF size against the
+GDS outline, and times each Liberty view as a macro against the flat netlist
+with its SPEF. doc/integration.rst is written for the engineer who places
 `rake_top`, and doc/grade.rst gives the grade set-up's limits. The sign-off
 reports come from `build/signoff/<level>/` unless `SIGNOFF_DIR` names
 another folder. On the release 1.2 build, `make handoff` took the reports
@@ -195,7 +199,7 @@ Other targets:
 | `make own-checks` | the project's own checks (scan shift, four-state reset, flat timing, trunks, insertion and skew, utilization, read latency, idle power, port diode joins, strict antenna reading of both GDS) |
 | `make signoff` | every level from a clean checkout to GDS, both sign-off runs and the own checks (the partition's sign-off beside the top's layout, the own checks beside the top's sign-off) |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, checked against each other (`make handoff-check`) |
-| `make own-checks-refuse`, `make handoff-check-refuses` | each own check on its bad input from tests/cases, which it must fail |
+| `make own-checks-refuse`, `make handoff-check-refuses` | each own check on its bad input from tests/cases, which it must fail (`make handoff-timing-refuses`, the views check's timing alone, needs no build) |
 | `make grade` | prints what the grade set-up derives from the kit |
 | `make cases` | regenerates the test vectors from the reference model |
 | `make images` | pictures of the placed levels |
