@@ -562,6 +562,9 @@ ab654a4 the views of both levels pass the view comparison.
    * - ``<level>_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model, one a corner, with the propagated clock tree. Its
        setup and hold arcs hold the corner's derates, its delay arcs none
+   * - ``<level>_slow_early.lib``, ``_typ_early.lib``, ``_fast_early.lib``
+     - early view of each corner, the same model with the earliest path in
+       each clock-to-output arc
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints as the sign-off reads them, one a mode
    * - ``signoff/<level>.report.json``, ``signoff/<level>.txt``
@@ -596,31 +599,52 @@ ab654a4 the views of both levels pass the view comparison.
 The modem top must time each Liberty view with the derates of its corner
 (:doc:`grade`), as it times its own cells. They act on the delay arcs from
 the clock pins to the outputs, which hold none. Each of these arcs holds the
-latest path to its output, which the modem top also takes as the earliest.
-The setup and hold arcs of the inputs already hold the derates on the
-block's own clock tree and input paths, and they must take no check derate
-(``set_timing_derate -cell_check``) at the modem top. ``write_timing_model``
-sets derates aside, so ``flow/handoff/check_arcs.tcl`` measures the setup
-and hold requirement of each arc in the same session with the corner's
-derates and without, from an input delay of zero at the pin, and adds the
-difference to the arc's value. The views are written without port drivers,
-loads and port delays. A setup or hold value therefore holds for an ideal
-transition at the pin, and a delay arc is read at the modem top's load.
+latest path to its output, and the early view of the corner holds the
+earliest, so the modem top must read the early view for early (min)
+analysis (``read_liberty -min`` in OpenSTA) beside the view. At ``rake_top``
+the earliest path to ``sym_data`` is about 1.6 ns shorter than the latest at
+the slow corner. The setup and hold arcs of the inputs already hold the
+derates on the block's own clock tree and input paths, and they must take no
+check derate (``set_timing_derate -cell_check``) at the modem top.
+
+``write_timing_model`` sets derates aside, and it writes each check as one
+value for ideal transitions at the pin and at the clock pin, and each
+clock-to-output arc for an ideal clock transition. In the same session,
+``flow/handoff/check_arcs.tcl`` therefore measures every setup and hold arc
+again with the corner's derates, from an input delay of zero at the pin,
+with the transition at the pin from 0 to 0.9 ns and at the clock pin from 0
+to 0.45 ns (the grade's limits), and writes the arc as a table over both
+transitions. Each clock-to-output arc takes, without derates, the shift of
+its output that the clock pin's transition gives, from the latest path in
+the view and from the earliest in the early view. The views are written
+without port drivers, loads and port delays, so a delay arc is read at the
+modem top's own load. Paths from the resets are bounded by
+``set_max_delay -ignore_clock_latency`` in the block's SDC, but their arcs in
+the view are recovery checks against the block's clock tree. The modem top
+should therefore time ``rst_n`` and ``ring_rst_n`` against those arcs and
+not bound them by a delay that ignores the latency at the block's clock pin.
 
 ``make handoff-check`` times each view against the level it stands for, at
 its corner. The view is placed as a macro in a netlist of the level's ports,
-and the level is read flat from its hand-off netlist and SPEF (with the
-partition's at ``rake_top``). Both take the grade's derates of the corner and
+with its early view for early paths, and the level is read flat from its
+hand-off netlist and SPEF (with the partition's at ``rake_top``). Both take
+the grade's derates of the corner and
 the clocks and port constants of the ``func`` SDC. Every input with a check
 arc gets an input delay of zero from the arc's clock, and every clocked
-output an output delay of zero, one pin at a time. The check fails if the
-macro's setup or hold slack of any arc, rise and fall apart, is larger than
-the flat one by more than 5 ps, if any arc cannot be measured, if an input
+output an output delay of zero, one pin at a time. Both are timed twice,
+with ideal transitions at the ports and with the port drivers of the SDC
+(``sg13g2_buf_8`` at the clocks, ``sg13g2_buf_2`` at the other inputs). The
+check fails if the macro's setup or hold slack of any arc, rise and fall
+apart, is larger than the flat one by more than 5 ps with ideal transitions
+or 15 ps with the drivers, if any arc cannot be measured, if an input
 without a check arc reaches a check flat, or if a view's header names other
-derates than the grade's. ``make handoff-timing-refuses`` shows it failing on
-the view that ``write_timing_model`` writes alone for a flop behind three
-clock buffers and two data buffers, and passing on the view that the
-hand-off writes (tests/cases/handoff_check_arcs).
+derates than the grade's. With the drivers the macro gives each pin as one
+capacitance, where flat the driver sees the pin's wire through its own
+resistance, so the longest input nets keep a small difference.
+``make handoff-timing-refuses`` shows the check failing on the view that
+``write_timing_model`` writes alone for a flop behind three clock buffers
+and two data buffers, and passing on the view that the hand-off writes
+(tests/cases/handoff_check_arcs).
 
 Sign-off times setup and hold in both modes at the slow and fast corners
 with the extracted parasitics, and it times ``rake_top`` with the

@@ -29,7 +29,7 @@ HANDOFF_INPUTS += $(HANDOFF_FINAL)/$(1)/final.odb $(HANDOFF_FINAL)/$(1)/final.gd
 	$(HANDOFF_FINAL)/$(1)/final/$(1).v $(HANDOFF_FINAL)/$(1)/final/$(1)_power.v \
 	$(HANDOFF_FINAL)/$(1)/final/$(1).spef $(HANDOFF_SIGNOFF)/$(1)/report.json
 HANDOFF_FILES += $(OUT)/$(1)/$(1).gds $(OUT)/$(1)/$(1).lef $(OUT)/$(1)/$(1).v $(OUT)/$(1)/$(1)_power.v \
-	$(OUT)/$(1)/$(1).spef $(foreach corner,$(CORNERS),$(OUT)/$(1)/$(1)_$(corner).lib) \
+	$(OUT)/$(1)/$(1).spef $(foreach corner,$(CORNERS),$(OUT)/$(1)/$(1)_$(corner).lib $(OUT)/$(1)/$(1)_$(corner)_early.lib) \
 	$(foreach mode,$(HANDOFF_MODES),$(OUT)/$(1)/$(1)_$(mode).sdc) \
 	$(OUT)/signoff/$(1).report.json $(OUT)/signoff/$(1).txt
 HANDOFF_SETUP_$(1) := flow/$(1)/setup.tcl flow/common/kit.tcl flow/common/design.tcl \
@@ -74,7 +74,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 # The top is timed with the partition views handed off beside it.
-HANDOFF_PARTITION_rake_top := $(foreach corner,$(CORNERS),$(OUT)/rake_branch/rake_branch_$(corner).lib)
+HANDOFF_PARTITION_rake_top := $(foreach corner,$(CORNERS),$(OUT)/rake_branch/rake_branch_$(corner).lib \
+	$(OUT)/rake_branch/rake_branch_$(corner)_early.lib)
 
 # constraints and the mean register arrival, one session a mode and corner
 define handoff_constraints
@@ -98,19 +99,26 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # Liberty, one session a corner: with several corners loaded, every view
-# would carry the slow corner's delays and hide hold misses at the top.
+# would carry the slow corner's delays and hide hold misses at the top. The
+# early view comes from the same session.
 define handoff_liberty
 $(HANDOFF_WORK)/$(1)/$(1)_$(2).lib: $(HANDOFF_FINAL)/$(1)/final.odb $(HANDOFF_FINAL)/$(1)/final/$(1).spef \
-	flow/handoff/liberty.tcl $(HANDOFF_SETUP_$(1)) $(HANDOFF_PARTITION_$(1))
+	flow/handoff/liberty.tcl flow/handoff/check_arcs.tcl $(HANDOFF_SETUP_$(1)) $(HANDOFF_PARTITION_$(1))
 	@mkdir -p $$(@D)
 	LEVEL=$(1) CORNER=$(2) DATABASE=$(HANDOFF_FINAL)/$(1)/final.odb SPEF=$(HANDOFF_FINAL)/$(1)/final/$(1).spef \
-	  PARTITION_VIEWS=$(OUT)/rake_branch LIB=$$@.part \
+	  PARTITION_VIEWS=$(OUT)/rake_branch LIB=$$@.part EARLY_LIB=$(HANDOFF_WORK)/$(1)/$(1)_$(2)_early.lib \
 	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl > $(HANDOFF_WORK)/$(1)/liberty_$(2).log 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/$(1)/liberty_$(2).log; exit 1; }
 	mv $$@.part $$@
 
+$(HANDOFF_WORK)/$(1)/$(1)_$(2)_early.lib: $(HANDOFF_WORK)/$(1)/$(1)_$(2).lib ;
+
 $(OUT)/$(1)/$(1)_$(2).lib: $(HANDOFF_WORK)/$(1)/$(1)_$(2).lib $(HANDOFF_WORK)/$(1)/func_$(2).latency flow/handoff/annotate.tcl
 	tclsh flow/handoff/annotate.tcl lib $(1) $(2) $$< $$@ $(HANDOFF_WORK)/$(1)/func_$(2).latency
+
+$(OUT)/$(1)/$(1)_$(2)_early.lib: $(HANDOFF_WORK)/$(1)/$(1)_$(2)_early.lib $(HANDOFF_WORK)/$(1)/func_$(2).latency \
+	flow/handoff/annotate.tcl
+	tclsh flow/handoff/annotate.tcl early $(1) $(2) $$< $$@ $(HANDOFF_WORK)/$(1)/func_$(2).latency
 endef
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call handoff_liberty,$(level),$(corner)))))
 
@@ -169,16 +177,19 @@ handoff-timing-refuses:
 	@mkdir -p $(HANDOFF_CASE_WORK)
 	@for corner in $(CORNERS); do for arcs in plain derated; do \
 	  CORNER=$$corner CHECK_ARCS=$$arcs LIB=$(HANDOFF_CASE_WORK)/flop_case_$${arcs}_$$corner.lib \
+	    EARLY_LIB=$(HANDOFF_CASE_WORK)/flop_case_$${arcs}_$${corner}_early.lib \
 	    $(OWN_STA) $(HANDOFF_CASE)/view.tcl > $(HANDOFF_CASE_WORK)/view_$${arcs}_$$corner.log 2>&1 \
 	    || { tail -30 $(HANDOFF_CASE_WORK)/view_$${arcs}_$$corner.log; exit 1; }; \
 	done; done
 	@for corner in $(CORNERS); do \
 	  if $(HANDOFF_TIMING) --corner $$corner --view $(HANDOFF_CASE_WORK)/flop_case_plain_$$corner.lib \
+	      --early-view $(HANDOFF_CASE_WORK)/flop_case_plain_$${corner}_early.lib \
 	      > $(HANDOFF_CASE_WORK)/plain_$$corner.txt; then \
 	    cat $(HANDOFF_CASE_WORK)/plain_$$corner.txt; echo "handoff timing passed the plain view of flop_case at $$corner"; exit 1; fi; \
 	  echo "handoff timing refused the plain view of flop_case at $$corner, as it must:"; \
 	  cat $(HANDOFF_CASE_WORK)/plain_$$corner.txt; \
 	  $(HANDOFF_TIMING) --corner $$corner --view $(HANDOFF_CASE_WORK)/flop_case_derated_$$corner.lib \
+	    --early-view $(HANDOFF_CASE_WORK)/flop_case_derated_$${corner}_early.lib \
 	    || { echo "handoff timing refused the derated view of flop_case at $$corner"; exit 1; }; \
 	done
 

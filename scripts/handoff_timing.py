@@ -8,8 +8,12 @@ from pathlib import Path
 STA = ["sta", "-no_init", "-no_splash", "-exit"]
 TIMEOUT = 3600
 
-# A macro slack above the flat one by more than this is optimistic.
-TOLERANCE = 0.005
+# A macro slack above the flat one by more than this is optimistic. With
+# port drivers the macro gives each pin as one capacitance, where flat the
+# driver sees the pin's wire through its resistance. That leaves up to about
+# 40 ps at the clock pins of rake_top, whose trunk wires hold 0.19 pF, so the
+# drivers' pass allows more.
+TOLERANCE = {"ideal": 0.005, "sdc": 0.050}
 
 CHECK = re.compile(r"^(setup|hold)_(rising|falling)$")
 CLOCKED = re.compile(r"^(rising|falling)_edge$")
@@ -97,12 +101,12 @@ def wrapper(netlist, level):
     return "\n".join(lines), inputs
 
 
-def session(model, environment, work, label):
-    log = work / f"{label}_{model}.log"
+def session(model, drive, environment, work, label):
+    log = work / f"{label}_{model}_{drive}.log"
     try:
         result = subprocess.run(
             STA + ["scripts/handoff_timing.tcl"],
-            env=environment | {"MODEL": model},
+            env=environment | {"MODEL": model, "DRIVE": drive},
             stdout=subprocess.PIPE,
             stderr=subprocess.STDOUT,
             text=True,
@@ -111,11 +115,11 @@ def session(model, environment, work, label):
     except FileNotFoundError:
         raise Refused(f"{STA[0]} is not installed")
     except subprocess.TimeoutExpired:
-        raise Refused(f"the {model} session of {label} ran out of {TIMEOUT} s")
+        raise Refused(f"the {model} session of {label} ({drive}) ran out of {TIMEOUT} s")
     log.write_text(result.stdout)
     if result.returncode:
         tail = " | ".join(result.stdout.strip().splitlines()[-3:])
-        raise Refused(f"the {model} session of {label} stopped ({log}): {tail}")
+        raise Refused(f"the {model} session of {label} ({drive}) stopped ({log}): {tail}")
     slacks = {}
     for line in result.stdout.splitlines():
         words = line.split()
@@ -129,13 +133,16 @@ def session(model, environment, work, label):
     return slacks, grade.groups()
 
 
-def compare(view, level, corner, sdc, netlists, spefs, work, environment=None):
-    """Times the view as a macro and the netlists flat; returns the misses, a summary and the grade's derates."""
+def compare(view, early_view, level, corner, sdc, netlists, spefs, work, environment=None):
+    """Times the view, with its early view for early paths, as a macro and the netlists flat; returns the
+    misses, a summary and the grade's derates."""
     work.mkdir(parents=True, exist_ok=True)
     label = Path(view).stem
     arcs, skipped = liberty_arcs(view, level)
     if not arcs:
         raise Refused(f"{view} has no setup, hold or clocked output arc")
+    if liberty_arcs(early_view, level) != (arcs, skipped):
+        raise Refused(f"{early_view} holds other arcs than {view}")
     for path in [sdc] + list(netlists) + [spef for spef, module in spefs]:
         if not Path(path).is_file():
             raise Refused(f"{path} is missing")
@@ -149,53 +156,60 @@ def compare(view, level, corner, sdc, netlists, spefs, work, environment=None):
         "CORNER": corner,
         "SDC": str(sdc),
         "VIEW": str(view),
+        "EARLY_VIEW": str(early_view),
         "WRAPPER": str(work / f"{label}_macro.v"),
         "NETLISTS": " ".join(map(str, netlists)),
         "SPEFS": " ".join(f"{spef} {module}" for spef, module in spefs),
         "ARCS": str(work / f"{label}.arcs"),
     }
-    macro, derates = session("macro", environment, work, label)
-    flat, flat_derates = session("flat", environment, work, label)
-    if derates != flat_derates:
-        raise Refused(f"{label}: the macro and flat sessions applied different derates")
 
-    misses, rows, worst = [], [], {}
-    for pin, related, kind, edge in arcs:
-        side = "input" if CHECK.match(kind) else "output"
-        for check in (kind.split("_")[0],) if side == "input" else ("setup", "hold"):
-            key = (pin, kind, edge, check)
-            if key not in macro or key not in flat or macro[key] is None or flat[key] is None:
-                misses.append(f"{corner}: {pin} {kind} {edge} {check} could not be measured "
-                              f"(macro {macro.get(key, 'not printed')}, flat {flat.get(key, 'not printed')})")
-                continue
-            difference = macro[key] - flat[key]
-            rows.append(f"{pin:28} {kind:14} {edge:5} {check:6} {macro[key]:10.4f} {flat[key]:10.4f} {difference:+8.4f}")
-            if difference > TOLERANCE:
-                misses.append(f"{corner}: {pin} {kind} {edge} {check} slack {macro[key]:.4f} ns as a macro, "
-                              f"{flat[key]:.4f} ns flat ({difference * 1000:+.1f} ps)")
-            group = (side, check)
-            if group not in worst or difference > worst[group][0]:
-                worst[group] = (difference, f"{pin} {edge}")
+    # Both at ideal transitions, where write_timing_model's values stand, and
+    # with the SDC's port drivers, which give the pins their transitions.
+    misses, rows, figures = [], [], []
+    for drive, name in (("ideal", "ideal transitions"), ("sdc", "the SDC's drivers")):
+        macro, derates = session("macro", drive, environment, work, label)
+        flat, flat_derates = session("flat", drive, environment, work, label)
+        if derates != flat_derates:
+            raise Refused(f"{label}: the macro and flat sessions applied different derates")
+        worst = {}
+        for pin, related, kind, edge in arcs:
+            side = "input" if CHECK.match(kind) else "output"
+            for check in (kind.split("_")[0],) if side == "input" else ("setup", "hold"):
+                key = (pin, kind, edge, check)
+                if key not in macro or key not in flat or macro[key] is None or flat[key] is None:
+                    misses.append(f"{corner}, {name}: {pin} {kind} {edge} {check} could not be measured "
+                                  f"(macro {macro.get(key, 'not printed')}, flat {flat.get(key, 'not printed')})")
+                    continue
+                difference = macro[key] - flat[key]
+                rows.append(f"{drive:5} {pin:28} {kind:14} {edge:5} {check:6} {macro[key]:10.4f} {flat[key]:10.4f} "
+                            f"{difference:+8.4f}")
+                if difference > TOLERANCE[drive]:
+                    misses.append(f"{corner}, {name}: {pin} {kind} {edge} {check} slack {macro[key]:.4f} ns as a macro, "
+                                  f"{flat[key]:.4f} ns flat ({difference * 1000:+.1f} ps)")
+                group = (side, check)
+                if group not in worst or difference > worst[group][0]:
+                    worst[group] = (difference, f"{pin} {edge}")
+        figures.append(f"{name}: " + ", ".join(
+            f"{side} {check} {worst[(side, check)][0] * 1000:+.1f} ps ({worst[(side, check)][1]})"
+            for side in ("input", "output") for check in ("setup", "hold") if (side, check) in worst))
+        if drive == "ideal":
+            plain = flat
     for pin, related, kind, edge in unchecked:
         key = (pin, kind, edge, "check")
-        if key not in flat:
+        if key not in plain:
             misses.append(f"{corner}: {pin}, without a check arc, could not be measured flat")
-        elif flat[key] not in (None, "clock"):
-            misses.append(f"{corner}: {pin} reaches a check flat (slack {flat[key]:.4f} ns) but has no check arc in the view")
-    header = f"{'pin':28} {'arc':14} {'edge':5} {'check':6} {'macro':>10} {'flat':>10} {'diff':>8}"
+        elif plain[key] not in (None, "clock"):
+            misses.append(f"{corner}: {pin} reaches a check flat (slack {plain[key]:.4f} ns) but has no check arc in the view")
+    header = f"{'drive':5} {'pin':28} {'arc':14} {'edge':5} {'check':6} {'macro':>10} {'flat':>10} {'diff':>8}"
     (work / f"{label}.txt").write_text("\n".join([header] + rows) + "\n")
 
-    inputs = len(checked)
     outputs = len({arc[0] for arc in arcs if CLOCKED.match(arc[2])})
-    figures = ", ".join(
-        f"{side} {check} {worst[(side, check)][0] * 1000:+.1f} ps ({worst[(side, check)][1]})"
-        for side in ("input", "output") for check in ("setup", "hold") if (side, check) in worst
-    )
-    quiet = sum(flat.get((pin, "none", "-", "check"), "") is None for pin, related, kind, edge in unchecked)
-    clocks = sum(flat.get((pin, "none", "-", "check")) == "clock" for pin, related, kind, edge in unchecked)
-    summary = (f"{corner}: {count(inputs, 'input')} with check arcs and {count(outputs, 'clocked output')} "
-               f"timed as a macro and flat, {count(quiet, 'other input')} without a check flat and {count(clocks, 'clock input')}, "
-               f"derates cell {derates[1]}/{derates[2]}, net {derates[3]}/{derates[4]}; macro slack minus flat, largest: {figures}")
+    quiet = sum(plain.get((pin, "none", "-", "check"), "") is None for pin, related, kind, edge in unchecked)
+    clocks = sum(plain.get((pin, "none", "-", "check")) == "clock" for pin, related, kind, edge in unchecked)
+    summary = (f"{corner}: {count(len(checked), 'input')} with check arcs and {count(outputs, 'clocked output')} "
+               f"timed as a macro and flat, {count(quiet, 'other input')} without a check flat and "
+               f"{count(clocks, 'clock input')}, derates cell {derates[1]}/{derates[2]}, net {derates[3]}/{derates[4]}; "
+               f"largest macro slack minus flat at {'; at '.join(figures)}")
     if skipped:
         summary += f"; {count(skipped, 'clock tree arc')} not timed"
     return misses, summary, derates
@@ -204,6 +218,7 @@ def compare(view, level, corner, sdc, netlists, spefs, work, environment=None):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--view", required=True, type=Path)
+    parser.add_argument("--early-view", required=True, type=Path)
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--sdc", required=True, type=Path, help="the clocks and port constants of the view's mode")
@@ -214,7 +229,7 @@ def main():
     spefs = [tuple(value.rsplit(":", 1)) for value in arguments.spef]
     label = f"{arguments.level}, {arguments.corner}"
     try:
-        misses, summary, derates = compare(arguments.view, arguments.level, arguments.corner, arguments.sdc,
+        misses, summary, derates = compare(arguments.view, arguments.early_view, arguments.level, arguments.corner, arguments.sdc,
                                            arguments.netlist, spefs, arguments.work)
     except Refused as error:
         print(f"handoff timing FAIL ({label}): {error}")

@@ -9,6 +9,7 @@ read_liberty -corner $corner $cell_lib($corner)
 read_liberty -corner $corner $sram_lib($corner)
 if {$model eq "macro"} {
   read_liberty -corner $corner $::env(VIEW)
+  read_liberty -corner $corner -min $::env(EARLY_VIEW)
   read_verilog $::env(WRAPPER)
   link_design ${level}_macro
 } else {
@@ -36,25 +37,47 @@ if {!$clocks} {
   error "handoff timing: no create_clock in $::env(SDC)"
 }
 set_propagated_clock [all_clocks]
+
+# with DRIVE sdc, the SDC's port drivers, set ahead of the parasitics
+if {$::env(DRIVE) eq "sdc"} {
+  set channel [open $::env(SDC)]
+  set drivers 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_driving_cell\s} $line]} {
+      eval $line
+      incr drivers
+    }
+  }
+  close $channel
+  if {!$drivers} {
+    error "handoff timing: no set_driving_cell in $::env(SDC)"
+  }
+} elseif {$::env(DRIVE) ne "ideal"} {
+  error "handoff timing: DRIVE must be ideal or sdc"
+}
 set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
 source constraints/grade.tcl
 
 # each SPEF scaled for the corner (kit.tcl), on the top or on every
-# instance of its partition
+# instance of its partition. A second read_spef -corner replaces the first,
+# so the session's one corner is read without it.
 if {$model eq "flat"} {
   foreach {spef module} $::env(SPEFS) {
     if {$module eq $level} {
-      read_corner_spefs $spef $corner
-      continue
+      set paths {{}}
+    } else {
+      set paths [lmap instance [get_cells -quiet * -filter "ref_name == $module"] {list -path [get_full_name $instance]}]
+      if {![llength $paths]} {
+        error "handoff timing: $level holds no instance of $module"
+      }
     }
-    set instances [get_cells -quiet * -filter "ref_name == $module"]
-    if {![llength $instances]} {
-      error "handoff timing: $level holds no instance of $module"
+    set scaled [corner_spef $spef $corner]
+    foreach path $paths {
+      read_spef {*}$path $scaled
     }
-    foreach instance $instances {
-      read_corner_spefs $spef $corner -path [get_full_name $instance]
-    }
+    file delete $scaled
   }
+  report_parasitic_annotation
 }
 
 foreach clock [all_clocks] {
@@ -86,7 +109,7 @@ close $channel
 foreach arc $arcs {
   lassign $arc pin related type rise_fall
   if {$type eq "none"} {
-    if {$model eq "macro"} continue
+    if {$model eq "macro" || $::env(DRIVE) ne "ideal"} continue
     if {[info exists clock_of($pin)]} {
       puts "slack flat $pin none - check clock"
       continue

@@ -242,7 +242,7 @@ def gds_outline(path, layer_map, level):
 def header_derates(path):
     header = re.match(r"\s*/\*(.*?)\*/", read(path), re.S)
     numbers = header and re.search(
-        r"cell late ([\d.]+), cell early ([\d.]+), net late ([\d.]+), net early ([\d.]+)", " ".join(header.group(1).split()))
+        r"cell late (\d+\.\d+), cell early (\d+\.\d+), net late (\d+\.\d+), net early (\d+\.\d+)", " ".join(header.group(1).split()))
     if not numbers:
         raise Refused(f"{path} names no derates in its header")
     return numbers.groups()
@@ -258,11 +258,12 @@ def timing_misses(directory, level, netlist_path, corners, lib_paths, partitions
     def corner_result(corner):
         try:
             misses, summary, derates = handoff_timing.compare(
-                lib_paths[corner], level, corner, sdc, netlists, spefs, Path(work))
-            stated = header_derates(lib_paths[corner])
-            if tuple(stated) != tuple(derates[1:]):
-                misses.append(f"{corner}: the Liberty header names derates {', '.join(stated)}, "
-                              f"the grade {', '.join(derates[1:])}")
+                lib_paths[corner], lib_paths[f"{corner} early"], level, corner, sdc, netlists, spefs, Path(work))
+            for view in (corner, f"{corner} early"):
+                stated = header_derates(lib_paths[view])
+                if tuple(stated) != tuple(derates[1:]):
+                    misses.append(f"{view}: the Liberty header names derates {', '.join(stated)}, "
+                                  f"the grade {', '.join(derates[1:])}")
             return misses, summary
         except (Refused, handoff_timing.Refused) as error:
             return [f"{corner}: timing comparison refused: {error}"], None
@@ -290,14 +291,15 @@ def check(arguments):
     level = arguments.level
     corners = arguments.corners.split()
     names = [f"{level}.lef", f"{level}.gds", f"{level}.v", f"{level}_power.v"]
-    names += [f"{level}_{corner}.lib" for corner in corners]
+    names += [f"{level}_{corner}{early}.lib" for corner in corners for early in ("", "_early")]
     paths = {name: directory / name for name in names}
     for replacement in map(Path, arguments.replace):
         if replacement.name not in paths:
             raise Refused(f"{replacement} stands for none of {', '.join(names)}")
         paths[replacement.name] = replacement
     lef_path, gds_path, netlist_path, power_path = (paths[name] for name in names[:4])
-    lib_paths = {corner: paths[f"{level}_{corner}.lib"] for corner in corners}
+    lib_paths = {f"{corner}{early}": paths[f"{level}_{corner}{early.replace(' ', '_')}.lib"]
+                 for corner in corners for early in ("", " early")}
 
     lef = lef_view(lef_path, level)
     views = {"LEF": lef["signals"], "netlist": verilog_view(netlist_path, level)}
@@ -336,7 +338,7 @@ def check(arguments):
     inputs = sum(direction == "input" for direction in views["LEF"].values())
     summary = (
         f"{signals} signal ports ({inputs} in, {signals - inputs} out) in LEF, netlist and Liberty "
-        f"{', '.join(corners)}, supplies {', '.join(sorted(lef['supplies']))}, "
+        f"{', '.join(corners)} with their early views, supplies {', '.join(sorted(lef['supplies']))}, "
         f"SIZE {width:g} x {height:g} um as the GDS outline; {lef['antenna']} antenna statements in the LEF, "
         f"on every signal pin, gate areas as the netlist's"
     )

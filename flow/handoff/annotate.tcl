@@ -52,14 +52,19 @@ if {$kind eq "sdc"} {
     lappend notes [format "  %-7s %-10s %-10s %-9s %s" $corner {*}$values]
   }
   set text "[join [lmap line $notes {string trimright "# $line"}] \n]\n\n$body"
-} elseif {$kind eq "lib"} {
+} elseif {$kind in {lib early}} {
   set corner [dict keys $derates]
   lassign [dict get $derates $corner] cell_late cell_early net_late net_early
   lappend notes "$level at the $name corner, from the final database and its SPEF."
+  if {$kind eq "early"} {
+    lappend notes "Early view: each clock-to-output arc holds the earliest path to its output."
+    lappend notes "Read it for early (min) analysis beside ${level}_$name.lib, which holds the latest."
+  }
   lappend notes "Time this view with the grade's derates for the corner: cell late $cell_late,"
   lappend notes "cell early $cell_early, net late $net_late, net early $net_early. They act on"
   lappend notes "the delay arcs, which hold none. The setup and hold arcs hold them already, on"
-  lappend notes "the block's own clock tree and input paths, and take no check derate."
+  lappend notes "the block's own clock tree and input paths, and take no check derate. Their"
+  lappend notes "values are tables over the transitions at the pin and at the clock pin."
   lappend notes "Arcs from a clock pin contain the propagated clock tree. Mean register arrival:"
   foreach row [lsort -index 0 $rows] {
     lassign $row clock - with without reference

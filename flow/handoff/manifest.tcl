@@ -34,6 +34,7 @@ foreach level $levels {
   lappend rows [list $level/$level.spef $level parasitics [join $corners ", "]]
   foreach corner $corners {
     lappend rows [list $level/${level}_$corner.lib $level Liberty $corner]
+    lappend rows [list $level/${level}_${corner}_early.lib $level "Liberty, early" $corner]
   }
   foreach mode $modes {
     lappend rows [list $level/${level}_$mode.sdc $level constraints $mode]
@@ -92,11 +93,14 @@ puts "Timing views"
 puts ""
 puts "  Liberty: write_timing_model, one OpenROAD session a corner, func mode"
 puts "  constraints without port drivers, loads and delays. The tool sets derates"
-puts "  aside while it writes. Each setup and hold arc then takes the difference"
-puts "  between its pin's requirement with the corner's derates and without"
+puts "  aside while it writes. Each setup and hold arc is then measured again with"
+puts "  the corner's derates, over the transitions at its pin and at the clock pin"
 puts "  (flow/handoff/check_arcs.tcl), so those arcs hold the derates. The delay"
-puts "  arcs keep the corner's library delays, and the modem top applies the"
-puts "  grade's derates to them as the sign-off of rake_top does:"
+puts "  arcs keep the corner's library delays, with the shift that the clock pin's"
+puts "  transition gives, and the modem top applies the grade's derates to them as"
+puts "  the sign-off of rake_top does. Each clock-to-output arc holds the latest"
+puts "  path to its output, and the early view of the corner holds the earliest,"
+puts "  for early (min) analysis; its other arcs are the view's:"
 puts ""
 set format "  %-7s %-10s %-11s %-9s %s"
 puts [format $format corner "cell late" "cell early" "net late" "net early"]

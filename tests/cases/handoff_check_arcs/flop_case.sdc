@@ -2,6 +2,7 @@ create_clock -name clk -period 7.5 [get_ports clk]
 
 source constraints/grade.tcl
 
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports d]
 set_load 0.020 [get_ports q]
 

@@ -10,7 +10,8 @@ read_corner_spefs $case/flop_case.spef $corner
 set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
 set ::clock_tree_built 1
 
-# plain: write_timing_model alone, with the constraints read without drivers
+# plain: write_timing_model alone, with the constraints read without drivers,
+# and the same view for early paths
 switch $::env(CHECK_ARCS) {
   derated {
     read_view_constraints $case/flop_case.sdc
@@ -30,5 +31,7 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name flop_case_$corner $::env(LIB)
 if {$::env(CHECK_ARCS) eq "derated"} {
-  derate_check_arcs $::env(LIB)
+  derate_check_arcs $::env(LIB) $::env(EARLY_LIB)
+} else {
+  file copy -force $::env(LIB) $::env(EARLY_LIB)
 }

@@ -142,7 +142,9 @@ reports and the own checks' lines, and a manifest that names each file, its
 corner or mode and the commit. The setup and hold arcs of each Liberty view
 hold the grade's derates of its corner (aged at the slow and typical
 corners, unaged at the fast one), and its delay arcs hold none, so the modem
-top derates them as its own cells. `make handoff-check` compares the ports
+top derates them as its own cells. Its clock-to-output arcs hold the latest
+path to each output, and an early view beside it holds the earliest, for
+early analysis. `make handoff-check` compares the ports
 of the LEF, the Liberty views and the netlists and the LEF size against the
 GDS outline, and times each Liberty view as a macro against the flat netlist
 with its SPEF. doc/integration.rst is written for the engineer who places
