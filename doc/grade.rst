@@ -4,9 +4,10 @@ Grade set-up
 The block is closed for a 20-year end-of-life grade on the unchanged IHP
 SG13G2 kit. ``constraints/grade.tcl`` holds that grade. It is sourced by the
 SDC of both levels (``constraints/rake_branch.sdc``,
-``constraints/rake_top.sdc``), by the clock tree, routing and ECO stages and
-by the own checks, and ``make grade`` prints what it derives without loading
-a design.
+``constraints/rake_top.sdc``), by the clock tree, routing and ECO stages, by
+the own checks and by the hand-off views check, and ``make grade`` prints
+what it derives without loading a design. The setup and hold arcs of the
+hand-off Liberty views hold its derates (:doc:`integration`, Views).
 
 Derates
 -------
