@@ -13,7 +13,7 @@
 # has seen it, although write_timing_model sets loads aside. Port delays
 # would stand beside the measuring delays, and an input delay with a
 # reference pin can be neither replaced nor unset safely in OpenSTA (the
-# sign-off's SDC helper stops at the attempt). The constraints are therefore
+# sign-off's SDC procedures stop at the attempt). The constraints are therefore
 # read without drivers, loads and port delays.
 proc read_view_constraints {sdc} {
   set commands {set_driving_cell set_load set_input_delay set_output_delay}
