@@ -376,17 +376,19 @@ Each names the record in runs/ that found it.
        (runs/release_1_3.rst).
      - ``make antenna-strict``
    * - C14
-     - The skew over both levels passes by 1 ps (0.699 ns against 0.7 ns),
-       so any change of a tree can break it. Its pair lies on the top's
-       two register trees, which part at the port, and about 0.45 ns of it
-       is the derates on the 3 ns below that point.
+     - The skew over both levels passed by 1 ps in release 1.2 (0.699 ns
+       against 0.7 ns) and failed with the diodes and spares of 1.3 (0.744
+       and 0.753 ns), so any change of a tree can break it. About 0.45 ns
+       of it is the derates on the 3 ns below the port, where the trees
+       part.
      - medium
-     - Not fixed. A partition tree with half the levels gave 0.661 ns in
-       one build and 0.748 ns in another, and a planned delay on early
-       leaves chosen at the tree stage gave 0.745 ns; the top's two trees
-       came out unbalanced by up to 0.1 ns in each. With the diodes and
-       spares of 1.3 the release 1.2 trees gave 0.744 and 0.753 ns, over
-       the limit: open (runs/release_1_3.rst).
+     - The tree builder hung 12 partition registers on branch buffers, one
+       level above the leaves, and the earliest of them set the skew in
+       every build. Each register below the deepest level of its gate or
+       port now gets a ``sg13g2_buf_2`` of its own for each missing level
+       (flow/common/leaf_depth.tcl). In the build of f1ed3f9 the partition's
+       registers span 2.288 to 2.353 ns late and the skew over both levels
+       is 0.689 ns, set by the top's two trees (runs/release_1_3.rst).
      - ``make clock-latency`` on every build
    * - C15
      - A metal-only change has no cells to use in the layout.
@@ -395,3 +397,28 @@ Each names the record in runs/ that found it.
        reset) on a grid over the rows, tied, ``dont_touch`` but for the
        flops (flow/common/spares.tcl; :doc:`floorplan`, Spare cells).
      - floorplan check (spare flops counted apart from the chains)
+   * - C16
+     - A ring write while a delayed block plays tears a symbol, a partial
+       sum or a phase step: the despreader rounds a symbol with the
+       ``sym_shift`` of its first chip and shifts it by that of its last,
+       the lane combiner adds the rounding constant of one ``sum_shift``
+       and shifts by the value five cycles later, and the estimate store
+       follows ``REF_TAP`` at each smoothed write, so one block gave two
+       ``phs_valid`` pulses or none.
+     - high
+     - Each setting is taken once with the data it applies to: the symbol's
+       shift with its first chip, the chip's shift with its rounding
+       constant, the reference tap when the estimate schedule starts and the
+       loop's shifts and threshold when its sequence starts.
+     - bench runs sym_shift_write, sum_shift_write and ref_tap_write
+   * - C17
+     - The ECO passes take out all fill with ``remove_fillers``, the held
+       fill of the diode rows too, and legalization then moved a repair
+       buffer (``wire4877``) into a diode row in the build of 0e185ff,
+       whose top ECO passes did not settle (one net at 2.412 ns of slew,
+       cause not read).
+     - medium
+     - Each ECO pass fills and holds the diode rows again before it
+       repairs. The top's passes settled in three in the build of f1ed3f9.
+       Whether the slew net of 0e185ff had the same cause was not read.
+     - sign-off electrical check; FLW-0058 in the ECO log

@@ -312,8 +312,8 @@ rule's width after each routing run.
 Each trunk net still reaches a cell pin on Metal1 through Metal2 and Metal3.
 ``make clock-trunks-<level>`` accepts such a stretch only where it touches a
 pin and is at most 2 um long, and lists each one that it exempts. Both
-levels meet the rule in release 1.2, the top with 7 of 7 nets
-(runs/release_1_2.rst). In release 1.1, before the trunk nets were routed
+levels meet the rule in release 1.3, the top with 7 of 7 nets
+(runs/release_1_3.rst). In release 1.1, before the trunk nets were routed
 alone, the router joined the root gate and the buffers beside it on Metal2
 and Metal3 for up to 13.2 um on 3 of the top's 7 nets
 (runs/release_1_1.rst).
@@ -350,11 +350,16 @@ the top's registers came out up to 0.08 ns ahead of the partitions'
 earliest (release 1.0, skew 0.728 ns). The top's tree stage therefore puts
 a planned delay of one ``sg13g2_buf_8`` ahead of the root of each of its
 two register trees (``clkdelay_regs_0`` and ``clkdelay_regs_1``, about
-0.1 ns at the slow aged corner). The clean-checkout build of release 1.2
-gives an insertion delay of 3.595 ns and a skew of 0.699 ns, between the
-top's ``u_dll_controller.square_input[12]_reg`` (late) and
-``u_symbol_fifo.storage[74]_reg`` (early), with the capacitance of each
-corner scaled as in the sign-off (runs/release_1_2.rst).
+0.1 ns at the slow aged corner). The tree builder hangs a few registers on
+a branch buffer, one level above the leaves, and those came out about
+0.1 ns ahead of the rest, so each register below the deepest level behind
+its gate or port gets a ``sg13g2_buf_2`` of its own for each missing level
+(flow/common/leaf_depth.tcl, 12 in the partition and 1 at the top). The
+build of release 1.3 gives an insertion delay of 3.526 ns and a skew of
+0.689 ns, between the top's ``u_register_file.weight_shift[1]_reg`` (late,
+free tree) and ``u_dll_controller.integrator[8]_reg`` (early, gated tree),
+with the capacitance of each corner scaled as in the sign-off
+(runs/release_1_3.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with
@@ -484,8 +489,8 @@ prints its counts and pitch as FLW-0028.
      - 9.5 um
      - 7.6 um
 
-The spares add about 0.4 points to the partition's utilization, so a routed
-partition is expected at about 52.9% against the 52.5% of release 1.2.
+The spares add about 0.4 points to the partition's utilization. The routed
+partition of release 1.3 is at 53.2%, against 52.5% in release 1.2.
 
 Floorplan check
 ---------------

@@ -7,9 +7,9 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the clean-checkout build of commit ab654a4, release
-1.2 (runs/release_1_2.rst). ``make integration-figures`` printed the same
-layout figures from it as from the build of release 1.1.
+from. They are those of the build of release 1.3 (runs/release_1_3.rst).
+``make integration-figures`` printed the same outline, pin and strap
+figures from it as from the builds of releases 1.1 and 1.2.
 ``make integration-figures`` prints the layout figures of the top from
 ``build/rake_top/final.odb`` and the chain report beside it, and reads
 another build's database when ``FINAL_DIR`` names that
@@ -31,21 +31,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -91,7 +91,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the clean-checkout build of ab654a4.
+reads from the build of release 1.3.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -100,20 +100,20 @@ reads from the clean-checkout build of ab654a4.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the clean-checkout build of ab654a4)
+       in the build of release 1.3)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the clean-checkout build of ab654a4)
+       (x = 1,411.28 to 1,437.04 um in the build of release 1.3)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the clean-checkout build of ab654a4
+Metal4, at least two tracks apart. In the build of release 1.3
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the clean-checkout build of ab654a4
+leaves it on a trunk layer. In the build of release 1.3
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -144,16 +144,16 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, clean-checkout build of ab654a4
+     - ``make integration-figures``, build of release 1.3
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
-In the clean-checkout build of ab654a4 every strap runs from the west edge
+In the build of release 1.3 every strap runs from the west edge
 to the east edge and carries a pin shape at both, and every strap should be
 joined at both edges. Inside, TopMetal1 straps join the spine's rails and the
 partitions' TopMetal1 pins to the TopMetal2 straps, and a VDD and VSS pair
@@ -180,27 +180,27 @@ own run.
      - run
    * - partition, from its TopMetal1 pins
      - 1.5%
-     - 0.11% (1.33 mV)
-     - 0.12% (1.39 mV)
-     - partition sign-off run of the clean-checkout build (ir)
+     - 0.11% (1.36 mV)
+     - 0.12% (1.40 mV)
+     - partition sign-off run (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.18% (2.12 mV)
-     - 0.20% (2.41 mV)
-     - top sign-off run of the clean-checkout build (ir)
+     - 0.17% (2.02 mV)
+     - 0.15% (1.76 mV)
+     - top sign-off run (ir)
    * - block, the two added
      - 3%
-     - 0.29% (3.45 mV)
-     - 0.32% (3.80 mV)
+     - 0.28% (3.38 mV)
+     - 0.26% (3.16 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.29% of VDD and 0.32% of VSS, which
-leaves 2.71% (32.6 mV) and 2.68% (32.2 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.28% of VDD and 0.26% of VSS, which
+leaves 2.72% (32.6 mV) and 2.74% (32.8 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the clean-checkout build of ab654a4.
+of the build of release 1.3.
 
 Clocks
 ------
@@ -293,16 +293,16 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.595 ns (1.511 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of ab654a4
+     - 3.526 ns (1.474 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.3
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.699 ns (0.263 ns at the fast corner)
-     - ``make clock-latency``, clean-checkout build of ab654a4
+     - 0.689 ns (0.221 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.3
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.211 ns, 0.181 ns
-     - ``make clock-latency``, clean-checkout build of ab654a4
+     - 1.095 ns, 0.162 ns
+     - ``make clock-latency``, build of release 1.3
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
@@ -381,28 +381,27 @@ ends on the first stage of a synchronizer.
    * - 4b to 4b+3, for ``u_branch0`` to ``u_branch3``
      - 16
      - ``clk_core``
-     - 949, 949, 949, 950
+     - 952, 953, 952, 953
      - partition ``scan_chains.txt``
    * - 16, 17, 18
      - 3
      - ``clk_core``
-     - 432, 433, 433
-     - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of ab654a4
+     - 438, 439, 439
+     - top ``scan_chains.txt``, ``make integration-figures``, build of
+       release 1.3
    * - 19
      - 1
      - ``ring_clk``
      - 164
-     - top ``scan_chains.txt``, ``make integration-figures``, clean-checkout
-       build of ab654a4
+     - top ``scan_chains.txt``, ``make integration-figures``, build of
+       release 1.3
 
-The longest chain holds 950 flops, so a full load takes 950 shift cycles, or
-47.5 us at 20 MHz. The chain lengths follow the placement and are written at
-each build to ``build/<level>/scan_chains.txt``. The partition's chains
-had the same lengths in the builds of releases 1.1 and 1.2.
+The longest chain holds 953 flops, so a full load takes 953 shift cycles, or
+47.65 us at 20 MHz. The chain lengths follow the placement and the flop
+count and are written at each build to ``build/<level>/scan_chains.txt``.
 ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the clean-checkout build of ab654a4 (:doc:`verification`, Own checks).
+the build of release 1.3 (:doc:`verification`, Own checks).
 
 Spare cells
 -----------
@@ -716,19 +715,19 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 237.325 mW
-     - 5.012 mW
+     - 237.674 mW
+     - 4.951 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.371 mW
-     - 6.061 mW
+     - 287.795 mW
+     - 5.984 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
 from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
 corner. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the clean-checkout build of ab654a4. The
-top's sign-off run of the same build gives 295.44 mW for the whole block,
+both levels, with their SPEF, in the build of release 1.3. The top's
+sign-off run of the same build gives 295.97 mW for the whole block,
 SRAMs included, with its own activity. The slow corner takes less power than
 the typical one, because the internal and switching power fall with the
 lower supply and the leakage stays small. In the same build the
@@ -738,16 +737,12 @@ against 0.03 mW at the typical one (the own check's power reports).
 Open items
 ----------
 
-Both levels are signed off in the clean-checkout build of ab654a4, release
-1.2. ``signoff run --release`` gives SIGNOFF PASS for ``rake_branch`` with 29
-checks passed and for ``rake_top`` with 30, routing, electrical, DRC and LVS
-among them. In ``make signoff`` of the same build the top failed the record
-item alone, with 806 excepted endpoints against the 804 recorded, and the
-record was renewed with ``signoff run --record`` before the release runs
-(runs/release_1_2.rst). The project's own checks all pass, the clock trunk
-rule at the top included (7 of 7 trunk nets), and signoff/pending is empty.
-Two figures are met with little margin, and a stricter reading of the
-antenna rule than the sign-off's flags three gates inside the partitions.
+In release 1.3 ``signoff run --release`` gives SIGNOFF PASS for
+``rake_branch`` on the build of f1ed3f9 with the bench of 0d219b1. The
+top's sign-off run of that build failed the record item alone, and its
+``--record`` and ``--release`` runs had not ended when this was written
+(runs/release_1_3.rst, Release runs). The project's own checks pass but for
+the diode-join probe, which stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -757,35 +752,31 @@ antenna rule than the sign-off's flags three gates inside the partitions.
      - effect on the modem top
    * - ``clk_core`` skew over all registers of both levels
        (``make clock-latency``)
-     - 0.699 ns against 0.7 ns at the slow corner with derates in release
-       1.2, within the limit by 1 ps (0.263 ns at the fast corner). The
-       flow of 1.3 gave 0.744 ns (build of 7761f37), over the limit.
+     - 0.689 ns against 0.7 ns at the slow corner with derates (0.221 ns at
+       the fast corner), set by the top's free and gated trees
      - none at the ports, whose budgets count from the mean arrival at the
        port registers. A change to the block's clock tree must be checked
        against the limit again.
-   * - ``rake_top`` setup slack at sign-off, slow corner with derates
-     - +0.100 ns (+0.227 ns in release 1.1), on a path between two of the
-       top's registers
+   * - ``rake_top`` slack at sign-off, slow corner with derates
+     - setup +0.096 ns, hold +0.042 ns
      - none while the port budgets are kept
-   * - antenna ratio of partition inputs and SRAM inputs, read with the
-       kit's deck in a copy that counts a diode only from the layer that
-       joins it and no driver (``make antenna-strict``)
-     - In release 1.2, ``est_addr[3]`` of ``u_branch3`` reaches 271.5 at
-       Metal2 (limit 200) and two SRAM inputs of every partition 225.1 and
-       203.2 at Metal3. With the flow of 1.3 (build of 7761f37,
-       runs/release_1_3.rst) one SRAM input of every partition
-       (``A_ADDR[5]`` on ``net5654``) reaches 246.1 at Metal3, and three
-       gates lie between 200 and the allowance of 220, each at Metal3:
-       ``branch_i[10]_reg/D`` on ``net3237`` (200.8), ``place3647/A`` on
-       ``ring_reset_n`` (200.1) and ``_32556_/B`` on ``net5539`` in every
-       partition (200.0). The sign-off's antenna check passes.
+   * - input port diodes joined from the layer above the pin
+       (``make diode-joins``)
+     - 3 of the partition's 50 (``clk_core`` on Metal5, ``ctl_ref_tap[3]``
+       and ``est_addr[6]`` on Metal4) and 4 of the top's 95
+       (``scan_in[19]`` on Metal4, ``scan_in[5]`` and ``scan_in[6]`` on
+       Metal3, ``test_mode`` on Metal5). The strict reading of the kit's
+       antenna deck, which counts a diode only from the layer that joins it
+       and no driver (``make antenna-strict``), finds no gate above 200 in
+       either level's GDS, and the sign-off's antenna check passes.
      - The modem top's wires into the block's inputs are judged with the
-       block's LEF antenna data (Antenna data). In that build 91 of the
-       top's 95 input port diodes join their pins on the pin's layer or
-       below; ``scan_in[0]``, ``scan_in[5]``, ``scan_in[6]`` and
-       ``scan_in[8]`` join through Metal3 or Metal4, so a long modem-top
-       wire into those pins on their own layer should be checked with the
-       merged GDS.
+       block's LEF antenna data (Antenna data). A long modem-top wire on
+       the pin's own layer into one of the four top pins above should be
+       checked with the merged GDS.
+   * - partition views read by the top's own flow and sign-off
+     - their check arcs carry no derate, unlike the hand-off views; the flat
+       timing check covers the partitions' inputs inside the block
+     - none: the modem top reads the hand-off views of ``rake_top``
 
 The top's gate-level simulation passes from every start, since the gates
 are held open in reset.

@@ -55,16 +55,16 @@ for the top's own logic, about 81,000 in all with 12 SRAM macros. At
      - of which antenna diodes and spares
      - SRAM macros
    * - ``rake_branch``, each of four
-     - 31,479
-     - 531 and 385
+     - 31,584
+     - 527 and 385
      - 3
    * - ``rake_top``, own cells
-     - 14,202
+     - 14,110
      - 643 and 163
      - none
    * - total
-     - 140,118
-     - 2,767 and 1,703
+     - 140,446
+     - 2,751 and 1,703
      - 12
 
 Fill and decap cells are left out (``make cell-count`` on the release 1.3
@@ -72,8 +72,8 @@ build, runs/release_1_3.rst). The partition exceeds the plan because every
 flop of the kit has a reset pin, so each flop without a reset ties it with
 a cell of its own, because scan replaces every flop by a larger scan flop,
 and because fanout buffering is added by repair after placement
-(runs/synth_first.rst). Synthesis gives 23,004 cells at 12 taps before
-ties and buffers.
+(runs/synth_first.rst). Synthesis of release 1.3 gives 23,197 cells at 12
+taps before ties and buffers.
 
 Number formats
 --------------

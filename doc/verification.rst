@@ -802,9 +802,9 @@ Results
 ~~~~~~~
 
 The checks below were run by ``make own-checks`` inside ``make signoff`` on
-a clean checkout of commit ab654a4 and again on two clean checkouts of
-4bcc941, release 1.2, which printed the same lines (runs/release_1_2.rst).
-Release 1.1's are in runs/release_1_1.rst, release 1.0's in
+the build of f1ed3f9, whose layout is that of release 1.3
+(runs/release_1_3.rst). Release 1.2's are in runs/release_1_2.rst, release
+1.1's in runs/release_1_1.rst, release 1.0's in
 runs/release.rst, and those of the earlier passes in
 runs/signoff_closure.rst,
 runs/signoff_second.rst and runs/signoff_first.rst.
@@ -818,51 +818,61 @@ runs/signoff_second.rst and runs/signoff_first.rst.
      - figure and views
    * - scan shift, partition
      - PASS
-     - 4 of 4 chains (up to 950 flops) arrive after exactly their length, on
+     - 4 of 4 chains (up to 953 flops) arrive after exactly their length, on
        the partition's final netlist
    * - scan shift, top
      - PASS
-     - 20 of 20 chains (up to 950 flops) on the final netlists of both levels
+     - 20 of 20 chains (up to 953 flops) on the final netlists of both levels
    * - four-state reset
      - PASS
      - no unknown control output in 7,396 cycles, with 1,024 partial sums and
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.100 ns (func, slow), 2.329 ns (func, fast), 0.100 ns
-       (shift, slow) and 4.961 ns (shift, fast). Hold slack is 0.083 ns at
-       the slow corner and 0.052 ns at the fast one in both modes.
+     - Setup slack is 0.096 ns (func, slow), 2.420 ns (func, fast), 0.940 ns
+       (shift, slow) and 5.260 ns (shift, fast). Hold slack is 0.042 ns at
+       the slow corner and 0.075 ns at the fast one in both modes.
    * - clock trunks, partition
      - PASS
      - ``clk_core`` runs on Metal4 and Metal5 at 0.4 um, from the pin onto the
-       ``u_branch_gate`` pin and to its diode.
+       ``u_branch_gate`` pin and to its diode, with one exempt Metal3 pin
+       access at ``u_branch_gate.u_cell/CLK``.
    * - clock trunks, top
      - PASS
-     - 7 of 7 trunk nets meet the rule. Three pin stubs below the trunk
-       layers are exempt, each at most 2 um and on a pin: Metal2 at
-       ``delaybuf_9_clk_core/A`` on ``clk_core`` (0.7 um), Metal3 at
-       ``clkbuf_1_1__f_core_gated_clk/A`` on ``clknet_0_core_gated_clk``
-       and Metal3 at ``delaybuf_0_clk_core/A`` on ``core_gated_clk``
-       (0.7 um).
+     - 7 of 7 trunk nets meet the rule. Four Metal3 pin accesses below the
+       trunk layers are exempt, each at most 2 um and on a pin:
+       ``clkbuf_1_1__f_core_gated_clk/A`` and
+       ``clkbuf_1_0__f_core_gated_clk/A`` on ``clknet_0_core_gated_clk``,
+       ``u_root_gate.u_cell/CLK`` on ``clknet_1_0__leaf_clk_core`` and
+       ``clkbuf_1_0__f_core_gated_clk/X`` on
+       ``clknet_1_0__leaf_core_gated_clk``.
    * - insertion delay and skew
      - PASS
-     - Insertion delay is 3.595 ns; skew is 0.699 ns, between the top's
-       ``u_dll_controller.square_input[12]_reg`` (late) and
-       ``u_symbol_fifo.storage[74]_reg`` (early). At the fast corner they
-       are 1.511 ns and 0.263 ns. ``ring_clk`` has 1.211 ns and 0.181 ns.
+     - Insertion delay is 3.526 ns; skew is 0.689 ns, between the top's
+       ``u_register_file.weight_shift[1]_reg`` (late) and
+       ``u_dll_controller.integrator[8]_reg`` (early). At the fast corner
+       they are 1.474 ns and 0.221 ns. ``ring_clk`` has 1.095 ns and
+       0.162 ns.
    * - utilization
      - PASS
-     - 52.5%
+     - 53.2%
    * - read to despreader
      - PASS
      - 11 cycles at most over 12 blocks, and the latency run passes with
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 5.012 mW against 237.325 mW, or 2.1%, in standard cells at
-       the slow corner (1.08 V, 125 C), and 6.061 mW against 287.371 mW, also
+     - Idle takes 4.951 mW against 237.674 mW, or 2.1%, in standard cells at
+       the slow corner (1.08 V, 125 C), and 5.984 mW against 287.795 mW, also
        2.1%, at the typical corner, on the final netlists of both levels
        with their SPEF, with every pin annotated.
+   * - diode joins
+     - FAIL
+     - 47 of 50 partition and 91 of 95 top input ports have their diode
+       joined on the pin's layer or below (signoff/pending)
+   * - strict antenna reading
+     - PASS
+     - no gate above the ratio of 200 in either level's GDS
 
 ``make own-checks-refuse`` was run on the final databases of a clean
 checkout of 4bcc941, with the idle-power case mended to take the clock

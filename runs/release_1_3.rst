@@ -335,3 +335,158 @@ Open after these builds
   were not run on these builds. The new checks' refusals ran on the build
   of release 1.2 (runs/antenna_checks.rst) and the hand-off's antenna
   refusal on a trial build (above).
+
+Configuration writes, leaf depth and the build of f1ed3f9
+---------------------------------------------------------
+
+Three RTL faults had one cause: a setting that a formula uses at two
+moments was read live at both. A ring write of ``sym_shift`` between a
+symbol's first chip and its last gave a symbol rounded with one shift and
+scaled by the other, one of ``sum_shift`` between a chip's first term and
+its scaling did the same to a partial sum, and a write of ``REF_TAP``
+during the estimate schedule gave a block two ``phs_valid`` pulses or none.
+The delay-lock loop read its shifts and threshold live over the twenty
+cycles of its sequence in the same way. Each setting is now taken once with
+the data it applies to (commit e166a1a, doc/design_review.rst C16). The
+bench runs that show the faults on the RTL of 8dbce82 (the last two lines
+with only the loop controller of 8dbce82 in the mended RTL):
+
+.. code-block:: text
+
+   ERROR cycle 4250: sym_shift 15 to 10 at SF 64, writes at about t0 + 1100, 1420 and 1740: 2 of 4 symbols of the all-zero block nonzero, symbol 0 is 1010
+   ERROR cycle 5274: sum_shift 9 to 5 at SF 32, writes at about t0 + 2150, 2460 and 2771: 1 of 8 symbols of the all-zero block nonzero, symbol 0 is 2020
+   REF_TAP 2 to 10, write at about t0 + 1154: 2 phs_valid pulses for one live block
+   REF_TAP 10 to 2, write at about t0 + 1134: 0 phs_valid pulses for one live block
+   ERROR cycle 45209: DLL_CONFIG 00001041 to 00004081, write at about t0 + 1155: phase steps 01000100, expected 01000101 (old) or 00000000 (new)
+   ERROR cycle 88217: DLL_THRESHOLD 000003e8 to 00004e20, write at about t0 + 1155: phase steps 01000000, expected 01000101 (old) or 00000000 (new)
+
+On the mended RTL every run passes (bench 16 of 16 at the top, 14 of 14 at
+the partition). The top's mutants check then left one new survivor,
+``start_shift[3]`` of the lane combiner stuck at 0, since no case used a
+``sum_shift`` of 8 or more with data checked against the model. The case
+``workload_sf32`` (``sum_shift`` 13, played after ``workload_sf64`` in the
+same run) catches it (top, all mutants: 27 of 30 before, 28 of 30 after).
+
+A clean clone of eb4f622 (the RTL mend, the diode rows held in the ECO
+passes, and the leaf-depth buffers below) ran ``make signoff`` with an
+empty ``build/`` and HOME and stopped at the partition's tree stage, where
+``insert_buffer`` refused the stage's stale parasitics (EST-0104). The
+clone was brought to f1ed3f9, which estimates them again first, and
+``make signoff`` went on from that stage. The top's stages all ran at
+f1ed3f9. The build's own checks and sign-off runs used the bench of
+f1ed3f9, which lacks the configuration-write runs; the release runs below
+used the full bench.
+
+The partition's tree hung 12 registers on branch buffers, one level above
+the leaves. At global routing they were clocked at 2.251 to 2.263 ns (late,
+slow corner with derates) against 2.367 to 2.414 ns for the other 3,805,
+and one such register (``held_sum_q[3]_reg``) had been the earliest of both
+levels in every earlier build. Each now gets a ``sg13g2_buf_2`` of its own
+(flow/common/leaf_depth.tcl, C14). At the top, one register of the free
+tree had one (the count in FLW-0089 is cumulative):
+
+.. code-block:: text
+
+   [INFO FLW-0089] u_branch_gate.u_cell: registers at depth 14, 12 leaf buffers so far
+   [INFO FLW-0089] clk_core: registers at depth 25, 1 leaf buffers so far
+   [INFO FLW-0089] u_root_gate.u_cell: registers at depth 21, 1 leaf buffers so far
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition registers, late arrival, slow corner with derates
+     - minimum
+     - first percentile
+     - median
+     - maximum
+   * - global routing, before
+     - 2.251 ns
+     - 2.372 ns
+     - 2.386 ns
+     - 2.414 ns
+   * - global routing, after
+     - 2.366 ns
+     - 2.373 ns
+     - 2.385 ns
+     - 2.414 ns
+   * - final, after (SPEF)
+     - 2.288 ns
+     - 2.295 ns
+     - 2.312 ns
+     - 2.353 ns
+
+The ECO passes now fill and hold the diode rows again after their
+``remove_fillers`` (C17). The top's passes settled in three, and the
+partition's in two:
+
+.. code-block:: text
+
+   rake_top: ECO pass 1: 1 0 (repair, antenna rounds)
+   rake_top: ECO pass 2: 1 0 (repair, antenna rounds)
+   rake_top: ECO pass 3: 0 0 (repair, antenna rounds)
+   SIGNOFF PASS rake_branch: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL  record       19 of 21 items passed, 0 s
+           fail excepted_endpoints: 804, recorded as 806 (within 0.02)
+           fail wire_length_um: 8.4428e+05, recorded as 9.12e+05 (within 1.82e+04)
+   SIGNOFF FAIL rake_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+   flat timing PASS (func, slow): setup 0.096 ns, hold 0.042 ns on the final netlists with SPEF, propagated clocks
+   flat timing PASS (func, fast): setup 2.420 ns, hold 0.075 ns on the final netlists with SPEF, propagated clocks
+   clock latency PASS: clk_core insertion 3.526 ns, skew 0.689 ns; ring_clk insertion 1.095 ns, skew 0.162 ns (limits 5.1 ns and 0.7 ns, slow corner with derates, 16763 register clock pins)
+   utilization PASS: partition 53.2% (cells 509130 um2, SRAMs 148465 um2, core 1236746 um2), target 52% within 2 points, from build/rake_branch/final.odb
+   idle power PASS: idle 4.951 mW is 2.1% of full load 237.674 mW in standard cells (limit 15%), slow corner (1.08 V, 125 C), typical 2.1%, final netlists with SPEF, 100.0% of pins annotated
+   diode joins FAIL (rake_branch): 47 of 50 input ports have their diode joined on the pin's layer or below, 3 not, from build/rake_branch/final.odb
+   diode joins FAIL (rake_top): 91 of 95 input ports have their diode joined on the pin's layer or below, 4 not, from build/rake_top/final.odb
+   antenna strict PASS (rake_branch): 0 gates above the metal ratio of 200, largest 0.0, 0 over the allowance of 220 or another rule's limit; 0 items in 31 categories of build/own_checks/antenna/rake_branch.lyrdb
+
+The top failed its record alone: the wire length fell 7.4% below the
+figure of release 1.2, and the excepted endpoints are the 804 of every 1.3
+build. Scan shift (4 and 20 chains), four-state reset, flat timing in both
+modes, the trunks (1 of 1, 7 of 7) and the read latency (11 cycles) passed
+too. The skew pair now lies on the top's two trees
+(``u_register_file.weight_shift[1]_reg``, late, 3.526 ns, free tree;
+``u_dll_controller.integrator[8]_reg``, early, 2.837 ns, gated tree). The
+diode-join misses are ``clk_core`` (Metal5), ``ctl_ref_tap[3]`` and
+``est_addr[6]`` (Metal4) in the partition, and ``scan_in[19]`` (Metal4),
+``scan_in[5]``, ``scan_in[6]`` (Metal3) and ``test_mode`` (Metal5) at the
+top.
+
+Release runs
+------------
+
+A checkout of 0d219b1 (the bench with the configuration-write runs and the
+``workload_sf32`` case) in /work beside the lock read a copy of the build
+of f1ed3f9. Synthesis ran again, since the designs' bench lists changed,
+and gave the same netlists, so no stage after it ran. On the machine shared
+with the other runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS rake_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   (rake_top --record: every item up to mutants passed; drc had not ended after 2.5 hours)
+   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast with their early views
+   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast with their early views
+
+The partition's run is ``signoff run --release``. The top's ``--release``
+run was not made, because the record that it needs was not renewed in
+time. ``make handoff`` took the partition's release reports and the top's
+reports of the build of f1ed3f9 (SIGNOFF_DIR). The mutants of the release
+runs left survivors 12, 16, 97 and 109 in the partition and 25, 26, 93, 95,
+104 and 110 at the top. The partition's 97 (``psum_first`` of the lane
+combiner without reset) and 109 (the schedule's start condition inverted)
+were not read against the arguments of doc/verification.rst.
+
+``make own-checks-refuse`` on the same copy: every check failed on its bad
+input, but the strict antenna case at first passed, because its window of
+150 um around ``est_addr[3]`` no longer held the gate that the port drives
+(``hold6945``, 214 um from the pin in this build). With a window of 400 um
+the check refuses it:
+
+.. code-block:: text
+
+   antenna strict FAIL (rake_branch): 15 gates above the metal ratio of 200, largest 467.4, 13 over the allowance of 220 or another rule's limit; 119 items in 31 categories of build/own_checks/refuse/antenna.lyrdb
+
+A clean clone of 60fa72a (same stage inputs) ran ``make signoff`` beside
+these and gave final databases, DEF and netlists byte-equal to the build of
+f1ed3f9 at both levels; its sign-off runs were stopped to free the machine.
+The local ``.ci/run`` on a clean clone of 6fa7cac with an empty HOME passed
+(check: 7 passed).

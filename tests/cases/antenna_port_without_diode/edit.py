@@ -6,7 +6,9 @@ import odb
 
 port = "est_addr[3]"
 stub_length = 1000.0
-window = 150.0
+# The window must hold the gate that the port drives, which repair can put
+# some 200 um from the pin (hold6945 in the build of f1ed3f9).
+window = 400.0
 
 # GDS layer of each routing layer that a partition pin can be on
 drawing = {"Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0)}
