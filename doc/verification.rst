@@ -444,15 +444,16 @@ Mutant survivors
 
 The ``rake_branch`` mutants below survive every run. No test at the ports can
 catch them, because the design hides their effect before it reaches an
-output.
+output. The numbers are those of ``mutants/mutants.csv`` of the partition's
+``signoff run --release`` of release 1.3 (runs/release_1_3.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no port shows it
-   * - ``live_previous`` stuck at 1 in ``correlate_on``
-       (``branch_control``), ``operand_on`` of lane 0 stuck at 1
+   * - 12: ``live_previous`` stuck at 1 in ``correlate_on``
+       (``branch_control``); 16: ``operand_on`` of lane 0 stuck at 1
        (``pilot_correlator``)
      - The correlator then also finishes the windows of a block that was not
        live, in the first chips of the next block. That estimate reaches only
@@ -462,16 +463,20 @@ output.
        from the SRAM before their first use. The delayed block of a block
        that was not live is not played, and the weights are loaded afresh at
        chip 0 of the next delayed block.
-   * - condition of ``prep_slot`` inverted (``branch_control``)
-     - ``prep_slot`` then follows ``current_slot`` in every cycle instead of
-       being taken at the start of the schedule. With the cadence that the
+   * - 109: condition of ``prep_slot`` inverted (``branch_control``)
+     - ``prep_slot`` then follows ``current_slot`` one cycle late in every
+       cycle but the schedule's first, instead of being taken at the start of
+       the schedule. ``current_slot`` changes only at a block start, chips
+       before the schedule starts, so the two values differ only after a
+       block start inside a running schedule. With the cadence that the
        interface requires, the two differ only while a schedule that started
        before the first live block after a restart still runs. The schedule of
        that block starts again from tap 0 and rewrites everything that the
        earlier one prepared.
 
-``psum_first`` without reset (``lane_combiner``) survives the top-level bench
-and is caught by the partition bench. The flag keeps a 1 into a core reset
+``psum_first`` without reset (``lane_combiner``, mutant 97 of the same run)
+survives the top-level bench and the partition's release run, which counts
+the design's own bench alone, and is caught by the partition bench. The flag keeps a 1 into a core reset
 only when the reset starts in its one cycle, and only until the next rising
 edge, which reaches the partition because its gate is open in reset. The top
 uses ``psum_first`` only together with ``psum_valid``, which is reset, so no
