@@ -738,9 +738,7 @@ Open items
 ----------
 
 In release 1.3 ``signoff run --release`` gives SIGNOFF PASS for
-``rake_branch`` on the build of f1ed3f9 with the bench of 0d219b1. The
-top's sign-off run of that build failed the record item alone, and its
-``--record`` and ``--release`` runs had not ended when this was written
+``rake_branch`` and for ``rake_top`` on the build of f1ed3f9
 (runs/release_1_3.rst, Release runs). The project's own checks pass but for
 the diode-join probe, which stands in signoff/pending.
 

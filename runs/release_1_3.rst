@@ -462,18 +462,36 @@ with the other runs:
 .. code-block:: text
 
    SIGNOFF PASS rake_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   (rake_top --record: every item up to mutants passed; drc had not ended after 2.5 hours)
-   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast with their early views
-   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast with their early views
 
-The partition's run is ``signoff run --release``. The top's ``--release``
-run was not made, because the record that it needs was not renewed in
-time. ``make handoff`` took the partition's release reports and the top's
-reports of the build of f1ed3f9 (SIGNOFF_DIR). The mutants of the release
-runs left survivors 12, 16, 97 and 109 in the partition and 25, 26, 93, 95,
-104 and 110 at the top. The partition's 97 (``psum_first`` of the lane
-combiner without reset) and 109 (the schedule's start condition inverted)
-were not read against the arguments of doc/verification.rst.
+That run is the partition's ``signoff run --release``. The top's
+``--record`` run in the same checkout was stopped in its DRC item, with
+every earlier item passed. In a later session, with nothing else running,
+the checkout was brought to 3397bf2 (documents and a test case changed, no
+stage input) and ran ``signoff run -j 14 --record`` for ``rake_top`` in 20
+minutes:
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rake_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The record moved from the figures of release 1.2 to 804 excepted endpoints
+(806), a wire length of 844,282 um (911,998), a cell area of 217,147 um2
+(214,059), setup slack +0.096 ns (+0.100) and hold slack +0.042 ns
+(+0.069). Commit 1575719 carries the renewed runs/signoff.csv, and the same
+checkout at 1575719 ran ``signoff run -j 14 --release`` for ``rake_top``,
+then ``make handoff`` with both levels' release reports (SIGNOFF_DIR):
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rake_top: 31 passed; not applicable: frozen, rebuilt, faults
+   handoff views PASS (rake_branch): 187 signal ports (50 in, 137 out) in LEF, netlist and Liberty slow, typ, fast with their early views, supplies VDD, VSS, SIZE 1389.12 x 926.1 um as the GDS outline; 987 antenna statements in the LEF, on every signal pin, gate areas as the netlist's
+   handoff views PASS (rake_top): 142 signal ports (95 in, 47 out) in LEF, netlist and Liberty slow, typ, fast with their early views, supplies VDD, VSS, SIZE 2848.32 x 2037.42 um as the GDS outline; 608 antenna statements in the LEF, on every signal pin, gate areas as the netlist's
+
+The mutants of the release runs left survivors 12, 16, 97 and 109 in the
+partition and 25, 26, 93, 95, 104 and 110 at the top, each argued in
+doc/verification.rst (Mutant survivors).
 
 ``make own-checks-refuse`` on the same copy: every check failed on its bad
 input, but the strict antenna case at first passed, because its window of

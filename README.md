@@ -23,22 +23,15 @@ Release 1.3 is the commit that carries this README. Its layout was built by
 `make signoff` in a clone of f1ed3f9 (runs/release_1_3.rst, Configuration
 writes, leaf depth and the build of f1ed3f9), and every stage input of that
 build is unchanged since. The sign-off runs of the release read that build
-with the bench of 0d219b1, which adds the configuration-write runs and the
-`workload_sf32` case: `signoff run --record` at the top, then
-`signoff run --release` at both levels, and `make handoff`
-(runs/release_1_3.rst, Release runs). The top's `--record` run had not
-ended (in its DRC item) when this was written, so the top's `--release`
-run was not made.
+in checkouts beside the lock (runs/release_1_3.rst, Release runs):
+`signoff run --release` for `rake_branch` at 6fa7cac; for `rake_top`,
+`signoff run --record` at 3397bf2 and `signoff run --release` at 1575719,
+which commits the renewed record; then `make handoff`.
 
-**The partition is signed off; the top is not yet.** `signoff run
---release` gives SIGNOFF PASS for `rake_branch` (30 checks passed, the lock
-among them). The top's `make signoff` run on the build of f1ed3f9 passed 29
-checks and failed the record item alone (804 excepted endpoints against
-806 recorded, and a wire length 7.4% below the recorded one), which a
-`--record` run renews before the release run; that run was still in its DRC
-item, with every earlier item passed, when this was written. `make handoff`
-passed on the same build, with the partition's `--release` reports and the
-top's reports of the build of f1ed3f9, and its views check passed at both
+**Both levels are signed off.** `signoff run --release` gives SIGNOFF PASS
+for `rake_branch` (30 checks passed) and for `rake_top` (31 checks passed),
+the lock and the record among them. `make handoff` passed on the same build
+with both levels' `--release` reports, and its views check passed at both
 levels.
 Every own check that the requirements ask for passes on the build of
 f1ed3f9: scan shift through all 4 partition and 20 top chains, the
@@ -135,10 +128,9 @@ GDS outline, and times each Liberty view as a macro against the flat netlist
 with its SPEF. doc/integration.rst is written for the engineer who places
 `rake_top`, and doc/grade.rst gives the grade set-up's limits. The sign-off
 reports come from `build/signoff/<level>/` unless `SIGNOFF_DIR` names
-another folder. On the build of release 1.3, `make handoff` took the
-partition's `--release` reports and the top's reports of its build that
-way, wrote both levels' views, and its view check passed at both levels
-(runs/release_1_3.rst).
+another folder. On the build of release 1.3, `make handoff` took both
+levels' `--release` reports that way, wrote both levels' views, and its
+view check passed at both levels (runs/release_1_3.rst).
 
 ## RTL freeze
 
