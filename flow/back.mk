@@ -112,17 +112,17 @@ views-rake_branch: build/rake_branch/views.hash
 # write over the routed views afterwards. The abstract then gets the antenna
 # figures of the routed partition, so that the top's repair and sign-off see
 # the gates behind each partition pin.
-build/rake_branch/views.hash: build/rake_branch/final.gds scripts/lef_antenna.py
+build/rake_branch/views.hash: build/rake_branch/final.gds flow/rake_branch/views.tcl flow/handoff/check_arcs.tcl scripts/lef_antenna.py
 	$(MAKE) build/rake_branch/abstract.hash
 	for corner in $(CORNERS); do \
-	  DESIGN=rake_branch CORNER=$$corner VIEW_DIR=build/rake_branch/abstract $(BACK_OPENROAD) flow/common/finish.tcl \
+	  DESIGN=rake_branch CORNER=$$corner VIEW_DIR=build/rake_branch/abstract $(BACK_OPENROAD) flow/rake_branch/views.tcl \
 	    > build/rake_branch/logs/views_$$corner.log 2>&1 || { tail -30 build/rake_branch/logs/views_$$corner.log; exit 1; }; \
 	done
 	openroad -python -no_init -exit scripts/lef_antenna.py build/rake_branch/final.odb build/rake_branch/abstract/rake_branch.lef \
 	  build/rake_branch/abstract/antenna.lef --report build/rake_branch/reports/lef_antenna.txt \
 	  > build/rake_branch/logs/lef_antenna.log 2>&1 || { tail -30 build/rake_branch/logs/lef_antenna.log; exit 1; }
 	mv build/rake_branch/abstract/antenna.lef build/rake_branch/abstract/rake_branch.lef
-	$(STAMP) $@ build/rake_branch/final.gds scripts/lef_antenna.py $(BRANCH_VIEWS)
+	$(STAMP) $@ build/rake_branch/final.gds flow/rake_branch/views.tcl flow/handoff/check_arcs.tcl scripts/lef_antenna.py $(BRANCH_VIEWS)
 
 # Every level from a clean checkout to GDS, then sign-off. The partition's
 # sign-off runs beside the top's layout, and the own checks beside the top's

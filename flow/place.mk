@@ -36,7 +36,7 @@ build/rake_branch/placed.odb: build/rake_branch/placed.hash
 
 # one session a corner, so no view takes another corner's delays
 build/rake_branch/abstract.hash: build/rake_branch/placed.odb FORCE
-	@$(STAMP) $@ build/rake_branch/placed.odb flow/rake_branch/abstract.tcl $(BRANCH_SETUP) $(BRANCH_SDC)
+	@$(STAMP) $@ build/rake_branch/placed.odb flow/rake_branch/abstract.tcl flow/handoff/check_arcs.tcl $(BRANCH_SETUP) $(BRANCH_SDC)
 
 build/rake_branch/abstract/rake_branch.lef: build/rake_branch/abstract.hash
 	for corner in $(CORNERS); do \

@@ -3,39 +3,6 @@ set stage_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/$de
 set final_dir $stage_dir/final
 file mkdir $final_dir
 
-# Views are written one corner a session. With several corners loaded, every
-# view would carry the slow corner's clock-to-output and hide hold misses.
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
-  read_db $stage_dir/final.odb
-  define_corners $corner
-  foreach lib $libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-  source $platform_dir/setRC.tcl
-
-  # Port drivers would be counted into every arc of the view, so the
-  # constraints are read without them.
-  set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
-  set ::clock_tree_built 1
-  rename set_driving_cell set_driving_cell_kept
-  proc set_driving_cell {args} {}
-  read_sdc $sdc(func)
-  rename set_driving_cell ""
-  rename set_driving_cell_kept set_driving_cell
-  set_propagated_clock [all_clocks]
-  read_corner_spefs $final_dir/$design.spef $corner
-  report_clock_latency -digits 3
-
-  set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$final_dir/views"}]
-  file mkdir $view_dir
-  write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
-  if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  }
-  exit
-}
-
 read_db $stage_dir/eco.odb
 set block [ord::get_db_block]
 define_corners {*}$corners

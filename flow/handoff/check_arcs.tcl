@@ -6,7 +6,8 @@
 # check arcs are therefore measured again with the corner's derates over the
 # transitions at the pin and at the clock pin. Each clock-to-output arc takes,
 # without derates, the shift that the clock transition gives, and an early
-# view beside the view holds the same arcs for the earliest path.
+# view beside the view holds the same arcs for the earliest path (none where
+# the early path is empty).
 
 # Port drivers would be counted into every arc of the view. An output load
 # set after the SPEF stays in the clock-to-output arcs once a timing update
@@ -304,6 +305,7 @@ proc derate_check_arcs {path early_path} {
     append definitions "    index_2(\"[join $loads {, }]\");\n  }\n"
   }
   foreach side {max min} target [list $path $early_path] {
+    if {$target eq ""} continue
     set written [view_tables $text [dict get $tables $side]]
     if {![regsub {\n(  cell \()} $written "\n$definitions\\1" written]} {
       error "handoff: no cell group in $path"

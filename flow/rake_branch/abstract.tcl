@@ -1,4 +1,5 @@
 source flow/rake_branch/setup.tcl
+source flow/handoff/check_arcs.tcl
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
@@ -11,14 +12,10 @@ foreach lib $libs($corner) {
 }
 source $platform_dir/setRC.tcl
 
-# The views are written without port drivers, which write_timing_model would
-# count into every arc.
+# Constraints without port drivers, loads and port delays, which the views'
+# arcs would otherwise carry (flow/handoff/check_arcs.tcl).
 set ::env(GRADE_ROLE) [dict get {slow slow typ typical fast fast} $corner]
-rename set_driving_cell set_driving_cell_kept
-proc set_driving_cell {args} {}
-read_sdc $sdc(func)
-rename set_driving_cell ""
-rename set_driving_cell_kept set_driving_cell
+read_view_constraints $sdc(func)
 
 # A placed partition has no clock tree yet, and its views would give the top
 # the delay of one unbuffered net to every flop (about 60 ns). A tree is built
@@ -32,6 +29,8 @@ estimate_parasitics -placement
 report_clock_latency
 file mkdir build/$design/abstract
 write_timing_model -library_name ${design}_$corner build/$design/abstract/${design}_$corner.lib
+# setup and hold arcs measured again with the grade's derates of the corner
+derate_check_arcs build/$design/abstract/${design}_$corner.lib ""
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers build/$design/abstract/$design.lef
 }
