@@ -5,6 +5,10 @@ SETUP_rake_branch := $(BRANCH_SETUP)
 SETUP_rake_top := $(TOP_SETUP)
 SDC_rake_branch := $(BRANCH_SDC)
 SDC_rake_top := $(TOP_SDC)
+# Every stage of the top times with the partition's views, so a new view
+# redoes each of them.
+VIEWS_rake_branch :=
+VIEWS_rake_top := $(BRANCH_VIEWS)
 
 # GDS merged by KLayout on the kit's layer map
 LYT := $(KIT)/sg13g2.lyt
@@ -27,7 +31,7 @@ eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.gds
 
 build/$(1)/cts.hash: build/$(1)/placed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/cts_mirror.tcl flow/common/leaf_depth.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/placed.odb flow/common/cts.tcl flow/common/cts_mirror.tcl flow/common/leaf_depth.tcl flow/common/trunk.tcl flow/common/diodes.tcl flow/$(1)/clock.tcl $$(VIEWS_$(1)) $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/cts.odb: build/$(1)/cts.hash
 	DESIGN=$(1) $(BACK_OPENROAD) flow/common/cts.tcl > build/$(1)/logs/cts.log 2>&1 \
@@ -36,7 +40,7 @@ build/$(1)/cts.odb: build/$(1)/cts.hash
 	  || { tail -30 build/$(1)/logs/cts_mirror.log; exit 1; }
 
 build/$(1)/grouted.hash: build/$(1)/cts.odb FORCE
-	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/cts.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(VIEWS_$(1)) $$(SETUP_$(1)) $$(SDC_$(1))
 
 build/$(1)/grouted.odb: build/$(1)/grouted.hash
 	DESIGN=$(1) STAGE=global $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/grouted.log 2>&1 \
@@ -44,14 +48,14 @@ build/$(1)/grouted.odb: build/$(1)/grouted.hash
 
 # the trunk nets routed alone, in a session of their own
 build/$(1)/trunks.hash: build/$(1)/grouted.odb FORCE
-	@$(STAMP) $$@ build/$(1)/grouted.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1))
+	@$(STAMP) $$@ build/$(1)/grouted.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(VIEWS_$(1)) $$(SETUP_$(1))
 
 build/$(1)/trunks.odb: build/$(1)/trunks.hash
 	DESIGN=$(1) STAGE=trunks $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/trunks.log 2>&1 \
 	  || { tail -30 build/$(1)/logs/trunks.log; exit 1; }
 
 build/$(1)/routed.hash: build/$(1)/trunks.odb FORCE
-	@$(STAMP) $$@ build/$(1)/trunks.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(SETUP_$(1))
+	@$(STAMP) $$@ build/$(1)/trunks.odb flow/common/route.tcl flow/common/trunk.tcl flow/common/diodes.tcl $$(VIEWS_$(1)) $$(SETUP_$(1))
 
 build/$(1)/routed.odb: build/$(1)/routed.hash
 	DESIGN=$(1) STAGE=detail $(BACK_OPENROAD) flow/common/route.tcl > build/$(1)/logs/routed.log 2>&1 \
@@ -59,7 +63,7 @@ build/$(1)/routed.odb: build/$(1)/routed.hash
 
 # ECO: slew, capacitance and antenna misses left on the routed database
 build/$(1)/eco.hash: build/$(1)/routed.odb FORCE
-	@$(STAMP) $$@ build/$(1)/routed.odb flow/back.mk flow/common/eco.tcl flow/common/names.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(SETUP_$(1)) $$(SDC_$(1))
+	@$(STAMP) $$@ build/$(1)/routed.odb flow/back.mk flow/common/eco.tcl flow/common/names.tcl flow/common/trunk.tcl flow/common/diodes.tcl constraints/grade.tcl $$(VIEWS_$(1)) $$(SETUP_$(1)) $$(SDC_$(1))
 
 # Passes, each on the extraction of the database before it: nets that a
 # pass routes again come out longer than their estimates, and its antenna
@@ -88,7 +92,7 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	cp build/$(1)/$$$$input.odb build/$(1)/eco.odb
 
 build/$(1)/final.hash: build/$(1)/eco.odb FORCE
-	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl flow/common/names.tcl flow/common/pin_drops.tcl $$(SETUP_$(1)) $$(SDC_$(1)) \
+	@$(STAMP) $$@ build/$(1)/eco.odb flow/common/finish.tcl flow/common/names.tcl flow/common/pin_drops.tcl $$(VIEWS_$(1)) $$(SETUP_$(1)) $$(SDC_$(1)) \
 	  $$(GDS_LEF_$(1)) $$(GDS_IN_$(1))
 
 build/$(1)/final.gds: build/$(1)/final.hash

@@ -54,7 +54,7 @@ build/rake_top/floorplan.odb: build/rake_top/floorplan.hash
 	  || { tail -30 build/rake_top/logs/floorplan.log; exit 1; }
 
 build/rake_top/placed.hash: build/rake_top/floorplan.odb FORCE
-	@$(STAMP) $@ build/rake_top/floorplan.odb flow/common/place.tcl flow/common/place_mirror.tcl flow/common/diodes.tcl flow/common/spares.tcl flow/scan/stitch.tcl $(TOP_SETUP) $(TOP_SDC)
+	@$(STAMP) $@ build/rake_top/floorplan.odb flow/common/place.tcl flow/common/place_mirror.tcl flow/common/diodes.tcl flow/common/spares.tcl flow/scan/stitch.tcl $(BRANCH_VIEWS) $(TOP_SETUP) $(TOP_SDC)
 
 build/rake_top/placed.odb: build/rake_top/placed.hash
 	DESIGN=rake_top $(OPENROAD) flow/common/place.tcl > build/rake_top/logs/place.log 2>&1 \
