@@ -23,16 +23,16 @@ rake_top,bench_idle_to_ns,67961.2
 rake_top,bench_latency_edges,1041
 rake_top,bench_load_from_ns,31391.2
 rake_top,bench_load_to_ns,115871
-rake_top,cell_area_um2,217147
+rake_top,cell_area_um2,217955
 rake_top,core_area_um2,5.61493e+06
 rake_top,die_area_um2,5.80322e+06
 rake_top,excepted_endpoints,804
 rake_top,exceptions,12
-rake_top,hold_slack_ns,0.041551
+rake_top,hold_slack_ns,0.07907
 rake_top,max_delays_ns,7.5
 rake_top,period_ns,7.5
-rake_top,power_mw,295.967
-rake_top,setup_slack_ns,0.095722
+rake_top,power_mw,295.964
+rake_top,setup_slack_ns,0.115343
 rake_top,synth_cells,10821
 rake_top,timed_endpoints,7784
-rake_top,wire_length_um,844282
+rake_top,wire_length_um,842971
