@@ -361,8 +361,8 @@ Each names the record in runs/ that found it.
        top's ring and scan ports, and aligned to the pin's routing track.
        The abstracts carry LEF antenna statements on every signal pin, and
        each gate that a partition output drives at the top gets a diode.
-       The router still joins 6 of 50 and 4 of 95 diodes from the layer
-       above the pin: open (runs/release_1_3.rst).
+       In the build of release 1.4 the router still joins 3 of 50 and 3 of
+       95 diodes from the layer above the pin: open (runs/release_1_4.rst).
      - ``make diode-joins`` and ``make antenna-strict`` at both levels
    * - C13
      - Two SRAM address and data nets reach the SRAM pin on a long Metal3
@@ -388,7 +388,8 @@ Each names the record in runs/ that found it.
        port now gets a ``sg13g2_buf_2`` of its own for each missing level
        (flow/common/leaf_depth.tcl). In the build of f1ed3f9 the partition's
        registers span 2.288 to 2.353 ns late and the skew over both levels
-       is 0.689 ns, set by the top's two trees (runs/release_1_3.rst).
+       is 0.689 ns, set by the top's two trees (runs/release_1_3.rst); in
+       the build of release 1.4 it is 0.659 ns (runs/release_1_4.rst).
      - ``make clock-latency`` on every build
    * - C15
      - A metal-only change has no cells to use in the layout.
@@ -422,3 +423,20 @@ Each names the record in runs/ that found it.
        repairs. The top's passes settled in three in the build of f1ed3f9.
        Whether the slew net of 0e185ff had the same cause was not read.
      - sign-off electrical check; FLW-0058 in the ECO log
+   * - C18
+     - ``write_timing_model`` sets derates aside, and a reader's derates do
+       not reach setup and hold arcs. The hand-off views and the partition
+       views that the top's flow and sign-off read therefore held the
+       partition's own clock tree and input paths without the grade's aging
+       and variation in their check arcs: up to 0.473 ns of hold at the
+       slow corner and 0.161 ns at the fast one. Only the top's stamp of
+       its floorplan held the partition views, so new views did not redo
+       its placement, tree or routing.
+     - high
+     - Both kinds of view measure their setup and hold arcs again with the
+       corner's derates over the pin and clock transitions
+       (flow/handoff/check_arcs.tcl, flow/rake_branch/views.tcl), and every
+       stage of the top stamps the partition views. The top of release 1.4
+       closed hold at sign-off with +0.079 ns, against +0.042 ns before
+       (runs/release_1_4.rst).
+     - hand-off views check (``make handoff-check``); flat timing check

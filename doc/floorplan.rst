@@ -354,12 +354,12 @@ two register trees (``clkdelay_regs_0`` and ``clkdelay_regs_1``, about
 a branch buffer, one level above the leaves, and those came out about
 0.1 ns ahead of the rest, so each register below the deepest level behind
 its gate or port gets a ``sg13g2_buf_2`` of its own for each missing level
-(flow/common/leaf_depth.tcl, 12 in the partition and 1 at the top). The
-build of release 1.3 gives an insertion delay of 3.526 ns and a skew of
-0.689 ns, between the top's ``u_register_file.weight_shift[1]_reg`` (late,
-free tree) and ``u_dll_controller.integrator[8]_reg`` (early, gated tree),
-with the capacitance of each corner scaled as in the sign-off
-(runs/release_1_3.rst).
+(flow/common/leaf_depth.tcl, 12 in the partition and none at the top in
+release 1.4). The build of release 1.4 gives an insertion delay of
+3.513 ns and a skew of 0.659 ns, between the top's ``sym_shift[1]_reg``
+(late, free tree) and ``u_dll_controller.integral_term[19]_reg`` (early,
+gated tree), with the capacitance of each corner scaled as in the sign-off
+(runs/release_1_4.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

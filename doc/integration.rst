@@ -7,9 +7,10 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the build of release 1.3 (runs/release_1_3.rst).
-``make integration-figures`` printed the same outline, pin and strap
-figures from it as from the builds of releases 1.1 and 1.2.
+from. They are those of the build of release 1.4 (runs/release_1_4.rst).
+``make integration-figures`` printed the same outline, pin, strap and chain
+figures from it as from the build of release 1.3, and the same outline, pin
+and strap figures as from the builds of releases 1.1 and 1.2.
 ``make integration-figures`` prints the layout figures of the top from
 ``build/rake_top/final.odb`` and the chain report beside it, and reads
 another build's database when ``FINAL_DIR`` names that
@@ -31,21 +32,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -91,7 +92,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the build of release 1.3.
+reads from the build of release 1.4.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -100,20 +101,20 @@ reads from the build of release 1.3.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the build of release 1.3)
+       in the build of release 1.4)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the build of release 1.3)
+       (x = 1,411.28 to 1,437.04 um in the build of release 1.4)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the build of release 1.3
+Metal4, at least two tracks apart. In the build of release 1.4
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the build of release 1.3
+leaves it on a trunk layer. In the build of release 1.4
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -144,16 +145,16 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, build of release 1.3
+     - ``make integration-figures``, build of release 1.4
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
-In the build of release 1.3 every strap runs from the west edge
+In the build of release 1.4 every strap runs from the west edge
 to the east edge and carries a pin shape at both, and every strap should be
 joined at both edges. Inside, TopMetal1 straps join the spine's rails and the
 partitions' TopMetal1 pins to the TopMetal2 straps, and a VDD and VSS pair
@@ -185,22 +186,23 @@ own run.
      - partition sign-off run (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.17% (2.02 mV)
-     - 0.15% (1.76 mV)
+     - 0.16% (1.87 mV)
+     - 0.16% (1.97 mV)
      - top sign-off run (ir)
    * - block, the two added
      - 3%
-     - 0.28% (3.38 mV)
-     - 0.26% (3.16 mV)
+     - 0.27% (3.23 mV)
+     - 0.28% (3.37 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.28% of VDD and 0.26% of VSS, which
-leaves 2.72% (32.6 mV) and 2.74% (32.8 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.27% of VDD and 0.28% of VSS, which
+leaves 2.73% (32.8 mV) and 2.72% (32.6 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the build of release 1.3.
+of the build of release 1.4 (the partition's layout is that of release
+1.3).
 
 Clocks
 ------
@@ -227,17 +229,17 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 3.233 ns
-     - 1.081 ns
-     - ``make handoff``, clean-checkout build of ab654a4
+     - 3.149 ns
+     - 0.992 ns
+     - ``make handoff``, build of release 1.4
    * - typical, 1.20 V, 25 C
-     - 2.053 ns
-     - 0.703 ns
-     - ``make handoff``, clean-checkout build of ab654a4
+     - 2.005 ns
+     - 0.655 ns
+     - ``make handoff``, build of release 1.4
    * - fast, 1.32 V, -40 C
-     - 1.374 ns
-     - 0.481 ns
-     - ``make handoff``, clean-checkout build of ab654a4
+     - 1.346 ns
+     - 0.452 ns
+     - ``make handoff``, build of release 1.4
 
 The shift mode has the same arrivals. In the top's sign-off run of the
 clean-checkout build of ab654a4 (``signoff run --release``, clocks check), the
@@ -293,16 +295,16 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.526 ns (1.474 ns at the fast corner)
-     - ``make clock-latency``, build of release 1.3
+     - 3.513 ns (1.461 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.4
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.689 ns (0.221 ns at the fast corner)
-     - ``make clock-latency``, build of release 1.3
+     - 0.659 ns (0.220 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.4
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.095 ns, 0.162 ns
-     - ``make clock-latency``, build of release 1.3
+     - 1.120 ns, 0.159 ns
+     - ``make clock-latency``, build of release 1.4
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
@@ -388,20 +390,20 @@ ends on the first stage of a synchronizer.
      - ``clk_core``
      - 438, 439, 439
      - top ``scan_chains.txt``, ``make integration-figures``, build of
-       release 1.3
+       release 1.4
    * - 19
      - 1
      - ``ring_clk``
      - 164
      - top ``scan_chains.txt``, ``make integration-figures``, build of
-       release 1.3
+       release 1.4
 
 The longest chain holds 953 flops, so a full load takes 953 shift cycles, or
 47.65 us at 20 MHz. The chain lengths follow the placement and the flop
 count and are written at each build to ``build/<level>/scan_chains.txt``.
 ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the build of release 1.3 (:doc:`verification`, Own checks).
+the build of release 1.4 (:doc:`verification`, Own checks).
 
 Spare cells
 -----------
@@ -715,19 +717,19 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 237.674 mW
-     - 4.951 mW
+     - 237.675 mW
+     - 4.971 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.795 mW
-     - 5.984 mW
+     - 287.807 mW
+     - 6.013 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
 from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
 corner. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the build of release 1.3. The top's
-sign-off run of the same build gives 295.97 mW for the whole block,
+both levels, with their SPEF, in the build of release 1.4. The top's
+sign-off run of the same build gives 295.96 mW for the whole block,
 SRAMs included, with its own activity. The slow corner takes less power than
 the typical one, because the internal and switching power fall with the
 lower supply and the leakage stays small. In the same build the
@@ -737,10 +739,11 @@ against 0.03 mW at the typical one (the own check's power reports).
 Open items
 ----------
 
-In release 1.3 ``signoff run --release`` gives SIGNOFF PASS for
-``rake_branch`` and for ``rake_top`` on the build of f1ed3f9
-(runs/release_1_3.rst, Release runs). The project's own checks pass but for
-the diode-join probe, which stands in signoff/pending.
+In release 1.4 ``signoff run --release`` gives SIGNOFF PASS for
+``rake_branch`` and for ``rake_top`` on the clean-clone build of 8aa7df6
+(runs/release_1_4.rst, Release runs). The project's own checks pass but for
+the diode-join probe and the strict antenna reading, which stand in
+signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -750,31 +753,30 @@ the diode-join probe, which stands in signoff/pending.
      - effect on the modem top
    * - ``clk_core`` skew over all registers of both levels
        (``make clock-latency``)
-     - 0.689 ns against 0.7 ns at the slow corner with derates (0.221 ns at
+     - 0.659 ns against 0.7 ns at the slow corner with derates (0.220 ns at
        the fast corner), set by the top's free and gated trees
      - none at the ports, whose budgets count from the mean arrival at the
        port registers. A change to the block's clock tree must be checked
        against the limit again.
    * - ``rake_top`` slack at sign-off, slow corner with derates
-     - setup +0.096 ns, hold +0.042 ns
+     - setup +0.115 ns, hold +0.079 ns
      - none while the port budgets are kept
    * - input port diodes joined from the layer above the pin
        (``make diode-joins``)
      - 3 of the partition's 50 (``clk_core`` on Metal5, ``ctl_ref_tap[3]``
-       and ``est_addr[6]`` on Metal4) and 4 of the top's 95
-       (``scan_in[19]`` on Metal4, ``scan_in[5]`` and ``scan_in[6]`` on
-       Metal3, ``test_mode`` on Metal5). The strict reading of the kit's
+       and ``est_addr[6]`` on Metal4) and 3 of the top's 95
+       (``scan_in[1]``, ``scan_in[5]`` and ``scan_in[7]`` on Metal3). The
+       strict reading of the kit's
        antenna deck, which counts a diode only from the layer that joins it
        and no driver (``make antenna-strict``), finds no gate above 200 in
-       either level's GDS, and the sign-off's antenna check passes.
+       the partition's GDS and one at the top (``hold4502/A`` on the
+       partition output net ``psum_q[4]``, 298.4 from Metal3, a hold buffer
+       without a diode of its own), and the sign-off's antenna check
+       passes.
      - The modem top's wires into the block's inputs are judged with the
        block's LEF antenna data (Antenna data). A long modem-top wire on
-       the pin's own layer into one of the four top pins above should be
+       the pin's own layer into one of the three top pins above should be
        checked with the merged GDS.
-   * - partition views read by the top's own flow and sign-off
-     - their check arcs carry no derate, unlike the hand-off views; the flat
-       timing check covers the partitions' inputs inside the block
-     - none: the modem top reads the hand-off views of ``rake_top``
 
 The top's gate-level simulation passes from every start, since the gates
 are held open in reset.

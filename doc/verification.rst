@@ -445,7 +445,8 @@ Mutant survivors
 The ``rake_branch`` mutants below survive every run. No test at the ports can
 catch them, because the design hides their effect before it reaches an
 output. The numbers are those of ``mutants/mutants.csv`` of the partition's
-``signoff run --release`` of release 1.3 (runs/release_1_3.rst).
+``signoff run --release`` of releases 1.3 and 1.4, which drew the same
+mutants (runs/release_1_3.rst, runs/release_1_4.rst).
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +506,10 @@ configuration, and a release counts the design's own bench alone.
      - 19 of 20
 
 At the top, the default draw leaves the survivors below after the reset_pulse
-run was added, each with its number in the sign-off's ``mutants/mutants.csv``.
+run was added, each with its number in the sign-off's ``mutants/mutants.csv``
+of the release runs of releases 1.3 and 1.4. runs/mutants_top.rst, on the
+RTL before the configuration-write mend, numbers the ``psum_strobe`` mutant
+of ``u_branch3`` 109.
 A flop "without reset" keeps its clock and its input while the reset is
 asserted. Because the gates are open in reset and the reset synchronizer holds
 a domain in reset for at least two edges of its clock, such a flop loads its
@@ -542,7 +546,7 @@ directly, can end before the next rising edge.
        cycle from which a result can be collected, so no check taken from
        it can see the shift. A readback after the restart returns the cleared word either
        way (core_reset, carrier_loss and reset_pulse runs).
-   * - 93, 109
+   * - 93, 110
      - ``psum_strobe`` stuck at 1 as the load enable of ``psum_q``
        (``lane_combiner``, ``u_branch2`` and ``u_branch3``), so the port
        loads in every cycle
@@ -807,8 +811,9 @@ Results
 ~~~~~~~
 
 The checks below were run by ``make own-checks`` inside ``make signoff`` on
-the build of f1ed3f9, whose layout is that of release 1.3
-(runs/release_1_3.rst). Release 1.2's are in runs/release_1_2.rst, release
+the clean-clone build of 8aa7df6, whose layout is that of release 1.4
+(runs/release_1_4.rst). Release 1.3's are in runs/release_1_3.rst, release
+1.2's in runs/release_1_2.rst, release
 1.1's in runs/release_1_1.rst, release 1.0's in
 runs/release.rst, and those of the earlier passes in
 runs/signoff_closure.rst,
@@ -834,8 +839,8 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.096 ns (func, slow), 2.420 ns (func, fast), 0.940 ns
-       (shift, slow) and 5.260 ns (shift, fast). Hold slack is 0.042 ns at
+     - Setup slack is 0.115 ns (func, slow), 2.345 ns (func, fast), 1.115 ns
+       (shift, slow) and 5.279 ns (shift, fast). Hold slack is 0.165 ns at
        the slow corner and 0.075 ns at the fast one in both modes.
    * - clock trunks, partition
      - PASS
@@ -853,11 +858,11 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        ``clknet_1_0__leaf_core_gated_clk``.
    * - insertion delay and skew
      - PASS
-     - Insertion delay is 3.526 ns; skew is 0.689 ns, between the top's
-       ``u_register_file.weight_shift[1]_reg`` (late) and
-       ``u_dll_controller.integrator[8]_reg`` (early). At the fast corner
-       they are 1.474 ns and 0.221 ns. ``ring_clk`` has 1.095 ns and
-       0.162 ns.
+     - Insertion delay is 3.513 ns; skew is 0.659 ns, between the top's
+       ``sym_shift[1]_reg`` (late) and
+       ``u_dll_controller.integral_term[19]_reg`` (early). At the fast
+       corner they are 1.461 ns and 0.220 ns. ``ring_clk`` has 1.120 ns and
+       0.159 ns.
    * - utilization
      - PASS
      - 53.2%
@@ -867,17 +872,19 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 4.951 mW against 237.674 mW, or 2.1%, in standard cells at
-       the slow corner (1.08 V, 125 C), and 5.984 mW against 287.795 mW, also
+     - Idle takes 4.971 mW against 237.675 mW, or 2.1%, in standard cells at
+       the slow corner (1.08 V, 125 C), and 6.013 mW against 287.807 mW, also
        2.1%, at the typical corner, on the final netlists of both levels
        with their SPEF, with every pin annotated.
    * - diode joins
      - FAIL
-     - 47 of 50 partition and 91 of 95 top input ports have their diode
+     - 47 of 50 partition and 92 of 95 top input ports have their diode
        joined on the pin's layer or below (signoff/pending)
    * - strict antenna reading
-     - PASS
-     - no gate above the ratio of 200 in either level's GDS
+     - FAIL
+     - no gate above the ratio of 200 in the partition's GDS; at the top
+       ``hold4502/A`` on ``psum_q[4]`` at 298.4 from Metal3, a hold buffer
+       without a diode of its own (signoff/pending)
 
 ``make own-checks-refuse`` was run on the final databases of a clean
 checkout of 4bcc941, with the idle-power case mended to take the clock

@@ -12,41 +12,52 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_top routed](doc/images/rake_top.png)
 
-The top after routing (picture by `make images-final` on the build of release 1.3): the four partitions
+The top after routing (picture by `make images-final` on the build of release 1.4): the four partitions
 in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the commit that carries this README. Its layout was built by
-`make signoff` in a clone of f1ed3f9 (runs/release_1_3.rst, Configuration
-writes, leaf depth and the build of f1ed3f9), and every stage input of that
-build is unchanged since. The sign-off runs of the release read that build
-in checkouts beside the lock (runs/release_1_3.rst, Release runs):
-`signoff run --release` for `rake_branch` at 6fa7cac; for `rake_top`,
-`signoff run --record` at 3397bf2 and `signoff run --release` at 1575719,
-which commits the renewed record; then `make handoff`.
+Release 1.4 is the commit that carries this README. Its layout was built by
+`make signoff` in a clean clone of 8aa7df6 (runs/release_1_4.rst), and
+every stage input of that build is unchanged since. Its sign-off runs read
+that build in a checkout beside the lock: `signoff run --record` for
+`rake_top` at e557a69, then `signoff run --release` for both levels at
+f89d7f3, which commits the renewed record, and `make handoff` with both
+levels' release reports (runs/release_1_4.rst, Release runs).
 
 **Both levels are signed off.** `signoff run --release` gives SIGNOFF PASS
 for `rake_branch` (30 checks passed) and for `rake_top` (31 checks passed),
-the lock and the record among them. `make handoff` passed on the same build
-with both levels' `--release` reports, and its views check passed at both
-levels.
-Every own check that the requirements ask for passes on the build of
-f1ed3f9: scan shift through all 4 partition and 20 top chains, the
-four-state reset simulation, flat timing across the hierarchy in both
-modes, both levels' clock trunks (1 of 1 and 7 of 7 nets), insertion delay
-and skew, utilization, read latency and idle power. The strict antenna
-reading of both GDS (`make antenna-strict`) finds no gate above a ratio of
-200. The diode-join probe (`make diode-joins`) fails: 3 of the partition's
-50 and 4 of the top's 95 input port diodes are joined from the layer above
-the pin, so `make own-checks` ends with FAIL on it, and it stands in
-signoff/pending. A clean clone of 60fa72a, which has the same stage
-inputs, gave byte-equal final databases, DEF and netlists at both levels
-(its sign-off runs were stopped).
+the lock and the record among them. `make handoff` passed on the same
+build with both levels' `--release` reports, and its views check passed at
+both levels.
+Every own check that the requirements ask for passes on the same build:
+scan shift through all 4 partition and 20 top chains, the four-state reset
+simulation, flat timing across the hierarchy in both modes, both levels'
+clock trunks (1 of 1 and 7 of 7 nets), insertion delay and skew,
+utilization, read latency and idle power. Two own checks fail, and both
+stand in signoff/pending, so `make own-checks` ends with FAIL. The strict
+antenna reading (`make antenna-strict`) finds no gate above a ratio of 200
+in the partition's GDS, but one at the top: the input of the hold buffer
+`hold4502` on the partition output net `psum_q[4]`, at 298.4 from Metal3
+(release 1.3 had none). The tree stage's hold repair put the buffer between
+the partition pin and the register beside which the flow had placed that
+net's diode, so the diode now stands 126 um away on the far side of the
+buffer's input. The diode-join probe (`make diode-joins`) finds 3 of the
+partition's 50 and 3 of the top's 95 input port diodes joined from the
+layer above the pin.
 
-Release 1.3 follows release 1.2 (commit 4bcc941, runs/release_1_2.rst)
+Release 1.4 changes one thing against release 1.3 (commit 161cb10, both
+levels signed off, runs/release_1_3.rst): the partition views that the
+top's flow and sign-off read now carry the grade's derates of their corner
+in their setup and hold arcs, as the hand-off views do, and every stage of
+the top is redone when they change. The partition's layout is that of
+release 1.3, byte for byte; the top was laid out again against the new
+views, and its hold slack at sign-off rose from +0.042 ns to +0.079 ns
+(doc/design_review.rst, C18).
+
+Release 1.3 followed release 1.2 (commit 4bcc941, runs/release_1_2.rst)
 with these changes (doc/design_review.rst, C12 to C17):
 
 * Each setting that a formula uses at two moments is taken once with the
@@ -66,36 +77,36 @@ with these changes (doc/design_review.rst, C12 to C17):
 
 ## Targets
 
-Measured on the build of f1ed3f9 (runs/release_1_3.rst), whose layout is
-that of the release.
+Measured on the clean-clone build of 8aa7df6 (runs/release_1_4.rst), whose
+layout is that of the release; the partition's figures are those of
+release 1.3, whose partition layout it is.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.217 ns, hold +0.075 ns (partition); +0.096 ns, +0.042 ns (top, partitions by their views) | sign-off runs |
-| flat timing across the hierarchy | no negative slack | setup +0.096 ns, hold +0.042 ns slow; hold +0.075 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.757 ns (`_13968_/A2`), partition 0.584 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.217 ns, hold +0.075 ns (partition); +0.115 ns, +0.079 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.115 ns, hold +0.165 ns slow; hold +0.075 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.860 ns (`input4/A`), partition 0.584 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
 | clock trunks | Metal4 and above, double width and spacing | met at both levels: partition 1 of 1 net, top 7 of 7 | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.526 ns (fast corner 1.474 ns) | `make clock-latency` |
-| skew over all registers | 0.7 ns | 0.689 ns (fast corner 0.221 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | 2.1% (4.951 mW against 237.674 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
+| insertion delay | 5.1 ns | 3.513 ns (fast corner 1.461 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | 0.659 ns (fast corner 0.220 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | 2.1% (4.971 mW against 237.675 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.15% top (VDD/VSS) | sign-off runs (ir) |
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.16%/0.16% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 53.2% after routing | `make utilization` |
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,464 um2 and 5,803,224 um2 | sign-off runs (goals) |
-| cells per branch | about 17,000 | 23,197 after synthesis (buffers and ties aside), 31,584 placed; 14,110 placed at the top, 140,446 over both levels with 12 SRAM macros | synthesis log, sign-off runs, `make cell-count` |
+| cells per branch | about 17,000 | 23,197 after synthesis (buffers and ties aside), 31,584 placed; 14,145 placed at the top, 140,481 over both levels with 12 SRAM macros | synthesis log, sign-off runs, `make cell-count` |
 
 ## What is open
 
-* The diode-join probe: 3 of 50 partition and 4 of 95 top input port
-  diodes are joined from the layer above the pin (signoff/pending). The
-  strict antenna reading of the same GDS finds no gate above 200.
-* The skew over both levels is 0.689 ns against 0.7 ns, set by the top's
+* The diode-join probe: 3 of 50 partition and 3 of 95 top input port
+  diodes are joined from the layer above the pin (signoff/pending).
+* The strict antenna reading of the top's GDS finds one gate above 200,
+  `hold4502/A` on `psum_q[4]` at 298.4 (signoff/pending); the sign-off's
+  antenna check passes. A hold buffer that the top's repair puts on a
+  partition output net after placement gets no diode of its own.
+* The skew over both levels is 0.659 ns against 0.7 ns, set by the top's
   two register trees (the free tree late, the gated tree early).
-* The partition views that the top's flow and sign-off read
-  (flow/common/finish.tcl) carry no derate in their check arcs; the
-  hand-off views do (Hand-off, below). The flat timing check covers the
-  partitions' inputs inside the block (setup +0.096 ns, hold +0.042 ns).
 * The partition abstract states each output's driver diffusion at every
   layer, since the installed OpenROAD reads the largest figure of a macro
   pin whatever its layer (doc/integration.rst, Antenna data); the top puts
@@ -103,8 +114,9 @@ that of the release.
 * A trunk net lost its wire in an ECO pass of a trial before it was held,
   for a reason not found (FLW-0057); the flow then routes it with the rest.
   It did not happen in the release builds.
-* The top's setup slack at sign-off is +0.096 ns and its hold slack
-  +0.042 ns at the slow corner.
+* The top's setup slack at sign-off is +0.115 ns and its hold slack
+  +0.079 ns at the slow corner. The top's worst data transition is
+  0.860 ns against 0.9 ns, at the buffer of `scan_in[0]` (`input4/A`).
 * The bench sweeps each configuration write over a few moments only (ten a
   symbol, six a chip pattern, seven a schedule direction), and does not
   write `weight_shift`, the seeds or `SPREAD` while a block plays.
@@ -128,9 +140,9 @@ GDS outline, and times each Liberty view as a macro against the flat netlist
 with its SPEF. doc/integration.rst is written for the engineer who places
 `rake_top`, and doc/grade.rst gives the grade set-up's limits. The sign-off
 reports come from `build/signoff/<level>/` unless `SIGNOFF_DIR` names
-another folder. On the build of release 1.3, `make handoff` took both
+another folder. On the build of release 1.4, `make handoff` took both
 levels' `--release` reports that way, wrote both levels' views, and its
-view check passed at both levels (runs/release_1_3.rst).
+view check passed at both levels (runs/release_1_4.rst).
 
 ## RTL freeze
 
