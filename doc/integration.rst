@@ -646,7 +646,8 @@ from flat as if its clock arrived about 40 ps later at the slow corner, so
 the view is optimistic by that much for setup at the inputs and for hold at
 the outputs when a ``sg13g2_buf_8`` drives the clock pin. The largest macro
 slack less the flat one, in ps, from ``make
-handoff-check`` of e20e151 on the final databases of the build of 0ba985f:
+handoff-check`` with the hand-off inputs of afef10f on the final databases
+of the build of 0ba985f:
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +741,7 @@ Open items
 ----------
 
 In release 1.4 ``signoff run --release`` gives SIGNOFF PASS for
-``rake_branch`` and for ``rake_top`` on the clean-clone build of 8aa7df6
+``rake_branch`` and for ``rake_top`` on the clean-clone build of the stage inputs of e557a69
 (runs/release_1_4.rst, Release runs). The project's own checks pass but for
 the diode-join probe and the strict antenna reading, which stand in
 signoff/pending.

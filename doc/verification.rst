@@ -811,7 +811,7 @@ Results
 ~~~~~~~
 
 The checks below were run by ``make own-checks`` inside ``make signoff`` on
-the clean-clone build of 8aa7df6, whose layout is that of release 1.4
+the clean-clone build of the stage inputs of e557a69, whose layout is that of release 1.4
 (runs/release_1_4.rst). Release 1.3's are in runs/release_1_3.rst, release
 1.2's in runs/release_1_2.rst, release
 1.1's in runs/release_1_1.rst, release 1.0's in

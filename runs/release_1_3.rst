@@ -290,12 +290,12 @@ was not found. The skew pair is that of the build of 7761f37
 the diodes and spares; the record was not renewed, since the top is not
 signed off.
 
-Clean-clone build of 6a08f74 (attempt 1 with the 1.3 changes)
---------------------------------------------------------------
+Clean-clone build of attempt 1 with the 1.3 changes
+---------------------------------------------------
 
-A clean clone of 6a08f74, 0e185ff with the partition tree of attempt 1
-(branch ``skew-tree200``, not on main), ran ``make signoff`` beside the
-build above at a lower priority. The partition failed the record item
+A clean clone of 0e185ff with the partition tree of attempt 1 (a commit of
+branch ``skew-tree200`` that this history does not hold), ran ``make
+signoff`` beside the build above at a lower priority. The partition failed the record item
 alone, its figures having moved with the shorter tree; the top stopped in
 its fifth ECO pass, where the detailed router crashed (signal 11 in
 ``odb::dbITerm::setAccessPoint`` from ``drt::io::Writer::updateDbAccessPoints``),

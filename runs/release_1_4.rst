@@ -53,7 +53,7 @@ Changes
 Trial in a copy of the release 1.3 build
 ----------------------------------------
 
-The first trial (commit 714d6dd, without the stamp change) ran
+The first trial (the stage inputs of 2bf9096, without the stamp change) ran
 ``make views-rake_branch`` and ``make final-rake_top`` in a copy of the
 build of f1ed3f9. The partition's ECO and final stages ran again, since
 flow/back.mk is an input of the ECO stamp, and gave the same database, DEF
@@ -61,7 +61,7 @@ and netlist byte for byte. At the top, the new views changed the
 floorplan's stamp, but the floorplan came out the same, so placement, tree
 and routing were kept and only the ECO ran with the new views. A clean
 build would have timed every stage with them, so the trial was stopped and
-the stamps were mended (8aa7df6). The second trial redid the top from
+the stamps were mended (e557a69). The second trial redid the top from
 placement:
 
 .. list-table::
@@ -69,7 +69,7 @@ placement:
 
    * - figure (top)
      - release 1.3 (build of f1ed3f9)
-     - trial of 8aa7df6
+     - trial of e557a69
    * - hold buffers at the tree stage, at global route
      - 280, 16
      - 301, 24
@@ -96,11 +96,11 @@ The sign-off figures of the trial come from ``signoff run --only
 slack,clocks,electrical,constrained`` (all passed), the others from the
 flow's logs and the own checks named.
 
-Clean-clone build of 8aa7df6
-----------------------------
+Clean-clone build of the stage inputs of e557a69
+------------------------------------------------
 
-``make signoff`` in a clean clone of 8aa7df6 at the flow's own thread
-counts gave a partition database, DEF and netlist byte-equal to the build
+``make signoff`` in a clean clone of the stage inputs of e557a69 at the
+flow's own thread counts gave a partition database, DEF and netlist byte-equal to the build
 of f1ed3f9, and a top database, DEF and netlist byte-equal to the second
 trial.
 Its sign-off runs, beside the top's layout and after it as ``make signoff``
@@ -162,9 +162,9 @@ The top's worst data transition at sign-off is 0.860 ns at ``input4/A``,
 the buffer of ``scan_in[0]`` (limit 0.9 ns; 0.757 ns elsewhere in release
 1.3).
 
-A local ``.ci/run`` on a clean clone of e557a69 (the stage inputs of
-8aa7df6) with an empty HOME passed in 19 minutes (check: 7 passed), running the quick views of the placed partition
-with their derated check arcs for the early sign-off runs.
+A local ``.ci/run`` on a clean clone of e557a69 with an empty HOME passed
+in 19 minutes (check: 7 passed), running the quick views of the placed
+partition with their derated check arcs for the early sign-off runs.
 
 Release runs
 ------------

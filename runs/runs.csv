@@ -47,5 +47,5 @@ clean_7761f37,rake_branch,sign-off,0.125,,0.055,0,0,508629,31479,release_1_3.rst
 clean_7761f37,rake_top,sign-off,0.139,,0.074,0,12,217859,14202,release_1_3.rst
 build_f1ed3f9,rake_branch,sign-off,0.217,,0.075,0,0,509130,31584,release_1_3.rst
 build_f1ed3f9,rake_top,sign-off,0.096,,0.042,0,0,217147,14110,release_1_3.rst
-clean_8aa7df6,rake_branch,sign-off,0.217,,0.075,0,0,509130,31584,release_1_4.rst
-clean_8aa7df6,rake_top,sign-off,0.115,,0.079,0,0,217955,14145,release_1_4.rst
+clean_e557a69,rake_branch,sign-off,0.217,,0.075,0,0,509130,31584,release_1_4.rst
+clean_e557a69,rake_top,sign-off,0.115,,0.079,0,0,217955,14145,release_1_4.rst

@@ -20,7 +20,7 @@ enter. The partition alone is in doc/images/rake_branch.png.
 ## Release 1.4
 
 Release 1.4 is the commit that carries this README. Its layout was built by
-`make signoff` in a clean clone of 8aa7df6 (runs/release_1_4.rst), and
+`make signoff` in a clean clone of the stage inputs of e557a69 (runs/release_1_4.rst), and
 every stage input of that build is unchanged since. Its sign-off runs read
 that build in a checkout beside the lock: `signoff run --record` for
 `rake_top` at e557a69, then `signoff run --release` for both levels at
@@ -77,7 +77,7 @@ with these changes (doc/design_review.rst, C12 to C17):
 
 ## Targets
 
-Measured on the clean-clone build of 8aa7df6 (runs/release_1_4.rst), whose
+Measured on the clean-clone build of the stage inputs of e557a69 (runs/release_1_4.rst), whose
 layout is that of the release; the partition's figures are those of
 release 1.3, whose partition layout it is.
 
