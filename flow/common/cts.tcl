@@ -79,9 +79,15 @@ repair_timing -hold -hold_margin 0.05
 
 source flow/common/diodes.tcl
 restore_port_diodes
+sram_clock_diodes
 # Repair buffers on nets that cross a partition are put where the net runs,
-# up to a partition's height from the nearest row.
+# up to a partition's height from the nearest row. The gates that repair
+# put on partition output nets get their diodes at their legal places.
 detailed_placement -max_displacement {1200 1200}
+if {[partition_sink_diodes]} {
+  detailed_placement -max_displacement {1200 1200}
+}
+report_sink_diodes
 # The mirroring breaks ties between nets of equal length in the order of
 # their addresses in memory, which this session's repair leaves different
 # from build to build, so it runs in a session of its own on the database

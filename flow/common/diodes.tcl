@@ -214,10 +214,19 @@ proc sram_diodes {} {
 # which the top's antenna repair then counts at every layer, while on the
 # wafer a long top wire into a gate is not protected by a driver that joins
 # it only higher up. Each gate that a partition output drives at the top
-# gets a diode beside it, legalized with the rest.
-proc partition_sink_diodes {} {
+# gets a diode of its own, sink_diode_<gate>_<pin>, beside it. Repair adds
+# gates to these nets at every stage (a hold buffer between a partition pin
+# and its register, say), so this runs after each repair and its
+# legalization: a gate without its diode gets one at its legal place, a
+# diode that repair left on another net goes back onto the gate's net, and
+# one that stands more than sink_diode_reach from its gate moves beside it.
+# The diodes are placed, not fixed, and the legalization that follows puts
+# them in the nearest free sites. Returns the number of diodes made or moved.
+set sink_diode_reach 10.0
+
+proc partition_output_sinks {} {
   set block [ord::get_db_block]
-  set count 0
+  set sinks {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     set master [$inst getMaster]
     if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
@@ -225,17 +234,140 @@ proc partition_sink_diodes {} {
       if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
       if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-      foreach sink [$net getITerms] {
-        if {![$sink isInputSignal] || [[$sink getInst] getMaster] eq $master} continue
-        if {[[[$sink getInst] getMaster] isBlock]} continue
-        set location [[$sink getInst] getLocation]
-        make_diode [diode_name sink_diode [[$sink getInst] getName]_[[$sink getMTerm] getName]] $net \
-          [lindex $location 0] [lindex $location 1]
-        incr count
+      foreach sink [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$net getITerms]] {
+        if {![$sink isInputSignal]} continue
+        set gate_master [[$sink getInst] getMaster]
+        if {[$gate_master isBlock] || [$gate_master getName] eq $::diode_master} continue
+        lappend sinks $net $sink
       }
     }
   }
-  utl::info FLW 78 "$count diodes beside the gates that partition outputs drive"
+  return $sinks
+}
+
+proc partition_sink_diodes {} {
+  set block [ord::get_db_block]
+  set reach [expr {round($::sink_diode_reach * [$block getDbUnitsPerMicron])}]
+  set made 0
+  set moved 0
+  foreach {net sink} [partition_output_sinks] {
+    set gate [$sink getInst]
+    lassign [$gate getLocation] x y
+    set name [diode_name sink_diode [$gate getName]_[[$sink getMTerm] getName]]
+    set diode [$block findInst $name]
+    if {$diode eq "NULL"} {
+      make_diode $name $net $x $y
+      incr made
+      continue
+    }
+    set pin [$diode findITerm A]
+    lassign [$diode getLocation] dx dy
+    set on_net [expr {[$pin getNet] ne "NULL" && [[$pin getNet] getName] eq [$net getName]}]
+    if {$on_net && abs($dx - $x) + abs($dy - $y) <= $reach} continue
+    if {!$on_net} {
+      $pin disconnect
+      $pin connect $net
+    }
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 78 "diodes beside the gates that partition outputs drive: $made made, $moved moved"
+  return [expr {$made + $moved}]
+}
+
+# The largest distance between a gate that a partition output drives and
+# its diode, once legalized; over sink_diode_reach is a warning.
+proc report_sink_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set worst 0
+  set worst_name ""
+  foreach {net sink} [partition_output_sinks] {
+    set gate [$sink getInst]
+    set name [diode_name sink_diode [$gate getName]_[[$sink getMTerm] getName]]
+    set diode [$block findInst $name]
+    if {$diode eq "NULL" || [[$diode findITerm A] getNet] eq "NULL" \
+        || [[[$diode findITerm A] getNet] getName] ne [$net getName]} {
+      utl::error FLW 79 "gate [$gate getName] on partition output net [$net getName] has no diode"
+    }
+    lassign [$gate getLocation] x y
+    lassign [$diode getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name [$gate getName]
+    }
+    incr count
+  }
+  utl::info FLW 29 [format "%d gates on partition output nets, each with its diode; farthest %.2f um (%s)" $count $worst $worst_name]
+  if {$worst > $::sink_diode_reach} {
+    utl::warn FLW 35 [format "the diode of %s stands %.2f um from it, over %.1f um" $worst_name $worst $::sink_diode_reach]
+  }
+}
+
+# At the top, each input of a hardened partition gets a diode outside it,
+# block_diode_<partition>_<pin>, fixed in the free row site nearest to the
+# pin, as the top's input ports do: the partition's own diode under the pin
+# can be joined from a layer above it (make diode-joins), and the top wire
+# then reaches the partition's gates before any diode. Clock inputs take the
+# trunk's diodes after the tree (trunk.tcl).
+proc partition_input_diodes {} {
+  set block [ord::get_db_block]
+  set obstacles [diode_obstacles]
+  set count 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} continue
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} [$inst getITerms]] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net isSpecial]} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set sta_pin [sta::find_pin $pin_name]
+      if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+        utl::error FLW 36 "no timing pin $pin_name"
+      }
+      if {[sta::is_clock $sta_pin]} continue
+      lassign [term_centre $iterm] x y
+      set direction VERTICAL
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set direction [[$box getTechLayer] getDirection]
+          break
+        }
+        break
+      }
+      pin_diode [diode_name block_diode [$inst getName]_[[$iterm getMTerm] getName]] $net $x $y $direction obstacles
+      incr count
+    }
+  }
+  utl::info FLW 99 "$count partition input diodes placed beside their pins"
+  return $count
+}
+
+# SRAM clock pins get their diodes once the tree is built, for the same
+# reason as clock ports: the SRAM's own wire takes up to two fifths of the
+# ratio behind every input pin, the clock's as well.
+proc sram_clock_diodes {} {
+  set block [ord::get_db_block]
+  set obstacles [diode_obstacles]
+  set count 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} [$inst getITerms]] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![string match *_CLK $pin] || [$iterm getNet] eq "NULL"} continue
+      set name [diode_name sram_diode [$inst getName]_$pin]
+      if {[$block findInst $name] ne "NULL"} continue
+      lassign [term_centre $iterm] x y
+      pin_diode $name [$iterm getNet] $x $y VERTICAL obstacles
+      incr count
+    }
+  }
+  utl::info FLW 22 "$count SRAM clock pin diodes placed beside their pins"
   return $count
 }
 
@@ -265,9 +397,10 @@ proc clock_port_diodes {ports} {
   utl::info FLW 95 "$count clock port diodes placed under their pins"
 }
 
-# Repair that buffers a port's or an SRAM pin's net leaves the pin's diode
-# on whichever net its own pin ends up on, behind the new buffers. Each such
-# diode goes back onto the net of the pin it serves, and stays where it is.
+# Repair that buffers a port's, an SRAM pin's or a partition input's net
+# leaves the pin's diode on whichever net its own pin ends up on, behind the
+# new buffers. Each such diode goes back onto the net of the pin it serves,
+# and stays where it is.
 proc restore_port_diodes {} {
   set block [ord::get_db_block]
   set served {}
@@ -276,10 +409,12 @@ proc restore_port_diodes {} {
     lappend served [diode_name port_diode [$bterm getName]] [$bterm getNet]
   }
   foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set prefix [expr {[string match RM_IHPSG13_* [$master getName]] ? "sram_diode" : "block_diode"}]
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
-      lappend served [diode_name sram_diode [$inst getName]_[[$iterm getMTerm] getName]] [$iterm getNet]
+      lappend served [diode_name $prefix [$inst getName]_[[$iterm getMTerm] getName]] [$iterm getNet]
     }
   }
   set moved 0

@@ -165,8 +165,13 @@ if {$repair} {
     repair_timing -hold -hold_margin 0.04
   }
   restore_port_diodes
-  # new buffers over a partition move to the nearest row
+  # new buffers over a partition move to the nearest row; new gates on
+  # partition output nets get their diodes there
   detailed_placement -max_displacement {1200 1200}
+  if {[partition_sink_diodes]} {
+    detailed_placement -max_displacement {1200 1200}
+  }
+  report_sink_diodes
 
   # Nets of new, resized or moved cells, and nets whose pins changed (a
   # buffer inserted on them), are routed again.

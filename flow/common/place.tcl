@@ -70,17 +70,22 @@ if {$messages ne ""} {
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
-# diodes fixed at input ports and SRAM inputs
+# diodes fixed at input ports, SRAM inputs and partition inputs
 source flow/common/diodes.tcl
 port_diodes $clock_ports
 sram_diodes
-partition_sink_diodes
+partition_input_diodes
 open_diode_rows
 
 # The port buffers of the ring and scan ports start in the top's plain
 # channel, a partition's height from the nearest row of the spine, so the
-# legalizer may move a cell that far.
+# legalizer may move a cell that far. The gates that partition outputs
+# drive get their diodes at their legal places, legalized in turn.
 detailed_placement -max_displacement {1200 1200}
+if {[partition_sink_diodes]} {
+  detailed_placement -max_displacement {1200 1200}
+}
+report_sink_diodes
 # The mirroring breaks ties between nets of equal length in the order of
 # their addresses in memory, which differ from build to build after this
 # session's repair, so it runs in a session of its own on the database read

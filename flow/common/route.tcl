@@ -60,8 +60,13 @@ if {$stage eq "global"} {
 
   source flow/common/diodes.tcl
   restore_port_diodes
-  # repair buffers over a partition move to the nearest row
+  # repair buffers over a partition move to the nearest row; new gates on
+  # partition output nets get their diodes there
   detailed_placement -max_displacement {1200 1200}
+  if {[partition_sink_diodes]} {
+    detailed_placement -max_displacement {1200 1200}
+  }
+  report_sink_diodes
   global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repair.rpt
 
   # antennas
