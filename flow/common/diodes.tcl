@@ -219,10 +219,12 @@ proc sram_diodes {} {
 # and its register, say), so this runs after each repair and its
 # legalization: a gate without its diode gets one at its legal place, a
 # diode that repair left on another net goes back onto the gate's net, and
-# one that stands more than sink_diode_reach from its gate moves beside it.
+# one that stands more than sink_diode_reach from its gate moves beside it
+# (legalization alone can put a diode some 12 um from its gate in the top's
+# spine).
 # The diodes are placed, not fixed, and the legalization that follows puts
 # them in the nearest free sites. Returns the number of diodes made or moved.
-set sink_diode_reach 10.0
+set sink_diode_reach 20.0
 
 proc partition_output_sinks {} {
   set block [ord::get_db_block]
