@@ -217,15 +217,14 @@ proc sram_diodes {} {
 # gets a diode of its own, sink_diode_<gate>_<pin>, beside it. Repair adds
 # gates to these nets at every stage (a hold buffer between a partition pin
 # and its register, say), so this runs after each repair and its
-# legalization: a gate without its diode gets one at its legal place, a
-# diode that repair left on another net goes back onto the gate's net, and
-# one that stands more than sink_diode_reach from its gate moves beside it
-# (legalization alone can put a diode some 12 um from its gate in the top's
-# spine).
-# The diodes are placed, not fixed, and the legalization that follows puts
-# them in the nearest free sites. Returns the number of diodes made or moved.
-set sink_diode_reach 20.0
-
+# legalization: a gate without its diode gets one at its legal place, and a
+# diode that repair left on another net goes back onto the gate's net,
+# beside the gate. The diodes are placed, not fixed, and the legalization
+# that follows puts them in the nearest free sites. A diode that stands
+# away from its gate stays where it is: moved back at every stage, the
+# diodes of the crowded middle of the top's spine came to rest as far away
+# again, and the nets that an ECO pass routes again for them kept the
+# passes from settling. Returns the number of diodes made or moved.
 proc partition_output_sinks {} {
   set block [ord::get_db_block]
   set sinks {}
@@ -249,7 +248,6 @@ proc partition_output_sinks {} {
 
 proc partition_sink_diodes {} {
   set block [ord::get_db_block]
-  set reach [expr {round($::sink_diode_reach * [$block getDbUnitsPerMicron])}]
   set made 0
   set moved 0
   foreach {net sink} [partition_output_sinks] {
@@ -263,13 +261,9 @@ proc partition_sink_diodes {} {
       continue
     }
     set pin [$diode findITerm A]
-    lassign [$diode getLocation] dx dy
-    set on_net [expr {[$pin getNet] ne "NULL" && [[$pin getNet] getName] eq [$net getName]}]
-    if {$on_net && abs($dx - $x) + abs($dy - $y) <= $reach} continue
-    if {!$on_net} {
-      $pin disconnect
-      $pin connect $net
-    }
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getName] eq [$net getName]} continue
+    $pin disconnect
+    $pin connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     incr moved
@@ -278,12 +272,14 @@ proc partition_sink_diodes {} {
   return [expr {$made + $moved}]
 }
 
-# The largest distance between a gate that a partition output drives and
-# its diode, once legalized; over sink_diode_reach is a warning.
+# Every gate that a partition output drives has its diode on the same net,
+# or the flow stops. The distance from each gate's input pin to its diode's
+# pin is reported: how many stand over 20 um away, and the farthest.
 proc report_sink_diodes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set far 0
   set worst 0
   set worst_name ""
   foreach {net sink} [partition_output_sinks] {
@@ -294,19 +290,18 @@ proc report_sink_diodes {} {
         || [[[$diode findITerm A] getNet] getName] ne [$net getName]} {
       utl::error FLW 79 "gate [$gate getName] on partition output net [$net getName] has no diode"
     }
-    lassign [$gate getLocation] x y
-    lassign [$diode getLocation] dx dy
+    lassign [term_centre $sink] x y
+    lassign [term_centre [$diode findITerm A]] dx dy
     set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+    if {$distance > 20.0} { incr far }
     if {$distance > $worst} {
       set worst $distance
       set worst_name [$gate getName]
     }
     incr count
   }
-  utl::info FLW 29 [format "%d gates on partition output nets, each with its diode; farthest %.2f um (%s)" $count $worst $worst_name]
-  if {$worst > $::sink_diode_reach} {
-    utl::warn FLW 35 [format "the diode of %s stands %.2f um from it, over %.1f um" $worst_name $worst $::sink_diode_reach]
-  }
+  utl::info FLW 29 [format "%d gates on partition output nets, each with its diode; %d over 20 um from it, farthest %.2f um (%s)" \
+    $count $far $worst $worst_name]
 }
 
 # At the top, each input of a hardened partition gets a diode outside it,
