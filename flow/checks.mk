@@ -23,6 +23,7 @@ FLAT_VIEWS := NETLIST_rake_top=$(NETLIST_rake_top) NETLIST_rake_branch=$(NETLIST
 .PHONY: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses
 .PHONY: utilization-refuses read-latency-refuses idle-power-refuses grade-refuses
 .PHONY: diode-joins antenna-strict antenna-strict-rake_branch antenna-strict-rake_top diode-joins-refuses antenna-strict-refuses
+.PHONY: sink-diodes-refuses
 
 # Every check runs, so one miss hides no other, and the target fails after
 # the last if any check failed.
@@ -34,7 +35,8 @@ own-checks:
 	  if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
 own-checks-refuse: scan-shift-refuses reset-x-refuses flat-timing-refuses clock-trunks-refuses clock-latency-refuses \
-	utilization-refuses read-latency-refuses idle-power-refuses grade-refuses diode-joins-refuses antenna-strict-refuses
+	utilization-refuses read-latency-refuses idle-power-refuses grade-refuses diode-joins-refuses antenna-strict-refuses \
+	sink-diodes-refuses
 
 # scan shift through every chain
 scan-shift: scan-shift-rake_branch scan-shift-rake_top
@@ -217,6 +219,22 @@ diode-joins-refuses:
 	grep "^  smp_first: no diode of its own" $(OWN)/refuse/diode_joins.log
 	grep "^  smp_valid: net .* has no routed wire" $(OWN)/refuse/diode_joins.log
 	grep "^diode joins FAIL" $(OWN)/refuse/diode_joins.log
+
+# The flow's guard on the diodes beside the gates that partition outputs
+# drive: it passes the top's placed database and refuses a copy without one
+# of them.
+sink-diodes-refuses: build/rake_top/placed.odb
+	@mkdir -p $(OWN)/refuse
+	DATABASE=build/rake_top/placed.odb openroad -exit -no_init -threads 1 scripts/sink_diodes.tcl \
+	  > $(OWN)/refuse/sink_diodes_placed.log 2>&1 || { tail $(OWN)/refuse/sink_diodes_placed.log; exit 1; }
+	grep "FLW-0029" $(OWN)/refuse/sink_diodes_placed.log
+	DATABASE=build/rake_top/placed.odb OUT=$(OWN)/refuse/sink_diodes.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/sink_diode_removed/edit.tcl > $(OWN)/refuse/sink_diodes_edit.log 2>&1 \
+	  || { tail $(OWN)/refuse/sink_diodes_edit.log; exit 1; }
+	if DATABASE=$(OWN)/refuse/sink_diodes.odb openroad -exit -no_init -threads 1 scripts/sink_diodes.tcl \
+	    > $(OWN)/refuse/sink_diodes.log 2>&1; then echo "the sink diode guard passed a gate without its diode"; exit 1; fi
+	@echo "the sink diode guard refused the gate without its diode, as it must:"
+	grep "ERROR FLW-0079" $(OWN)/refuse/sink_diodes.log
 
 # a window of the partition around one port pin, quick to run
 antenna-strict-refuses: $(OWN)/antenna/strict.drc
