@@ -221,10 +221,10 @@ proc sram_diodes {} {
 # diode that repair left on another net goes back onto the gate's net,
 # beside the gate. The diodes are placed, not fixed, and the legalization
 # that follows puts them in the nearest free sites. A diode that stands
-# away from its gate stays where it is: moved back at every stage, the
-# diodes of the crowded middle of the top's spine came to rest as far away
-# again, and the nets that an ECO pass routes again for them kept the
-# passes from settling. Returns the number of diodes made or moved.
+# away from its gate stays where it is: in the crowded middle of the top's
+# spine, a diode moved back beside its gate comes to rest as far away
+# again, and an ECO pass would route its net again each time. Returns the
+# number of diodes made or moved.
 proc partition_output_sinks {} {
   set block [ord::get_db_block]
   set sinks {}

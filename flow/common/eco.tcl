@@ -70,6 +70,37 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 }
 
+# Incremental global routing can take up the detailed wire of a trunk net
+# whose cells and pins are unchanged, and the detailed router would then
+# route it as any other net, below the trunk layers. Each trunk net's
+# routed paths are kept before it and written back to a net that lost its
+# wire although the pass did not route it again (FLW-0100).
+proc keep_trunk_paths {nets} {
+  set def build/trunk_keep_[pid].def
+  write_def $def
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  file delete $def
+  set kept {}
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} continue
+    dict set kept $net [def_net_paths $text $net]
+  }
+  return $kept
+}
+
+proc restore_trunk_paths {kept changed} {
+  set count 0
+  dict for {net paths} $kept {
+    if {[$net getWire] ne "NULL" || [dict exists $changed [$net getName]]} continue
+    encode_net_paths $net $paths
+    utl::warn FLW 100 "trunk net [$net getName] lost its wire in incremental global routing; its kept paths are written back"
+    incr count
+  }
+  return $count
+}
+
 # An SRAM output drives its net through the macro's own fixed driver, which
 # repair does not buffer: one read net of 240 um came to 67.9 fF at
 # sign-off's slow extraction against the pin's 64 fF. Each SRAM output net
@@ -141,6 +172,7 @@ if {$repair} {
   remove_fillers
   source flow/common/diodes.tcl
   open_diode_rows
+  set trunk_paths [keep_trunk_paths [level_trunk_nets]]
   global_route -start_incremental
   set index 0
   foreach net $sram_nets {
@@ -196,6 +228,7 @@ if {$repair} {
   }
   utl::info FLW 81 "[dict size $changed] nets routed again"
   global_route -end_incremental
+  restore_trunk_paths $trunk_paths $changed
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   if {[dict size $changed]} {
