@@ -361,19 +361,21 @@ Each names the record in runs/ that found it.
        top's ring and scan ports, and aligned to the pin's routing track.
        The abstracts carry LEF antenna statements on every signal pin, and
        each gate that a partition output drives at the top gets a diode.
-       In the build of release 1.4 the router still joins 3 of 50 and 3 of
-       95 diodes from the layer above the pin: open (runs/release_1_4.rst).
+       In the build of release 1.5 the router still joins 3 of 50 and 6 of
+       95 diodes from a layer above the pin: open (runs/release_1_5.rst).
      - ``make diode-joins`` and ``make antenna-strict`` at both levels
    * - C13
      - Two SRAM address and data nets reach the SRAM pin on a long Metal3
        run before any wire joins their driver (225.1 and 203.2 against 200
        in the strict deck, every partition copy).
      - medium
-     - A diode beside every SRAM input but the clock, fixed before
-       legalization (456 in the partition). The partition's strict check
+     - A diode beside every SRAM input, fixed before legalization (456 in
+       the partition), and beside each SRAM clock pin once the tree is
+       built (6). The partition's strict check
        found no gate above 200 in the first trial, and one (``A_ADDR[5]``,
-       246.1) in the clean-clone builds, whose cause was not read: open
-       (runs/release_1_3.rst).
+       246.1) in the clean-clone builds of release 1.3, whose cause was not
+       read (runs/release_1_3.rst); in the builds of releases 1.4 and 1.5
+       it found none (runs/release_1_5.rst).
      - ``make antenna-strict``
    * - C14
      - The skew over both levels passed by 1 ps in release 1.2 (0.699 ns
@@ -389,7 +391,9 @@ Each names the record in runs/ that found it.
        (flow/common/leaf_depth.tcl). In the build of f1ed3f9 the partition's
        registers span 2.288 to 2.353 ns late and the skew over both levels
        is 0.689 ns, set by the top's two trees (runs/release_1_3.rst); in
-       the build of release 1.4 it is 0.659 ns (runs/release_1_4.rst).
+       the build of release 1.4 it is 0.659 ns (runs/release_1_4.rst), and
+       in that of release 1.5 0.714 ns, over the limit, set by a partition
+       register and a top register: open (runs/release_1_5.rst).
      - ``make clock-latency`` on every build
    * - C15
      - A metal-only change has no cells to use in the layout.
@@ -440,3 +444,34 @@ Each names the record in runs/ that found it.
        closed hold at sign-off with +0.079 ns, against +0.042 ns before
        (runs/release_1_4.rst).
      - hand-off views check (``make handoff-check``); flat timing check
+   * - C19
+     - A gate that the top's repair puts on a partition output net after
+       placement has no diode of its own: in release 1.4 the tree stage's
+       hold repair put ``hold4502`` between ``u_branch0/psum_q[4]`` and its
+       register, whose diode then stood 126 um from the buffer's input, and
+       the strict reading of the top's GDS gave that input 298.4 from
+       Metal3 against 200. The sign-off's antenna check does not see it.
+     - medium
+     - After each repair and its legalization (placement, tree, global
+       route, ECO passes) every gate that a partition output drives gets a
+       diode of its own at its legal place, and the flow stops where one
+       has none (FLW-0079, ``report_sink_diodes``). Each non-clock input of
+       a partition gets a diode at the top, fixed in the free row site
+       nearest to its pin, and each SRAM clock pin gets one once the tree
+       is built (flow/common/diodes.tcl). In the build of release 1.5 the
+       strict reading finds no gate above 200 at either level
+       (runs/release_1_5.rst).
+     - ``make antenna-strict``; ``make sink-diodes-refuses``
+   * - C20
+     - Incremental global routing in an ECO pass can take up the detailed
+       wire of a trunk net whose cells and pins the pass left unchanged
+       (``clknet_1_0__leaf_core_gated_clk`` in the top's second pass of the
+       trial builds of release 1.5). The detailed router then routes it as
+       any other net: in the trial build of 95c254d 71.9 um of it ran on
+       Metal3 and the clock trunk check failed for it.
+     - medium
+     - Each repairing ECO pass keeps the trunk nets' routed paths before
+       the incremental global routing and writes them back to a net that
+       lost its wire without being routed again (FLW-0100,
+       flow/common/eco.tcl).
+     - clock trunk check at both levels; ``make clock-latency``

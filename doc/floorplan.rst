@@ -181,10 +181,11 @@ place of the channel's own rows there. They hold the diodes of the ring and
 scan input ports, each fixed under its pin, and the sites that the diodes
 leave free are filled and held, so that no other cell is placed there and
 the wells of neighbouring diodes merge. Metal2 is open over the diode rows
-and closed above them. Every other input port's diode, and the diode of
-every SRAM input but the clock, is fixed in the free row site whose pin
-lies on the pin's routing track, before legalization
-(flow/common/diodes.tcl).
+and closed above them. Every other input port's diode, the diode of every
+SRAM input and, at the top, the diode of every partition input but the
+clock is fixed in the free row site whose pin lies on the pin's routing
+track, before legalization; each SRAM clock pin gets its diode the same way
+once the tree is built (flow/common/diodes.tcl).
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +255,9 @@ FLW-0033 where it finds none or more than 50 um. The obstruction is removed
 before the layout is written. ``clk_core`` is a
 0.4 um Metal5 pin on the west edge, level with the root gate's row, and
 every top input port has an antenna diode beside the cell that it drives.
+Every gate that a partition output drives has a diode of its own, made
+after each repair at the gate's legal place and legalized into the nearest
+free sites, so that it stands beside the gate where the rows have room.
 
 Power grid
 ~~~~~~~~~~
@@ -355,11 +359,11 @@ a branch buffer, one level above the leaves, and those came out about
 0.1 ns ahead of the rest, so each register below the deepest level behind
 its gate or port gets a ``sg13g2_buf_2`` of its own for each missing level
 (flow/common/leaf_depth.tcl, 12 in the partition and none at the top in
-release 1.4). The build of release 1.4 gives an insertion delay of
-3.513 ns and a skew of 0.659 ns, between the top's ``sym_shift[1]_reg``
-(late, free tree) and ``u_dll_controller.integral_term[19]_reg`` (early,
-gated tree), with the capacitance of each corner scaled as in the sign-off
-(runs/release_1_4.rst).
+release 1.5). The build of release 1.5 gives an insertion delay of
+3.530 ns and a skew of 0.714 ns, over the limit of 0.7 ns, between
+``u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`` (late) and the top's
+``u_symbol_fifo.storage[99]_reg`` (early), with the capacitance of each
+corner scaled as in the sign-off (runs/release_1_5.rst; signoff/pending).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

@@ -7,10 +7,11 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the build of release 1.4 (runs/release_1_4.rst).
-``make integration-figures`` printed the same outline, pin, strap and chain
-figures from it as from the build of release 1.3, and the same outline, pin
-and strap figures as from the builds of releases 1.1 and 1.2.
+from. They are those of the build of release 1.5 (runs/release_1_5.rst).
+``make integration-figures`` printed the same outline, partition, spine,
+channel, pin, strap and chain figures from it as from the builds of
+releases 1.3 and 1.4, and the same outline, pin and strap figures as from
+the builds of releases 1.1 and 1.2.
 ``make integration-figures`` prints the layout figures of the top from
 ``build/rake_top/final.odb`` and the chain report beside it, and reads
 another build's database when ``FINAL_DIR`` names that
@@ -32,21 +33,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -92,7 +93,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the build of release 1.4.
+reads from the build of release 1.5.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -101,20 +102,20 @@ reads from the build of release 1.4.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the build of release 1.4)
+       in the build of release 1.5)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the build of release 1.4)
+       (x = 1,411.28 to 1,437.04 um in the build of release 1.5)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the build of release 1.4
+Metal4, at least two tracks apart. In the build of release 1.5
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the build of release 1.4
+leaves it on a trunk layer. In the build of release 1.5
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -145,16 +146,16 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, build of release 1.4
+     - ``make integration-figures``, build of release 1.5
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
-In the build of release 1.4 every strap runs from the west edge
+In the build of release 1.5 every strap runs from the west edge
 to the east edge and carries a pin shape at both, and every strap should be
 joined at both edges. Inside, TopMetal1 straps join the spine's rails and the
 partitions' TopMetal1 pins to the TopMetal2 straps, and a VDD and VSS pair
@@ -186,23 +187,22 @@ own run.
      - partition sign-off run (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.16% (1.87 mV)
-     - 0.16% (1.97 mV)
+     - 0.17% (1.99 mV)
+     - 0.15% (1.79 mV)
      - top sign-off run (ir)
    * - block, the two added
      - 3%
-     - 0.27% (3.23 mV)
-     - 0.28% (3.37 mV)
+     - 0.28% (3.35 mV)
+     - 0.27% (3.19 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.27% of VDD and 0.28% of VSS, which
-leaves 2.73% (32.8 mV) and 2.72% (32.6 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.28% of VDD and 0.27% of VSS, which
+leaves 2.72% (32.6 mV) and 2.73% (32.8 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the build of release 1.4 (the partition's layout is that of release
-1.3).
+of the build of release 1.5.
 
 Clocks
 ------
@@ -229,17 +229,17 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 3.149 ns
-     - 0.992 ns
-     - ``make handoff``, build of release 1.4
+     - 3.144 ns
+     - 1.050 ns
+     - ``make handoff``, build of release 1.5
    * - typical, 1.20 V, 25 C
-     - 2.005 ns
-     - 0.655 ns
-     - ``make handoff``, build of release 1.4
+     - 2.003 ns
+     - 0.689 ns
+     - ``make handoff``, build of release 1.5
    * - fast, 1.32 V, -40 C
-     - 1.346 ns
-     - 0.452 ns
-     - ``make handoff``, build of release 1.4
+     - 1.344 ns
+     - 0.478 ns
+     - ``make handoff``, build of release 1.5
 
 The shift mode has the same arrivals. In the top's sign-off run of the
 clean-checkout build of ab654a4 (``signoff run --release``, clocks check), the
@@ -295,16 +295,16 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.513 ns (1.461 ns at the fast corner)
-     - ``make clock-latency``, build of release 1.4
+     - 3.530 ns (1.475 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.5
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.659 ns (0.220 ns at the fast corner)
-     - ``make clock-latency``, build of release 1.4
+     - 0.714 ns, over the limit (0.264 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.5
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.120 ns, 0.159 ns
-     - ``make clock-latency``, build of release 1.4
+     - 1.177 ns, 0.165 ns
+     - ``make clock-latency``, build of release 1.5
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
@@ -390,20 +390,20 @@ ends on the first stage of a synchronizer.
      - ``clk_core``
      - 438, 439, 439
      - top ``scan_chains.txt``, ``make integration-figures``, build of
-       release 1.4
+       release 1.5
    * - 19
      - 1
      - ``ring_clk``
      - 164
      - top ``scan_chains.txt``, ``make integration-figures``, build of
-       release 1.4
+       release 1.5
 
 The longest chain holds 953 flops, so a full load takes 953 shift cycles, or
 47.65 us at 20 MHz. The chain lengths follow the placement and the flop
 count and are written at each build to ``build/<level>/scan_chains.txt``.
 ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the build of release 1.4 (:doc:`verification`, Own checks).
+the build of release 1.5 (:doc:`verification`, Own checks).
 
 Spare cells
 -----------
@@ -718,32 +718,32 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 237.675 mW
-     - 4.971 mW
+     - 237.702 mW
+     - 4.957 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.807 mW
-     - 6.013 mW
+     - 287.829 mW
+     - 5.993 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
 from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
 corner. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the build of release 1.4. The top's
-sign-off run of the same build gives 295.96 mW for the whole block,
+both levels, with their SPEF, in the build of release 1.5. The top's
+sign-off run of the same build gives 295.98 mW for the whole block,
 SRAMs included, with its own activity. The slow corner takes less power than
 the typical one, because the internal and switching power fall with the
 lower supply and the leakage stays small. In the same build the
-standard-cell leakage in the idle window is 0.13 mW at the slow corner
+standard-cell leakage in the idle window is 0.14 mW at the slow corner
 against 0.03 mW at the typical one (the own check's power reports).
 
 Open items
 ----------
 
-In release 1.4 ``signoff run --release`` gives SIGNOFF PASS for
-``rake_branch`` and for ``rake_top`` on the clean-clone build of the stage inputs of e557a69
-(runs/release_1_4.rst, Release runs). The project's own checks pass but for
-the diode-join probe and the strict antenna reading, which stand in
+In release 1.5 ``signoff run --release`` gives SIGNOFF PASS for
+``rake_branch`` and for ``rake_top`` on the build of the stage inputs of
+0c68cbb (runs/release_1_5.rst, Release runs). The project's own checks pass
+but for the skew over both levels and the diode-join probe, which stand in
 signoff/pending.
 
 .. list-table::
@@ -754,29 +754,30 @@ signoff/pending.
      - effect on the modem top
    * - ``clk_core`` skew over all registers of both levels
        (``make clock-latency``)
-     - 0.659 ns against 0.7 ns at the slow corner with derates (0.220 ns at
-       the fast corner), set by the top's free and gated trees
+     - 0.714 ns against 0.7 ns at the slow corner with derates (0.264 ns at
+       the fast corner), between
+       ``u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`` (late) and the
+       top's ``u_symbol_fifo.storage[99]_reg`` (early): missed
      - none at the ports, whose budgets count from the mean arrival at the
-       port registers. A change to the block's clock tree must be checked
-       against the limit again.
+       port registers, and the block's own paths meet setup and hold at
+       sign-off and in the flat timing check. A change to the block's clock
+       tree must be checked against the limit again.
    * - ``rake_top`` slack at sign-off, slow corner with derates
-     - setup +0.115 ns, hold +0.079 ns
+     - setup +0.161 ns, hold +0.081 ns
      - none while the port budgets are kept
-   * - input port diodes joined from the layer above the pin
+   * - input port diodes joined from a layer above the pin
        (``make diode-joins``)
      - 3 of the partition's 50 (``clk_core`` on Metal5, ``ctl_ref_tap[3]``
-       and ``est_addr[6]`` on Metal4) and 3 of the top's 95
-       (``scan_in[1]``, ``scan_in[5]`` and ``scan_in[7]`` on Metal3). The
-       strict reading of the kit's
-       antenna deck, which counts a diode only from the layer that joins it
-       and no driver (``make antenna-strict``), finds no gate above 200 in
-       the partition's GDS and one at the top (``hold4502/A`` on the
-       partition output net ``psum_q[4]``, 298.4 from Metal3, a hold buffer
-       without a diode of its own), and the sign-off's antenna check
+       and ``est_addr[6]`` on Metal4) and 6 of the top's 95
+       (``scan_in[4]``, ``scan_in[5]``, ``scan_in[6]``, ``scan_in[8]`` and
+       ``scan_in[18]`` on Metal4, ``scan_in[7]`` on Metal3). The strict
+       reading of the kit's antenna deck, which counts a diode or driver only
+       from the layer that joins it (``make antenna-strict``), finds no gate
+       above 200 in either level's GDS, and the sign-off's antenna check
        passes.
      - The modem top's wires into the block's inputs are judged with the
        block's LEF antenna data (Antenna data). A long modem-top wire on
-       the pin's own layer into one of the three top pins above should be
+       the pin's own layer into one of the six top pins above should be
        checked with the merged GDS.
 
 The top's gate-level simulation passes from every start, since the gates

@@ -12,111 +12,115 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_top routed](doc/images/rake_top.png)
 
-The top after routing (picture by `make images-final` on the build of release 1.4): the four partitions
+The top after routing (picture by `make images-final` on the build of release 1.5): the four partitions
 in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the commit that carries this README. Its layout was built by
-`make signoff` in a clean clone of the stage inputs of e557a69 (runs/release_1_4.rst), and
-every stage input of that build is unchanged since. Its sign-off runs read
-that build in a checkout beside the lock: `signoff run --record` for
-`rake_top` at e557a69, then `signoff run --release` for both levels at
-f89d7f3, which commits the renewed record, and `make handoff` with both
-levels' release reports (runs/release_1_4.rst, Release runs).
+Release 1.5 is the commit that carries this README. Its layout was built by
+`make signoff` in a clone of the stage inputs of 0c68cbb
+(runs/release_1_5.rst), with synthesis and the partition's floorplan taken
+from an earlier build whose inputs to those stages are the same, and every
+stage input of that build is unchanged since. Its sign-off runs read that
+build in a checkout beside the lock: `signoff run --release` for both
+levels at 0c68cbb, and `make handoff` with both levels' release reports
+(runs/release_1_5.rst, Release runs). The record is that of release 1.4,
+which both levels passed.
 
 **Both levels are signed off.** `signoff run --release` gives SIGNOFF PASS
 for `rake_branch` (30 checks passed) and for `rake_top` (31 checks passed),
-the lock and the record among them. `make handoff` passed on the same
-build with both levels' `--release` reports, and its views check passed at
-both levels.
-Every own check that the requirements ask for passes on the same build:
-scan shift through all 4 partition and 20 top chains, the four-state reset
-simulation, flat timing across the hierarchy in both modes, both levels'
-clock trunks (1 of 1 and 7 of 7 nets), insertion delay and skew,
-utilization, read latency and idle power. Two own checks fail, and both
-stand in signoff/pending, so `make own-checks` ends with FAIL. The strict
-antenna reading (`make antenna-strict`) finds no gate above a ratio of 200
-in the partition's GDS, but one at the top: the input of the hold buffer
-`hold4502` on the partition output net `psum_q[4]`, at 298.4 from Metal3
-(release 1.3 had none). The tree stage's hold repair put the buffer between
-the partition pin and the register beside which the flow had placed that
-net's diode, so the diode now stands 126 um away on the far side of the
-buffer's input. The diode-join probe (`make diode-joins`) finds 3 of the
-partition's 50 and 3 of the top's 95 input port diodes joined from the
-layer above the pin.
+the lock and the record among them. `make handoff` on the same build with
+both levels' release reports wrote both levels' views, and its views check
+passed the partition but failed the top: with the SDC's port drivers, five
+checks of the `ring_clk` ports (`ring_in`, `ring_out`, `scan_out[19]`) read
+50.6 to 63.7 ps more slack from the top's slow Liberty view than flat,
+against the 50 ps that the check allows, so the hand-off's manifest was not
+written (signoff/pending). The `ring_clk` root buffer stands about
+1,500 um (x plus y) from its port in this build; with port drivers the view
+gives the port one capacitance, where flat the driver sees the wire through
+its resistance (scripts/handoff_timing.py). Where it stood in release 1.4
+was not read.
+The strict antenna reading (`make antenna-strict`), which counts each
+driver and diode only from the metal that joins it, finds no gate above the
+ratio of 200 in either level's GDS. The own checks of scan shift through all
+4 partition and 20 top chains, the four-state reset simulation, flat timing
+across the hierarchy in both modes, both levels' clock trunks (1 of 1 and
+7 of 7 nets), insertion delay, utilization, read latency and idle power
+pass on the same build. Two own checks fail, and both stand in
+signoff/pending, so `make own-checks` ends with FAIL: the skew over all
+registers of both levels is 0.714 ns against 0.7 ns, and the diode-join
+probe (`make diode-joins`) finds 3 of the partition's 50 and 6 of the top's
+95 input port diodes joined from a layer above the pin.
 
-Release 1.4 changes one thing against release 1.3 (commit 161cb10, both
-levels signed off, runs/release_1_3.rst): the partition views that the
-top's flow and sign-off read now carry the grade's derates of their corner
-in their setup and hold arcs, as the hand-off views do, and every stage of
-the top is redone when they change. The partition's layout is that of
-release 1.3, byte for byte; the top was laid out again against the new
-views, and its hold slack at sign-off rose from +0.042 ns to +0.079 ns
-(doc/design_review.rst, C18).
+Release 1.5 changes the flow's antenna diodes against release 1.4 (commit
+d31da03, runs/release_1_4.rst; doc/design_review.rst, C19 and C20):
 
-Release 1.3 followed release 1.2 (commit 4bcc941, runs/release_1_2.rst)
-with these changes (doc/design_review.rst, C12 to C17):
+* After each repair and its legalization (placement, tree, global route,
+  ECO passes), every gate that a partition output drives at the top gets a
+  diode of its own at its legal place, and the flow stops where one has
+  none (FLW-0079; `make sink-diodes-refuses` shows it refusing).
+* Each partition input at the top but the clock gets a diode fixed in the
+  free row site nearest to its pin (196), and each SRAM clock pin gets one
+  once the tree is built (6 a partition); the other SRAM inputs and every
+  input port had theirs already.
+* Each repairing ECO pass writes back a trunk net's routed paths where the
+  incremental global routing took up its wire (FLW-0100).
 
-* Each setting that a formula uses at two moments is taken once with the
-  data it applies to, so that a ring write while a block plays gives every
-  symbol, partial sum and phase step the old or the new value (RTL freeze,
-  below).
-* Each input port's diode is fixed in the row site under its pin (diode rows
-  at the ends of the top's channel for the ring and scan ports), a diode
-  stands beside every SRAM input and beside every gate that a partition
-  output drives, and both abstracts carry antenna data.
-* Spare cells, about 1% of each level (`spare_*`).
-* A register that the tree builder hangs one level above the leaves gets a
-  buffer of its own for each missing level.
-* The ECO passes fill and hold the diode rows again after taking out the
-  fill.
-* Two own checks, `make diode-joins` and `make antenna-strict`.
+Both levels were laid out again. The partition's sign-off setup slack is
++0.155 ns (+0.217 ns in release 1.4) and its hold slack +0.064 ns (+0.075);
+the top's are +0.161 ns (+0.115) and +0.081 ns (+0.079).
 
 ## Targets
 
-Measured on the clean-clone build of the stage inputs of e557a69 (runs/release_1_4.rst), whose
-layout is that of the release; the partition's figures are those of
-release 1.3, whose partition layout it is.
+Measured on the build of the stage inputs of 0c68cbb (runs/release_1_5.rst),
+whose layout is that of the release.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.217 ns, hold +0.075 ns (partition); +0.115 ns, +0.079 ns (top, partitions by their views) | sign-off runs |
-| flat timing across the hierarchy | no negative slack | setup +0.115 ns, hold +0.165 ns slow; hold +0.075 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.860 ns (`input4/A`), partition 0.584 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.155 ns, hold +0.064 ns (partition); +0.161 ns, +0.081 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.155 ns, hold +0.109 ns slow; hold +0.064 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.846 ns (`input17/A`), partition 0.560 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
 | clock trunks | Metal4 and above, double width and spacing | met at both levels: partition 1 of 1 net, top 7 of 7 | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.513 ns (fast corner 1.461 ns) | `make clock-latency` |
-| skew over all registers | 0.7 ns | 0.659 ns (fast corner 0.220 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | 2.1% (4.971 mW against 237.675 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
+| insertion delay | 5.1 ns | 3.530 ns (fast corner 1.475 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | **missed**: 0.714 ns (fast corner 0.264 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | 2.1% (4.957 mW against 237.702 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.16%/0.16% top (VDD/VSS) | sign-off runs (ir) |
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.15% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 53.2% after routing | `make utilization` |
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,464 um2 and 5,803,224 um2 | sign-off runs (goals) |
-| cells per branch | about 17,000 | 23,197 after synthesis (buffers and ties aside), 31,584 placed; 14,145 placed at the top, 140,481 over both levels with 12 SRAM macros | synthesis log, sign-off runs, `make cell-count` |
+| cells per branch | about 17,000 | 23,197 after synthesis (buffers and ties aside), 31,594 placed; 14,334 placed at the top, 140,710 over both levels with 12 SRAM macros | synthesis log, sign-off runs, `make cell-count` |
 
 ## What is open
 
-* The diode-join probe: 3 of 50 partition and 3 of 95 top input port
-  diodes are joined from the layer above the pin (signoff/pending).
-* The strict antenna reading of the top's GDS finds one gate above 200,
-  `hold4502/A` on `psum_q[4]` at 298.4 (signoff/pending); the sign-off's
-  antenna check passes. A hold buffer that the top's repair puts on a
-  partition output net after placement gets no diode of its own.
-* The skew over both levels is 0.659 ns against 0.7 ns, set by the top's
-  two register trees (the free tree late, the gated tree early).
+* The skew over both levels is 0.714 ns against 0.7 ns at the slow corner
+  with derates, between `u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`
+  (late, 3.530 ns) and the top's `u_symbol_fifo.storage[99]_reg` (early,
+  2.816 ns); release 1.4 had 0.659 ns. Both levels were laid out again with
+  the new diodes; which change moved these two arrivals was not read
+  (signoff/pending).
+* The hand-off views check fails at the top: five `ring_clk` port checks
+  read 50.6 to 63.7 ps more slack from the slow Liberty view than flat with
+  the SDC's drivers, against 50 ps allowed, and `make handoff` stops before
+  its manifest (signoff/pending).
+* The diode-join probe: 3 of 50 partition and 6 of 95 top input port
+  diodes are joined from a layer above the pin (signoff/pending); the
+  strict antenna reading finds no gate above 200 at either level.
+* 29 of the 539 gates that partition outputs drive at the top have their
+  diode over 20 um from the gate's input pin, the farthest 108 um
+  (`_14430_`), in the crowded middle of the spine where legalization finds
+  no nearer free site (FLW-0029 in the top's logs). The strict antenna reading
+  finds no gate above 200 with them.
 * The partition abstract states each output's driver diffusion at every
   layer, since the installed OpenROAD reads the largest figure of a macro
   pin whatever its layer (doc/integration.rst, Antenna data); the top puts
   a diode beside each gate that a partition output drives for that reason.
-* A trunk net lost its wire in an ECO pass of a trial before it was held,
-  for a reason not found (FLW-0057); the flow then routes it with the rest.
-  It did not happen in the release builds.
-* The top's setup slack at sign-off is +0.115 ns and its hold slack
-  +0.079 ns at the slow corner. The top's worst data transition is
-  0.860 ns against 0.9 ns, at the buffer of `scan_in[0]` (`input4/A`).
+* The top's setup slack at sign-off is +0.161 ns and its hold slack
+  +0.081 ns at the slow corner; the partition's are +0.155 ns and
+  +0.064 ns. The top's worst data transition is 0.846 ns against 0.9 ns,
+  at the buffer of `scan_in[7]` (`input17/A`).
 * The bench sweeps each configuration write over a few moments only (ten a
   symbol, six a chip pattern, seven a schedule direction), and does not
   write `weight_shift`, the seeds or `SPREAD` while a block plays.
@@ -140,9 +144,10 @@ GDS outline, and times each Liberty view as a macro against the flat netlist
 with its SPEF. doc/integration.rst is written for the engineer who places
 `rake_top`, and doc/grade.rst gives the grade set-up's limits. The sign-off
 reports come from `build/signoff/<level>/` unless `SIGNOFF_DIR` names
-another folder. On the build of release 1.4, `make handoff` took both
-levels' `--release` reports that way, wrote both levels' views, and its
-view check passed at both levels (runs/release_1_4.rst).
+another folder. On the build of release 1.5, `make handoff` took both
+levels' `--release` reports that way and wrote both levels' views; its
+view check passed the partition and failed the top at the `ring_clk`
+ports (runs/release_1_5.rst; signoff/pending).
 
 ## RTL freeze
 
