@@ -889,7 +889,12 @@ runs/signoff_second.rst and runs/signoff_first.rst.
 checkout of 4bcc941, with the idle-power case mended to take the clock
 trunk's dont_touch mark off the root gate (in the checkout of ab654a4 that
 case's edit had stopped with ODB-0370), and passed: every check failed on
-its bad input (runs/release_1_2.rst). The lines that it printed include:
+its bad input (runs/release_1_2.rst). ``make sink-diodes-refuses``,
+added in release 1.5 for the flow's guard on the diodes beside the gates
+that partition outputs drive, was run alone on the release 1.5 build: the
+guard passed the top's placed database and refused the copy without the
+diode of ``psum_q[4]``'s gate (FLW-0079, runs/release_1_5.rst). The lines that ``make own-checks-refuse`` printed
+include:
 
 .. code-block:: text
 

@@ -51,20 +51,22 @@ that call them:
 Trial builds
 ------------
 
-Each trial ran ``make signoff`` (or its back end) in a clone in /work.
+Each trial ran ``make signoff`` (or part of the back end) in a clone of its
+commit.
 
 * 28a8ad2, which moved a diode back beside its gate when it stood over
   10 um away: the top's placement alone, in a copy with the placed
   partition's views, put one diode 11.8 um from its gate. The build was
   stopped after the partition's detailed routing.
-* 95c254d, the same with 20 um: 11 diodes were moved at the tree stage, 10
-  at global routing and 23 to 29 in each ECO pass, and the legalization put
-  them 40 to 59 um away again. The top's ECO passes did not settle until the
+* 95c254d, the same with 20 um: 17 diodes were moved at the tree stage, 15
+  at global routing and 23 to 29 in each ECO pass, and after legalization
+  the farthest stood 54, 43 and 57 to 59 um from its gate. The top's ECO passes did not settle until the
   sixth (``1 0``, ``1 0``, ``1 0``, ``1 1``, ``1 1``, ``0 0``). The trunk
   net ``clknet_1_0__leaf_core_gated_clk`` lost its wire in the first pass
   (FLW-0057) and was routed with 71.9 um on Metal3, so the top's trunk check
   failed, the skew over both levels was 0.724 ns, and the flat slow setup
-  slack 0.035 ns. The partition's ``signoff run`` passed (30 passed).
+  slack 0.035 ns. The partition's ``signoff run`` passed (30 passed). The
+  build was stopped before the strict antenna reading.
 * 638531b, where diodes stay where legalization put them: the top's passes
   settled in three, but ``clknet_1_0__leaf_core_gated_clk`` lost its wire
   again in the second pass. A replay of that pass on its input database
@@ -73,7 +75,7 @@ Each trial ran ``make signoff`` (or its back end) in a clone in /work.
   the replay wrote the net back (FLW-0100), held all 7 trunk nets and
   routed with no violation. The strict reading of this build's top GDS
   found no gate above 200 (``make antenna-strict-rake_top`` with its own
-  folder).
+  folder); the build was stopped during its other own checks.
 
 The partition's DEF and netlist came out byte-equal in the builds of
 95c254d, 638531b and 0c68cbb (below).
