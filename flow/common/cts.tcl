@@ -9,6 +9,14 @@ foreach corner $corners {
   }
 }
 source $platform_dir/setRC.tcl
+# The tree is built, balanced and repaired on estimates of its wires. The
+# platform's clock wire values (2.49 ohm/um and 0.145 fF/um) have four times
+# the resistance of Metal4, the lowest of the clock layers on which the
+# trees are routed. On the layout of release 1.5 they put the top's gated
+# registers 0.37 ns later on average than its extraction after routing did,
+# and Metal4's values 0.04 ns (runs/release_1_6.rst), while the partitions
+# that the top's trees are balanced against come with their routed views.
+set_wire_rc -clock -layer Metal4
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer
 set_dont_use $dont_use
 
