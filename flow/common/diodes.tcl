@@ -64,7 +64,7 @@ proc diode_obstacles {} {
 # across the pin's routing direction costs ten times one along it, so that
 # the pin's own layer runs straight onto the diode, in a further row if need
 # be, rather than from a column beside it through the layer above.
-proc diode_site {x y width obstacles direction} {
+proc diode_site {x y width obstacles direction {access ""}} {
   set master [[ord::get_db] findMaster $::diode_master]
   set anode [[$master findMTerm A] getBBox]
   set cell_height [$master getHeight]
@@ -127,6 +127,11 @@ proc diode_site {x y width obstacles direction} {
         set pin_top [expr {[$box yMin] + [$anode yMax]}]
       }
       set dx [expr {max(0, max($pin_left - $x, $x - $pin_right))}]
+      # a diode whose anode takes a via on the pin's track wins over any
+      # other in the rows searched
+      if {$access ne "" && $direction eq "VERTICAL"} {
+        set dx [expr {1000 * abs($left + $access - $x)}]
+      }
       set dy [expr {max(0, max($pin_bottom - $y, $y - $pin_top))}]
       if {$direction eq "VERTICAL"} {
         set cost [expr {10 * $dx + $dy}]
@@ -144,11 +149,11 @@ proc diode_site {x y width obstacles direction} {
 
 # A diode fixed in the row site nearest to a pin, so that the router joins
 # it to the pin before the net goes anywhere else.
-proc pin_diode {name net x y direction obstacles_var} {
+proc pin_diode {name net x y direction obstacles_var {access ""}} {
   upvar $obstacles_var obstacles
   set master [[ord::get_db] findMaster $::diode_master]
   set width [$master getWidth]
-  set site [diode_site $x $y $width $obstacles $direction]
+  set site [diode_site $x $y $width $obstacles $direction $access]
   if {$site eq ""} {
     utl::error FLW 27 "no free row site near [format {(%.2f, %.2f)} [expr {$x / 1000.0}] [expr {$y / 1000.0}]] for $name"
   }
@@ -161,13 +166,80 @@ proc pin_diode {name net x y direction obstacles_var} {
   return $diode
 }
 
+# A port's pin on an upright layer (Metal2, Metal4) reaches over its diode's
+# anode, so that the diode joins it by vias straight down from the pin's
+# own shape, on no wire that the router chooses. Placed with the cost of
+# diode_site alone, a diode stood under its pin with the anode beside the
+# pin's track, and the router joined some of them from a layer above the
+# pin. The diode therefore stands so that the anode's tallest shape takes a
+# via on the pin's track (anode_access: the column from the diode's origin,
+# a multiple of the site width, on whose grid the upright tracks lie, and
+# that shape's span upright), and the pin is drawn again from its edge of
+# the die to the far end of that shape.
+proc anode_access {} {
+  set master [[ord::get_db] findMaster $::diode_master]
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set half_cut [expr {round(0.095 * [$block getDbUnitsPerMicron])}]
+  set best ""
+  foreach mpin [[$master findMTerm A] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "Metal1"} continue
+      set height [expr {[$box yMax] - [$box yMin]}]
+      for {set column $site_width} {$column < [$master getWidth]} {incr column $site_width} {
+        if {$column - $half_cut < [$box xMin] || $column + $half_cut > [$box xMax]} continue
+        if {$best eq "" || $height > [lindex $best 0]} {
+          set best [list $height $column [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 73 "no anode shape of $::diode_master takes a via on a site column"
+  }
+  return [lrange $best 1 end]
+}
+
+proc reach_pin_to_diode {bterm diode access} {
+  lassign $access column low high
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+    utl::error FLW 113 "[$bterm getName] has not one pin shape"
+  }
+  set bpin [lindex $bpins 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  lassign [$diode getLocation] left bottom
+  if {$left + $column < [$box xMin] || $left + $column > [$box xMax]} {
+    utl::warn FLW 114 "diode [$diode getName] found no site with its anode under the track of [$bterm getName]"
+    return 0
+  }
+  set height [[$diode getMaster] getHeight]
+  if {[$diode getOrient] eq "MX"} {
+    lassign [list [expr {$bottom + $height - $high}] [expr {$bottom + $height - $low}]] low high
+  } else {
+    lassign [list [expr {$bottom + $low}] [expr {$bottom + $high}]] low high
+  }
+  set rect [list [$box xMin] [expr {min([$box yMin], $low)}] [$box xMax] [expr {max([$box yMax], $high)}]]
+  set status [$bpin getPlacementStatus]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$rect
+  $bpin setPlacementStatus $status
+  return 1
+}
+
 # One diode on each input port net, fixed under the port's pin. Clock ports
 # and ports that drive no cell input are left out.
 proc port_diodes {skip} {
   set block [ord::get_db_block]
   set obstacles [diode_obstacles]
   set count 0
-  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  # along each edge in turn, so that each diode finds its site among those
+  # of its neighbours on one side only
+  set keyed [lmap bterm [$block getBTerms] { list {*}[term_centre $bterm] [$bterm getName] $bterm }]
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }]
+  foreach bterm $ordered {
     if {[$bterm getIoType] ne "INPUT"} continue
     if {[lsearch -exact $skip [$bterm getName]] >= 0} continue
     set net [$bterm getNet]
@@ -178,12 +250,26 @@ proc port_diodes {skip} {
     }
     if {!$sinks} continue
     lassign [term_centre $bterm] x y
-    pin_diode [diode_name port_diode [$bterm getName]] $net $x $y [pin_direction $bterm] obstacles
+    port_pin_diode $bterm $net $x $y obstacles
     incr count
   }
-  utl::info FLW 92 "$count input port diodes placed under their pins"
+  utl::info FLW 92 "$count input port diodes placed under their pins, $::pins_drawn pins drawn over their diodes"
   return $count
 }
+
+# a port's diode, with its pin drawn over the anode on an upright layer
+proc port_pin_diode {bterm net x y obstacles_var} {
+  upvar $obstacles_var obstacles
+  set direction [pin_direction $bterm]
+  if {$direction ne "VERTICAL"} {
+    return [pin_diode [diode_name port_diode [$bterm getName]] $net $x $y $direction obstacles]
+  }
+  set access [anode_access]
+  set diode [pin_diode [diode_name port_diode [$bterm getName]] $net $x $y $direction obstacles [lindex $access 0]]
+  incr ::pins_drawn [reach_pin_to_diode $bterm $diode $access]
+  return $diode
+}
+set pins_drawn 0
 
 # One diode on each SRAM input but the clock, fixed in the row site nearest
 # to the pin. The SRAM's pins lie on Metal2 along its lower edge, and a net
@@ -388,7 +474,7 @@ proc clock_port_diodes {ports} {
       utl::error FLW 94 "clock port $name drives no cell"
     }
     lassign [term_centre $bterm] x y
-    pin_diode [diode_name port_diode $name] $net $x $y [pin_direction $bterm] obstacles
+    port_pin_diode $bterm $net $x $y obstacles
     incr count
   }
   utl::info FLW 95 "$count clock port diodes placed under their pins"
