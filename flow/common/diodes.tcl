@@ -166,16 +166,20 @@ proc pin_diode {name net x y direction obstacles_var {access ""}} {
   return $diode
 }
 
-# A port's pin on an upright layer (Metal2, Metal4) reaches over its diode's
-# anode, so that the diode joins it by vias straight down from the pin's
-# own shape, on no wire that the router chooses. Placed with the cost of
-# diode_site alone, a diode stood under its pin with the anode beside the
-# pin's track, and the router joined some of them from a layer above the
-# pin. The diode therefore stands so that the anode's tallest shape takes a
-# via on the pin's track (anode_access: the column from the diode's origin,
-# a multiple of the site width, on whose grid the upright tracks lie, and
-# that shape's span upright), and the pin is drawn again from its edge of
-# the die to the far end of that shape.
+# A port's pin on Metal2, the upright layer next above the cells' pins,
+# reaches over its diode's anode and holds a via onto it, so that the diode
+# joins the pin below the pin's layer, on no wire that the router chooses.
+# Placed with the cost of diode_site alone, a diode stood under its pin
+# with the anode beside the pin's track, and the router joined some of them
+# from a layer above the pin; with the pin drawn over the anode it still
+# reached the anode from the pin's far end over Metal3, since it drops no
+# via from a pin's shape into a cell pin beneath. The diode therefore
+# stands so that the anode's tallest shape takes a via on the pin's track
+# (anode_access: the column from the diode's origin, a multiple of the site
+# width, on whose grid the upright tracks lie, and that shape's span
+# upright), the pin is drawn again from its edge of the die to the far end
+# of that shape, and the pin takes the kit's Via1_YY (its cut and Metal1
+# pad) at the shape's middle.
 proc anode_access {} {
   set master [[ord::get_db] findMaster $::diode_master]
   set block [ord::get_db_block]
@@ -225,6 +229,20 @@ proc reach_pin_to_diode {bterm diode access} {
   odb::dbBPin_destroy $bpin
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin $layer {*}$rect
+  # the via's cut and lower pad, on the manufacturing grid
+  set via [[ord::get_db_tech] findVia Via1_YY]
+  if {$via eq "NULL"} {
+    utl::error FLW 115 "no Via1_YY in the technology"
+  }
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set x [expr {$left + $column}]
+  set y [expr {(($low + $high) / 2 / $grid) * $grid}]
+  foreach via_box [$via getBoxes] {
+    set via_layer [$via_box getTechLayer]
+    if {[$via_layer getName] ni {Metal1 Via1}} continue
+    odb::dbBox_create $bpin $via_layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+      [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
+  }
   $bpin setPlacementStatus $status
   return 1
 }
@@ -257,11 +275,12 @@ proc port_diodes {skip} {
   return $count
 }
 
-# a port's diode, with its pin drawn over the anode on an upright layer
+# a port's diode, with its pin on Metal2 drawn over the anode and a via onto it
 proc port_pin_diode {bterm net x y obstacles_var} {
   upvar $obstacles_var obstacles
   set direction [pin_direction $bterm]
-  if {$direction ne "VERTICAL"} {
+  set layers [lsort -unique [concat {*}[lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { [$box getTechLayer] getName } }]]]
+  if {$direction ne "VERTICAL" || $layers ne "Metal2"} {
     return [pin_diode [diode_name port_diode [$bterm getName]] $net $x $y $direction obstacles]
   }
   set access [anode_access]

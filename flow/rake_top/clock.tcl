@@ -10,50 +10,32 @@ clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -apply_ndr none -dont_use_dummy_load
 
-# A buffer beside each clock port. The tree builder puts a tree's first
-# buffer among its sinks in the spine, some 1,000 to 1,500 um from the
-# clk_core and ring_clk pins, and a driver outside the level that reaches so
+# A buffer beside each port whose net runs far. The tree builder puts a
+# clock tree's first buffer among its sinks in the spine, some 1,000 to
+# 1,500 um from the clk_core and ring_clk pins, and the ring and scan
+# inputs reach their first cells in the spine about 950 um from their pins
+# at the ends of the channel. A driver outside the level that reaches so
 # long a wire directly is timed differently flat, where the wire shields its
 # far capacitance, than at a Liberty pin, which has only the sum (the
-# hand-off views check). With the buffer, the port's net ends a few tens of
-# microns inside the level, and the long wire has its driver inside it. The
-# buffer stands in the free row site nearest to its pin, at least trunk_gap
-# from it, and stays there.
-proc clock_port_buffers {ports cell} {
+# hand-off views check). With the buffer, the port's net ends within a few
+# tens of microns of its pin, and the long wire has its driver inside the
+# level. Each clock port gets one, and each other input whose nearest cell
+# stands over port_buffer_reach from its pin. The buffer stands in the free
+# row site nearest to its pin (the diode rows at the ends of the channel),
+# at least trunk_gap from it, and stays there.
+set port_buffer_reach 300.0
+
+proc port_buffer_site {bterm master gap} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  set gap [expr {round($::trunk_gap * [$block getDbUnitsPerMicron])}]
-  foreach name $ports {
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} {
-      utl::error FLW 101 "no clock port $name"
-    }
-    set net [$bterm getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    if {![llength $loads]} {
-      utl::error FLW 102 "clock port $name drives no cell"
-    }
-    set made [insert_buffer -buffer_cell $cell -load_pins $loads \
-      -buffer_name clkport_$name -net_name clkport_net_$name]
-    set buffer [$block findInst [get_full_name $made]]
-    if {$buffer eq "NULL" || [[[$buffer findITerm A] getNet] getName] ne [$net getName]} {
-      utl::error FLW 103 "port buffer of $name not inserted"
-    }
-    $buffer rename clkport_$name
-    set out [[$buffer findITerm X] getNet]
-    $out rename clkport_net_$name
-    $out setSigType CLOCK
-    lassign [term_centre $bterm] x y
-    set obstacles [diode_obstacles]
-    lappend obstacles [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $gap}] [expr {$y + $gap}]]
-    # searched from a point inside the gap's edge, straight in from the pin
-    set die [$block getDieArea]
-    set depth [expr {$gap + 2 * [$master getWidth]}]
+  lassign [term_centre $bterm] x y
+  set obstacles [diode_obstacles]
+  lappend obstacles [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $gap}] [expr {$y + $gap}]]
+  # searched from points inside the gap's edge, straight in from the pin,
+  # a row height deeper each time
+  set die [$block getDieArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  for {set step 0} {$step < 8} {incr step} {
+    set depth [expr {$gap + 2 * [$master getWidth] + $step * $row_height}]
     set tx $x
     set ty $y
     if {$x - [$die xMin] < $gap} {
@@ -66,6 +48,61 @@ proc clock_port_buffers {ports cell} {
       set ty [expr {$y - $depth}]
     }
     set site [diode_site $tx $ty [$master getWidth] $obstacles [pin_direction $bterm]]
+    if {$site ne ""} {
+      return $site
+    }
+  }
+  return ""
+}
+
+proc port_buffers {clock_ports clock_cell data_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($::trunk_gap * $dbu)}]
+  set reach [expr {round($::port_buffer_reach * $dbu)}]
+  set count 0
+  set keyed [lmap bterm [$block getBTerms] { list {*}[term_centre $bterm] [$bterm getName] $bterm }]
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lassign $entry x y name bterm
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set loads {}
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::diode_master} continue
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] - lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set clock [expr {[lsearch -exact $clock_ports $name] >= 0}]
+    if {$clock && ![llength $loads]} {
+      utl::error FLW 102 "clock port $name drives no cell"
+    }
+    if {!$clock && (![llength $loads] || $nearest <= $reach)} continue
+    set cell [expr {$clock ? $clock_cell : $data_cell}]
+    set master [[ord::get_db] findMaster $cell]
+    set prefix [expr {$clock ? "clkport" : "port_buffer"}]
+    set buffer_name [diode_name $prefix $name]
+    set made [insert_buffer -buffer_cell $cell -load_pins $loads \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set buffer [$block findInst [get_full_name $made]]
+    if {$buffer eq "NULL" || [[[$buffer findITerm A] getNet] getName] ne [$net getName]} {
+      utl::error FLW 103 "port buffer of $name not inserted"
+    }
+    $buffer rename $buffer_name
+    set out [[$buffer findITerm X] getNet]
+    $out rename ${buffer_name}_net
+    if {$clock} {
+      $out setSigType CLOCK
+    } else {
+      # held from resizing, which would grow it over its fixed neighbours
+      $buffer setDoNotTouch 1
+    }
+    set site [port_buffer_site $bterm $master $gap]
     if {$site eq ""} {
       utl::error FLW 104 "no free row site near the pin of $name for its buffer"
     }
@@ -73,12 +110,15 @@ proc clock_port_buffers {ports cell} {
     $buffer setOrient $orient
     $buffer setLocation $left $bottom
     $buffer setPlacementStatus FIRM
-    utl::info FLW 105 [format "port buffer clkport_%s at (%.2f, %.2f) um, %.1f um from its pin" $name \
-      [expr {$left / 1000.0}] [expr {$bottom / 1000.0}] [expr {(abs($left - $x) + abs($bottom - $y)) / 1000.0}]]
+    utl::info FLW 105 [format "port buffer %s at (%.2f, %.2f) um, %.1f um from its pin, %.1f um from its nearest load" \
+      $buffer_name [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+      [expr {(abs($left - $x) + abs($bottom - $y)) / double($dbu)}] [expr {$nearest / double($dbu)}]]
+    incr count
   }
+  return $count
 }
 source flow/common/diodes.tcl
-clock_port_buffers $clock_ports sg13g2_buf_16
+port_buffers $clock_ports sg13g2_buf_16 sg13g2_buf_4
 
 # The tree builder hangs the top's free register tree on the port's net,
 # beside the port, and carries it to the spine centre by a chain of its
