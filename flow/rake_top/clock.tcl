@@ -30,11 +30,20 @@ proc port_buffer_site {bterm master gap} {
   lassign [term_centre $bterm] x y
   set obstacles [diode_obstacles]
   lappend obstacles [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $gap}] [expr {$y + $gap}]]
+  # Pins drawn down to their diodes (flow/common/diodes.tcl) would cover a
+  # buffer's pins on Metal2, so the buffer stands clear of every pin shape.
+  foreach other [$block getBTerms] {
+    foreach bpin [$other getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
   # searched from points inside the gap's edge, straight in from the pin,
   # a row height deeper each time
   set die [$block getDieArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  for {set step 0} {$step < 8} {incr step} {
+  for {set step 0} {$step < 12} {incr step} {
     set depth [expr {$gap + 2 * [$master getWidth] + $step * $row_height}]
     set tx $x
     set ty $y

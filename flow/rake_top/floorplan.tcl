@@ -87,7 +87,7 @@ create_blockage -region [list $channel_left $spine_top $channel_right [expr {$di
 # that each port's diode stands under its pin (flow/common/diodes.tcl). They
 # take the place of the channel's own rows there. The channel's placement
 # blockage covers them, and only diodes go there.
-set diode_rows 8
+set diode_rows 12
 set site [[lindex [$block getRows] 0] getSite]
 set row_gap [expr {4 * $site_width}]
 set diode_sites [expr {int(($channel_right - $channel_left - 2 * $row_gap) / $site_width + 1e-6)}]
