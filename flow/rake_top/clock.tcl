@@ -41,20 +41,23 @@ proc port_buffer_site {bterm master gap} {
   }
   # searched from points inside the gap's edge, straight in from the pin,
   # a row height deeper each time
+  # the edge is the one that the pin's shape touches, since a pin drawn
+  # down to its diode has its centre well inside the die
   set die [$block getDieArea]
+  set pin [$bterm getBBox]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   for {set step 0} {$step < 12} {incr step} {
     set depth [expr {$gap + 2 * [$master getWidth] + $step * $row_height}]
     set tx $x
     set ty $y
-    if {$x - [$die xMin] < $gap} {
-      set tx [expr {$x + $depth}]
-    } elseif {[$die xMax] - $x < $gap} {
-      set tx [expr {$x - $depth}]
-    } elseif {$y - [$die yMin] < $gap} {
-      set ty [expr {$y + $depth}]
+    if {[$pin xMin] <= [$die xMin]} {
+      set tx [expr {[$die xMin] + $depth}]
+    } elseif {[$pin xMax] >= [$die xMax]} {
+      set tx [expr {[$die xMax] - $depth}]
+    } elseif {[$pin yMin] <= [$die yMin]} {
+      set ty [expr {[$die yMin] + $depth}]
     } else {
-      set ty [expr {$y - $depth}]
+      set ty [expr {[$die yMax] - $depth}]
     }
     set site [diode_site $tx $ty [$master getWidth] $obstacles [pin_direction $bterm]]
     if {$site ne ""} {
