@@ -111,8 +111,11 @@ proc port_buffers {clock_ports clock_cell data_cell} {
     if {$clock} {
       $out setSigType CLOCK
     } else {
-      # held from resizing, which would grow it over its fixed neighbours
+      # held from resizing, which would grow it over its fixed neighbours,
+      # and its input net with it, since repair stops where it would buffer
+      # a net into a held cell (RSZ-3006)
       $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
     }
     set site [port_buffer_site $bterm $master $gap]
     if {$site eq ""} {
