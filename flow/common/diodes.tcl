@@ -64,7 +64,7 @@ proc diode_obstacles {} {
 # across the pin's routing direction costs ten times one along it, so that
 # the pin's own layer runs straight onto the diode, in a further row if need
 # be, rather than from a column beside it through the layer above.
-proc diode_site {x y width obstacles direction {access ""}} {
+proc diode_site {x y width obstacles direction} {
   set master [[ord::get_db] findMaster $::diode_master]
   set anode [[$master findMTerm A] getBBox]
   set cell_height [$master getHeight]
@@ -127,11 +127,6 @@ proc diode_site {x y width obstacles direction {access ""}} {
         set pin_top [expr {[$box yMin] + [$anode yMax]}]
       }
       set dx [expr {max(0, max($pin_left - $x, $x - $pin_right))}]
-      # a diode whose anode takes a via on the pin's track wins over any
-      # other in the rows searched
-      if {$access ne "" && $direction eq "VERTICAL"} {
-        set dx [expr {1000 * abs($left + $access - $x)}]
-      }
       set dy [expr {max(0, max($pin_bottom - $y, $y - $pin_top))}]
       if {$direction eq "VERTICAL"} {
         set cost [expr {10 * $dx + $dy}]
@@ -149,11 +144,11 @@ proc diode_site {x y width obstacles direction {access ""}} {
 
 # A diode fixed in the row site nearest to a pin, so that the router joins
 # it to the pin before the net goes anywhere else.
-proc pin_diode {name net x y direction obstacles_var {access ""}} {
+proc pin_diode {name net x y direction obstacles_var} {
   upvar $obstacles_var obstacles
   set master [[ord::get_db] findMaster $::diode_master]
   set width [$master getWidth]
-  set site [diode_site $x $y $width $obstacles $direction $access]
+  set site [diode_site $x $y $width $obstacles $direction]
   if {$site eq ""} {
     utl::error FLW 27 "no free row site near [format {(%.2f, %.2f)} [expr {$x / 1000.0}] [expr {$y / 1000.0}]] for $name"
   }
@@ -166,98 +161,13 @@ proc pin_diode {name net x y direction obstacles_var {access ""}} {
   return $diode
 }
 
-# A port's pin on Metal2, the upright layer next above the cells' pins,
-# reaches over its diode's anode and holds a via onto it, so that the diode
-# joins the pin below the pin's layer, on no wire that the router chooses.
-# Placed with the cost of diode_site alone, a diode stood under its pin
-# with the anode beside the pin's track, and the router joined some of them
-# from a layer above the pin; with the pin drawn over the anode it still
-# reached the anode from the pin's far end over Metal3, since it drops no
-# via from a pin's shape into a cell pin beneath. The diode therefore
-# stands so that the anode's tallest shape takes a via on the pin's track
-# (anode_access: the column from the diode's origin, a multiple of the site
-# width, on whose grid the upright tracks lie, and that shape's span
-# upright), the pin is drawn again from its edge of the die to the far end
-# of that shape, and the pin takes the kit's Via1_YY (its cut and Metal1
-# pad) at the shape's middle.
-proc anode_access {} {
-  set master [[ord::get_db] findMaster $::diode_master]
-  set block [ord::get_db_block]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set half_cut [expr {round(0.095 * [$block getDbUnitsPerMicron])}]
-  set best ""
-  foreach mpin [[$master findMTerm A] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne "Metal1"} continue
-      set height [expr {[$box yMax] - [$box yMin]}]
-      for {set column $site_width} {$column < [$master getWidth]} {incr column $site_width} {
-        if {$column - $half_cut < [$box xMin] || $column + $half_cut > [$box xMax]} continue
-        if {$best eq "" || $height > [lindex $best 0]} {
-          set best [list $height $column [$box yMin] [$box yMax]]
-        }
-      }
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 73 "no anode shape of $::diode_master takes a via on a site column"
-  }
-  return [lrange $best 1 end]
-}
-
-proc reach_pin_to_diode {bterm diode access} {
-  lassign $access column low high
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
-    utl::error FLW 113 "[$bterm getName] has not one pin shape"
-  }
-  set bpin [lindex $bpins 0]
-  set box [lindex [$bpin getBoxes] 0]
-  set layer [$box getTechLayer]
-  lassign [$diode getLocation] left bottom
-  if {$left + $column < [$box xMin] || $left + $column > [$box xMax]} {
-    utl::warn FLW 114 "diode [$diode getName] found no site with its anode under the track of [$bterm getName]"
-    return 0
-  }
-  set height [[$diode getMaster] getHeight]
-  if {[$diode getOrient] eq "MX"} {
-    lassign [list [expr {$bottom + $height - $high}] [expr {$bottom + $height - $low}]] low high
-  } else {
-    lassign [list [expr {$bottom + $low}] [expr {$bottom + $high}]] low high
-  }
-  set rect [list [$box xMin] [expr {min([$box yMin], $low)}] [$box xMax] [expr {max([$box yMax], $high)}]]
-  set status [$bpin getPlacementStatus]
-  odb::dbBPin_destroy $bpin
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer {*}$rect
-  # the via's cut and lower pad, on the manufacturing grid
-  set via [[ord::get_db_tech] findVia Via1_YY]
-  if {$via eq "NULL"} {
-    utl::error FLW 115 "no Via1_YY in the technology"
-  }
-  set grid [[ord::get_db_tech] getManufacturingGrid]
-  set x [expr {$left + $column}]
-  set y [expr {(($low + $high) / 2 / $grid) * $grid}]
-  foreach via_box [$via getBoxes] {
-    set via_layer [$via_box getTechLayer]
-    if {[$via_layer getName] ni {Metal1 Via1}} continue
-    odb::dbBox_create $bpin $via_layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-      [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
-  }
-  $bpin setPlacementStatus $status
-  return 1
-}
-
 # One diode on each input port net, fixed under the port's pin. Clock ports
 # and ports that drive no cell input are left out.
 proc port_diodes {skip} {
   set block [ord::get_db_block]
   set obstacles [diode_obstacles]
   set count 0
-  # along each edge in turn, so that each diode finds its site among those
-  # of its neighbours on one side only
-  set keyed [lmap bterm [$block getBTerms] { list {*}[term_centre $bterm] [$bterm getName] $bterm }]
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }]
-  foreach bterm $ordered {
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     if {[$bterm getIoType] ne "INPUT"} continue
     if {[lsearch -exact $skip [$bterm getName]] >= 0} continue
     set net [$bterm getNet]
@@ -268,27 +178,12 @@ proc port_diodes {skip} {
     }
     if {!$sinks} continue
     lassign [term_centre $bterm] x y
-    port_pin_diode $bterm $net $x $y obstacles
+    pin_diode [diode_name port_diode [$bterm getName]] $net $x $y [pin_direction $bterm] obstacles
     incr count
   }
-  utl::info FLW 92 "$count input port diodes placed under their pins, $::pins_drawn pins drawn over their diodes"
+  utl::info FLW 92 "$count input port diodes placed under their pins"
   return $count
 }
-
-# a port's diode, with its pin on Metal2 drawn over the anode and a via onto it
-proc port_pin_diode {bterm net x y obstacles_var} {
-  upvar $obstacles_var obstacles
-  set direction [pin_direction $bterm]
-  set layers [lsort -unique [concat {*}[lmap bpin [$bterm getBPins] { lmap box [$bpin getBoxes] { [$box getTechLayer] getName } }]]]
-  if {$direction ne "VERTICAL" || $layers ne "Metal2"} {
-    return [pin_diode [diode_name port_diode [$bterm getName]] $net $x $y $direction obstacles]
-  }
-  set access [anode_access]
-  set diode [pin_diode [diode_name port_diode [$bterm getName]] $net $x $y $direction obstacles [lindex $access 0]]
-  incr ::pins_drawn [reach_pin_to_diode $bterm $diode $access]
-  return $diode
-}
-set pins_drawn 0
 
 # One diode on each SRAM input but the clock, fixed in the row site nearest
 # to the pin. The SRAM's pins lie on Metal2 along its lower edge, and a net
@@ -493,7 +388,7 @@ proc clock_port_diodes {ports} {
       utl::error FLW 94 "clock port $name drives no cell"
     }
     lassign [term_centre $bterm] x y
-    port_pin_diode $bterm $net $x $y obstacles
+    pin_diode [diode_name port_diode $name] $net $x $y [pin_direction $bterm] obstacles
     incr count
   }
   utl::info FLW 95 "$count clock port diodes placed under their pins"

@@ -227,12 +227,7 @@ if {$repair} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   utl::info FLW 81 "[dict size $changed] nets routed again"
-  # The incremental routing of several hundred nets at once can end with a
-  # local overflow on a layout whose full global routing had none (GRT-0232
-  # stopped the top's first pass in a build of fc12b37). The overflow is
-  # reported (GRT-0115) and left to the detailed router, whose violations
-  # (reports/eco_drc.rpt) and the sign-off's DRC judge the result.
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental
   restore_trunk_paths $trunk_paths $changed
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect

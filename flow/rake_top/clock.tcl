@@ -30,19 +30,9 @@ proc port_buffer_site {bterm master gap} {
   lassign [term_centre $bterm] x y
   set obstacles [diode_obstacles]
   lappend obstacles [list [expr {$x - $gap}] [expr {$y - $gap}] [expr {$x + $gap}] [expr {$y + $gap}]]
-  # Pins drawn down to their diodes (flow/common/diodes.tcl) would cover a
-  # buffer's pins on Metal2, so the buffer stands clear of every pin shape.
-  foreach other [$block getBTerms] {
-    foreach bpin [$other getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
   # searched from points inside the gap's edge, straight in from the pin,
   # a row height deeper each time
-  # the edge is the one that the pin's shape touches, since a pin drawn
-  # down to its diode has its centre well inside the die
+  # the edge is the one that the pin's shape touches
   set die [$block getDieArea]
   set pin [$bterm getBBox]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

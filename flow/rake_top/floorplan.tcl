@@ -84,9 +84,11 @@ create_blockage -region [list $channel_left $margin_y $channel_right $spine_bott
 create_blockage -region [list $channel_left $spine_top $channel_right [expr {$die_height - $margin_y}]]
 
 # Diode rows at both ends of the channel, under the ring and scan ports, so
-# that each port's diode stands under its pin (flow/common/diodes.tcl). They
+# that each port's diode stands under its pin (flow/common/diodes.tcl), with
+# the buffers of those ports beside them (flow/rake_top/clock.tcl): twelve
+# rows hold the 22 south ports' diodes and buffers with room to spare. They
 # take the place of the channel's own rows there. The channel's placement
-# blockage covers them, and only diodes go there.
+# blockage covers them, and only those fixed cells go there.
 set diode_rows 12
 set site [[lindex [$block getRows] 0] getSite]
 set row_gap [expr {4 * $site_width}]
