@@ -71,11 +71,14 @@ proc port_buffers {clock_ports clock_cell data_cell} {
     if {$net eq "NULL" || [$net isSpecial]} continue
     set loads {}
     set nearest ""
+    # Every input moves behind the buffer but the port's own diode: the
+    # diodes of partition and SRAM pins go with the pins that they serve.
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $::diode_master} continue
+      if {[$inst getName] eq [diode_name port_diode $name]} continue
       lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[[$inst getMaster] getName] eq $::diode_master} continue
       lassign [$iterm getAvgXY] - lx ly
       set distance [expr {abs($lx - $x) + abs($ly - $y)}]
       if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
@@ -84,7 +87,7 @@ proc port_buffers {clock_ports clock_cell data_cell} {
     if {$clock && ![llength $loads]} {
       utl::error FLW 102 "clock port $name drives no cell"
     }
-    if {!$clock && (![llength $loads] || $nearest <= $reach)} continue
+    if {!$clock && ($nearest eq "" || $nearest <= $reach)} continue
     set cell [expr {$clock ? $clock_cell : $data_cell}]
     set master [[ord::get_db] findMaster $cell]
     set prefix [expr {$clock ? "clkport" : "port_buffer"}]
