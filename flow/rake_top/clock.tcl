@@ -63,6 +63,7 @@ proc port_buffers {clock_ports clock_cell data_cell} {
   set gap [expr {round($::trunk_gap * $dbu)}]
   set reach [expr {round($::port_buffer_reach * $dbu)}]
   set count 0
+  set held {}
   set keyed [lmap bterm [$block getBTerms] { list {*}[term_centre $bterm] [$bterm getName] $bterm }]
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
     lassign $entry x y name bterm
@@ -106,9 +107,9 @@ proc port_buffers {clock_ports clock_cell data_cell} {
     } else {
       # held from resizing, which would grow it over its fixed neighbours,
       # and its input net with it, since repair stops where it would buffer
-      # a net into a held cell (RSZ-3006)
-      $buffer setDoNotTouch 1
-      $net setDoNotTouch 1
+      # a net into a held cell (RSZ-3006); its supply pins are joined first,
+      # since global_connect leaves a held cell alone
+      lappend held $buffer $net
     }
     set site [port_buffer_site $bterm $master $gap]
     if {$site eq ""} {
@@ -122,6 +123,16 @@ proc port_buffers {clock_ports clock_cell data_cell} {
       $buffer_name [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
       [expr {(abs($left - $x) + abs($bottom - $y)) / double($dbu)}] [expr {$nearest / double($dbu)}]]
     incr count
+  }
+  global_connect
+  foreach {buffer net} $held {
+    foreach iterm [$buffer getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 116 "[$buffer getName]/[[$iterm getMTerm] getName] is on no supply net"
+      }
+    }
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
   }
   return $count
 }
