@@ -88,6 +88,15 @@ proc port_buffers {clock_ports clock_cell data_cell} {
     if {$clock && ![llength $loads]} {
       utl::error FLW 102 "clock port $name drives no cell"
     }
+    # A trunk pin keeps its trunk without a buffer: the router reached a
+    # sg13g2_buf_16 there over 4.52 um of Metal3, more than the 2 um of pin
+    # access that the trunk rule allows (make clock-trunks-rake_top), and
+    # the views check read at most 42.6 ps more slack at clk_core's ports
+    # without one, within its 50 ps.
+    if {$clock && [lsearch -exact [lmap trunk [level_trunk_nets] { $trunk getName }] [$net getName]] >= 0} {
+      utl::info FLW 117 "trunk pin $name drives its trunk without a port buffer"
+      continue
+    }
     if {!$clock && ($nearest eq "" || $nearest <= $reach)} continue
     set cell [expr {$clock ? $clock_cell : $data_cell}]
     set master [[ord::get_db] findMaster $cell]
