@@ -275,7 +275,7 @@ proc range_midpoint {pins {inside {0.0 0.0}}} {
 proc add_balance_buffer {root root_gate buffer_cell} {
   set block [ord::get_db_block]
   set before [[$root findITerm A] getNet]
-  set on_gate_net [expr {[$before getFirstOutput] ne "NULL" && [[[$before getFirstOutput] getInst] getName] eq [$root_gate getName]}]
+  set on_gate_net [expr {[[[$root_gate findITerm CLK] getNet] getName] eq [$before getName]}]
   set index [incr ::balance_index]
   set made [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$root getName]/A] \
     -buffer_name clkbalance_$index -net_name clkbalance_net_$index]
