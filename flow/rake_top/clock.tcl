@@ -286,10 +286,15 @@ proc add_balance_buffer {root root_gate buffer_cell} {
   $buffer rename clkbalance_$index
   [[$buffer findITerm X] getNet] rename clkbalance_net_$index
   [[$buffer findITerm X] getNet] setSigType CLOCK
-  # the first beside the root gate, on whose net it stands; the others in a
+  # the first near the root gate, on whose net it stands; the others in a
   # row beside the root, so that legalization moves them little
   if {$on_gate_net} {
-    $buffer setLocation {*}[$root_gate getLocation]
+    # two trunk steps from the gate towards the tree's root, clear of the
+    # gate and of the trunk buffer that spread_trunk_cells put beside it
+    lassign [$root_gate getLocation] gx gy
+    lassign [$root getLocation] rx ry
+    set step [expr {round(2 * $::trunk_step * [$block getDbUnitsPerMicron])}]
+    $buffer setLocation [expr {$rx >= $gx ? $gx + $step : $gx - $step}] $gy
   } else {
     lassign [$root getLocation] x y
     set chain 0
