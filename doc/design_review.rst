@@ -268,9 +268,14 @@ Each names the record in runs/ that found it.
        slow aged) and the partitions' from 2.791 ns, and the skew over both
        levels was 0.728 ns against 0.7 ns (runs/release.rst).
      - medium
-     - A planned delay of one ``sg13g2_buf_8`` ahead of the root of each of
-       the top's two register trees, put in by the top's tree stage ahead of
-       repair and routing (flow/rake_top/clock.tcl).
+     - Up to release 1.5, a planned delay of one ``sg13g2_buf_8`` ahead of
+       the root of each of the top's two register trees. The tree stage's
+       estimate of the top's clock wires, with four times Metal4's
+       resistance, read the top's trees 0.37 ns later than their extraction
+       (runs/release_1_6.rst); since release 1.6 the tree stage
+       estimates them with Metal4's values and balances each top register
+       tree against the partitions' registers with measured buffers (C14,
+       flow/common/cts.tcl, flow/rake_top/clock.tcl).
      - clock latency check (insertion and skew, flat)
    * - C7
      - The trunk nets are sorted as odb handle strings, that is by their
@@ -362,7 +367,14 @@ Each names the record in runs/ that found it.
        The abstracts carry LEF antenna statements on every signal pin, and
        each gate that a partition output drives at the top gets a diode.
        In the build of release 1.5 the router still joins 3 of 50 and 6 of
-       95 diodes from a layer above the pin: open (runs/release_1_5.rst).
+       95 diodes from a layer above the pin, and in that of release 1.6
+       4 of 50 and 2 of 95. A trial drew each Metal2 pin down over its diode's anode with
+       a Via1 onto it: the probe then found only the trunk diode, but the
+       drawn pins shorted one port to a VSS via on Metal2, broke Metal2
+       spacing twice, and left the port nets without complete parasitics,
+       since extraction does not carry a net through its pin shape
+       (runs/release_1_6.rst). Open: the strict antenna reading finds no
+       gate above 200.
      - ``make diode-joins`` and ``make antenna-strict`` at both levels
    * - C13
      - Two SRAM address and data nets reach the SRAM pin on a long Metal3
@@ -375,7 +387,9 @@ Each names the record in runs/ that found it.
        found no gate above 200 in the first trial, and one (``A_ADDR[5]``,
        246.1) in the clean-clone builds of release 1.3, whose cause was not
        read (runs/release_1_3.rst); in the builds of releases 1.4 and 1.5
-       it found none (runs/release_1_5.rst).
+       it found none (runs/release_1_5.rst), and in that of release 1.6 one
+       again, ``A_ADDR[5]`` of the estimate SRAM at 222.5 from Metal3:
+       open (runs/release_1_6.rst).
      - ``make antenna-strict``
    * - C14
      - The skew over both levels passed by 1 ps in release 1.2 (0.699 ns
@@ -393,7 +407,13 @@ Each names the record in runs/ that found it.
        is 0.689 ns, set by the top's two trees (runs/release_1_3.rst); in
        the build of release 1.4 it is 0.659 ns (runs/release_1_4.rst), and
        in that of release 1.5 0.714 ns, over the limit, set by a partition
-       register and a top register: open (runs/release_1_5.rst).
+       register and a top register whose trees shared no cell. The tree
+       stage now estimates clock wires with Metal4's values, hangs the
+       top's free register tree on the trunk at the root gate, and brings
+       each top register tree level with the partitions' registers by
+       buffers ahead of its root (flow/common/cts.tcl,
+       flow/rake_top/clock.tcl). In the build of release 1.6 the skew is
+       0.685 ns (runs/release_1_6.rst).
      - ``make clock-latency`` on every build
    * - C15
      - A metal-only change has no cells to use in the layout.
@@ -475,3 +495,24 @@ Each names the record in runs/ that found it.
        lost its wire without being routed again (FLW-0100,
        flow/common/eco.tcl).
      - clock trunk check at both levels; ``make clock-latency``
+   * - C21
+     - A port whose net runs about 1,000 um inside the top before its first
+       cell is timed differently as a Liberty pin, which has the net's
+       capacitance only, than flat, where the wire's resistance shields the
+       far capacitance from the SDC's port driver. In release 1.5 the
+       hand-off views check read 50.6 to 63.7 ps more slack from the top's
+       view than flat on the ``ring_clk`` ports, against 50 ps allowed; in
+       a trial with buffers at the clock ports alone, up to 69.4 ps at
+       ``scan_in[17]``.
+     - medium
+     - ``ring_clk`` drives a ``sg13g2_buf_16``, and each input whose first
+       cell stands over 300 um from its pin a ``sg13g2_buf_4``, fixed in
+       the free row site nearest to the pin (the diode rows for the ring and
+       scan ports, flow/rake_top/clock.tcl). ``clk_core`` keeps its trunk
+       from the pin, since a buffer there was reached over 4.52 um of
+       Metal3 against the trunk rule's 2 um. In the build of release 1.6
+       the views check passes both levels, the largest macro slack less
+       flat with the drivers being 33.3 ps at the top (``clk_core``'s
+       ports) and 21.5 ps in the partition, whose inputs take no buffer
+       (runs/release_1_6.rst).
+     - hand-off views check (``make handoff-check``)

@@ -139,8 +139,9 @@ All 187 ports lie on the south edge on Metal2 and Metal4. ``clk_core`` is 20 um
 from the south-east corner, 0.4 um wide on Metal4 (the trunk width), and the
 other ports fill the 180 um to its west. ``u_branch_gate`` stands in the first
 row beside ``clk_core``. Signals route on Metal2 to Metal5. Every input port
-has an antenna diode inside the partition beside the cell that it drives,
-since the partition cannot know the length of the top's wire to its pin.
+has an antenna diode inside the partition, fixed in the free row site under
+its pin, since the partition cannot know the length of the top's wire to its
+pin (flow/common/diodes.tcl); ``clk_core``'s is the trunk's (Clocks).
 
 Top
 ---
@@ -175,12 +176,13 @@ first and last row of the spine beside them (37 spine rows stay), and placement
 blockages keep the channel between the columns free outside the spine. The
 channel and the margins are plain routing channels.
 
-The first three rows at each end of the channel are diode rows
+The first twelve rows at each end of the channel are diode rows
 (``diode_row_*``, 54 sites each, four sites in from the partitions), in
 place of the channel's own rows there. They hold the diodes of the ring and
-scan input ports, each fixed under its pin, and the sites that the diodes
-leave free are filled and held, so that no other cell is placed there and
-the wells of neighbouring diodes merge. Metal2 is open over the diode rows
+scan input ports, each fixed under its pin, and beside those the buffers of
+the same ports and of ``ring_clk`` (Ports, Clocks). The sites that these
+cells leave free are filled and held, so that no other cell is placed there
+and the wells of neighbouring diodes merge. Metal2 is open over the diode rows
 and closed above them. Every other input port's diode, the diode of every
 SRAM input and, at the top, the diode of every partition input but the
 clock is fixed in the free row site whose pin lies on the pin's routing
@@ -254,7 +256,16 @@ read from the abstract's Metal2 obstruction, and the floorplan stops with
 FLW-0033 where it finds none or more than 50 um. The obstruction is removed
 before the layout is written. ``clk_core`` is a
 0.4 um Metal5 pin on the west edge, level with the root gate's row, and
-every top input port has an antenna diode beside the cell that it drives.
+every other top input port has an antenna diode fixed in the free row site
+nearest to its pin.
+Each input whose net reaches no cell within 300 um of its pin (the ring and
+scan inputs, whose loads stand in the spine) gets a ``sg13g2_buf_4`` of its
+own (``port_buffer_*``) in the tree stage, fixed in the free diode-row site
+nearest to its pin and held with its input net from repair, so that the
+950 um run to the spine is driven from inside the level: a driver outside
+the level that reaches so long a wire directly is timed differently flat,
+where the wire shields its far capacitance, than at the Liberty pin of the
+hand-off view, which has only the sum (flow/rake_top/clock.tcl).
 Every gate that a partition output drives has a diode of its own, made
 after each repair at the gate's legal place and legalized into the nearest
 free sites, so that it stands beside the gate where the rows have room.
@@ -275,7 +286,11 @@ Clocks
 ------
 
 ``clk_core`` enters on the west edge and runs along the spine to
-``u_root_gate`` at its centre. The trunk continues to the four partition pins,
+``u_root_gate`` at its centre. ``ring_clk`` drives a ``sg13g2_buf_16``
+(``clkport_ring_clk``) in the north diode rows, so that its port's net ends
+inside the level (Ports); ``clk_core`` keeps its trunk from the pin, since
+a buffer there was reached over more Metal3 than the trunk rule allows
+(runs/release_1_6.rst). The trunk continues to the four partition pins,
 which lie 35 um either side of the die centre on the spine's two edges, and
 through each
 ``u_branch_gate`` into the partition. From the pin to the last gate it is
@@ -342,28 +357,45 @@ and Metal3 for up to 13.2 um on 3 of the top's 7 nets
 
 The insertion delay limit is 5.1 ns and the skew limit 0.7 ns at the slow
 corner with all derates. Of the skew, about 0.5 ns is taken by the derates
-over the clock path that an always-on register and a partition register do
-not share. The top's tree builder balances the always-on registers against
-the partition pins with the clock tree path that the partition views give.
+over the clock path that two registers do not share, so the tree stage
+keeps the shared path long and the groups of registers level:
+
+* It estimates the clock wires with the values of Metal4, the lowest clock
+  layer (flow/common/cts.tcl). The platform's clock wire values have four
+  times Metal4's resistance; on the layout of release 1.5 they put the
+  top's gated registers 0.37 ns later on average than extraction after
+  routing did, and Metal4's 0.04 ns, and the tree builder balances the
+  top's trees against the partitions' routed views.
+* The tree builder hangs the top's free register tree (the registers that
+  ``u_root_gate`` does not gate) on the port's net and carries it to the
+  spine's centre by a chain of its delay buffers beside the trunk, so that
+  those registers share no cell with the partitions'. The tree stage takes
+  the tree off that net, without the chain, and hangs it on the trunk's
+  net at the root gate (FLW-0106, flow/rake_top/clock.tcl).
+* Each of the top's register trees is then brought level with the
+  partitions' registers by ``sg13g2_buf_8`` buffers ahead of its root
+  (``clkbalance_*``), one at a time as long as each brings the midpoint of
+  the tree's range of arrivals (the latest late and the earliest early one,
+  which set the skew against another group) nearer to the partitions'
+  (FLW-0110). A partition's range is the arrival at its clock pin plus the
+  shortest and longest clock tree paths of its slow view, with the grade's
+  cell derates. The step runs on placement estimates after the trunk's
+  cells are spread and its diodes placed, and once more after a
+  legalization.
+
 In the partition the SRAM clock pins are taken off the net while the tree
 is built and hung on leaf nets of the register tree afterwards, and the
 tree builder buffers its own wires every 100 um, so the partition tree is
 about 2.3 ns, over the 2.0 ns above, with its registers within 0.16 ns of
-each other. The views' latency falls short of the routed partitions', and
-the top's registers came out up to 0.08 ns ahead of the partitions'
-earliest (release 1.0, skew 0.728 ns). The top's tree stage therefore puts
-a planned delay of one ``sg13g2_buf_8`` ahead of the root of each of its
-two register trees (``clkdelay_regs_0`` and ``clkdelay_regs_1``, about
-0.1 ns at the slow aged corner). The tree builder hangs a few registers on
-a branch buffer, one level above the leaves, and those came out about
-0.1 ns ahead of the rest, so each register below the deepest level behind
-its gate or port gets a ``sg13g2_buf_2`` of its own for each missing level
-(flow/common/leaf_depth.tcl, 12 in the partition and none at the top in
-release 1.5). The build of release 1.5 gives an insertion delay of
-3.530 ns and a skew of 0.714 ns, over the limit of 0.7 ns, between
-``u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`` (late) and the top's
-``u_symbol_fifo.storage[99]_reg`` (early), with the capacitance of each
-corner scaled as in the sign-off (runs/release_1_5.rst; signoff/pending).
+each other. The tree builder hangs a few registers on a branch buffer, one
+level above the leaves, and those came out about 0.1 ns ahead of the rest,
+so each register below the deepest level behind its gate or port gets a
+``sg13g2_buf_2`` of its own for each missing level
+(flow/common/leaf_depth.tcl, 12 in the partition and none at the
+top in release 1.6). The build of release 1.6 gives an insertion delay of
+3.657 ns and a skew of 0.685 ns between the top's ``est_addr[5]_reg`` (late) and its ``u_dll_controller.update_scaled[11]_reg``
+(early), with the capacitance of each corner scaled as in the sign-off
+(runs/release_1_6.rst).
 
 Every partition input enters a register and every output leaves one, so each
 boundary path is one cycle split by the partition's own port budgets, with

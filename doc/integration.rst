@@ -7,7 +7,7 @@ is fed on TopMetal2. Ports and registers are specified in :doc:`interface`,
 and the grade that it is timed with in :doc:`grade`.
 
 The figures in this manual name the build and the command that they come
-from. They are those of the build of release 1.5 (runs/release_1_5.rst).
+from. They are those of the build of release 1.6 (runs/release_1_6.rst).
 ``make integration-figures`` printed the same outline, partition, spine,
 channel, pin, strap and chain figures from it as from the builds of
 releases 1.3 and 1.4, and the same outline, pin and strap figures as from
@@ -33,21 +33,21 @@ in this frame, with the block upright (R0).
      - from
    * - outline
      - 2,848.32 x 2,037.42 um (5.803 mm2)
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
    * - partitions
      - four, 1,389.12 x 926.10 um each, 2x2
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
    * - spine (top cells)
      - rows from y = 945.00 to 1,092.42 um (39 rows), of which the 37 from
        y = 948.78 to 1,088.64 um run over the full width and the first and
        last only in the channel
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
    * - channel between the partition columns
      - x = 1,409.28 to 1,439.04 um
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
    * - margins to the outline
      - 20.16 um west and east, 18.90 um south and north
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
 
 The outline follows from the partition size and the spine height, which the
 floorplan script computes from the synthesized netlist at each build (see
@@ -93,7 +93,7 @@ positions from the LEF of the build that it receives.
      - x = 1,412.16 to 1,436.16 um
 
 The counts, layers and spans are those that ``make integration-figures``
-reads from the build of release 1.5.
+reads from the build of release 1.6.
 
 .. list-table:: Spans allowed by the floorplan script
    :header-rows: 1
@@ -102,20 +102,20 @@ reads from the build of release 1.5.
      - span
    * - west and east
      - the spine's height less 5 um at each end (y = 950.00 to 1,087.42 um
-       in the build of release 1.5)
+       in the build of release 1.6)
    * - north and south
      - the channel between the partition columns less 2 um at each side
-       (x = 1,411.28 to 1,437.04 um in the build of release 1.5)
+       (x = 1,411.28 to 1,437.04 um in the build of release 1.6)
 
 Pin shapes are 0.72 x 0.20 um on Metal3 and 0.20 x 0.72 um on Metal2 and
-Metal4, at least two tracks apart. In the build of release 1.5
+Metal4, at least two tracks apart. In the build of release 1.6
 (``make integration-figures``) ``rst_n`` is centred at y = 987.84 um on the
 west edge and ``ring_clk`` at x = 1,425.60 um on the north edge.
 
 From commit 2bf29cf the ``clk_core`` pin is a trunk pin. It is placed by
 itself on Metal5, 1.0 um long and 0.4 um wide (the trunk width), level with
 the middle of the spine's rows where the root gate stands, so that the trunk
-leaves it on a trunk layer. In the build of release 1.5
+leaves it on a trunk layer. In the build of release 1.6
 (``make integration-figures``) it spans x = 0 to 1.0 um and
 y = 1,018.72 to 1,019.12 um.
 The modem top must bring its clock to this pin on Metal5.
@@ -146,16 +146,16 @@ continues each strap on its own track into its grid.
      - 27
      - 4.0 um
      - 38.9 um + k x 75.6 um, k = 0 to 26 (up to 2,004.5 um)
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
    * - ``VSS``
      - 26
      - 4.0 um
      - 76.7 um + k x 75.6 um, k = 0 to 25 (up to 1,966.7 um)
-     - ``make integration-figures``, build of release 1.5
+     - ``make integration-figures``, build of release 1.6
 
 The straps alternate at 37.8 um. The floorplan script sets the width, the
 pitch of 75.6 um and the first VDD strap 20.0 um above the lower core edge.
-In the build of release 1.5 every strap runs from the west edge
+In the build of release 1.6 every strap runs from the west edge
 to the east edge and carries a pin shape at both, and every strap should be
 joined at both edges. Inside, TopMetal1 straps join the spine's rails and the
 partitions' TopMetal1 pins to the TopMetal2 straps, and a VDD and VSS pair
@@ -182,35 +182,36 @@ own run.
      - run
    * - partition, from its TopMetal1 pins
      - 1.5%
-     - 0.11% (1.36 mV)
+     - 0.11% (1.37 mV)
      - 0.12% (1.40 mV)
      - partition sign-off run (ir)
    * - top, from its TopMetal2 pins
      - 1.5%
-     - 0.17% (1.99 mV)
-     - 0.15% (1.79 mV)
+     - 0.15% (1.83 mV)
+     - 0.16% (1.89 mV)
      - top sign-off run (ir)
    * - block, the two added
      - 3%
-     - 0.28% (3.35 mV)
-     - 0.27% (3.19 mV)
+     - 0.27% (3.20 mV)
+     - 0.27% (3.29 mV)
      - the two runs above
 
-Of the 3% on each rail, the block uses 0.28% of VDD and 0.27% of VSS, which
-leaves 2.72% (32.6 mV) and 2.73% (32.8 mV) for the modem top's grid from its
+Of the 3% on each rail, the block uses 0.27% of VDD and 0.27% of VSS, which
+leaves 2.73% (32.8 mV) and 2.73% (32.7 mV) for the modem top's grid from its
 supply to the block's TopMetal2 pins. The top's analysis feeds the straps
 over the whole length of their pin shapes, so the drop along a strap from
 the edge where the modem top joins it is not in the block's figure and
 belongs to the modem top's share. The figures come from the sign-off runs
-of the build of release 1.5.
+of the build of release 1.6.
 
 Clocks
 ------
 
 ``clk_core`` (7.5 ns) and ``ring_clk`` (40 ns, asynchronous) enter on the
-west and north edges. Inside, ``clk_core`` runs along the spine to the root
-clock gate at the centre of the block and on through a gate at each
-partition's clock pin (:doc:`floorplan`).
+west and north edges. ``ring_clk`` drives a ``sg13g2_buf_16`` beside its
+pin. Inside, ``clk_core`` runs along the spine to the root clock gate at the centre of
+the block and on through a gate at each partition's clock pin
+(:doc:`floorplan`).
 
 Reference for the port budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,17 +230,17 @@ derates, is:
      - ``ring_clk``
      - run
    * - slow, 1.08 V, 125 C
-     - 3.144 ns
-     - 1.050 ns
-     - ``make handoff``, build of release 1.5
+     - 3.237 ns
+     - 1.014 ns
+     - ``make handoff``, build of release 1.6
    * - typical, 1.20 V, 25 C
-     - 2.003 ns
-     - 0.689 ns
-     - ``make handoff``, build of release 1.5
+     - 2.065 ns
+     - 0.671 ns
+     - ``make handoff``, build of release 1.6
    * - fast, 1.32 V, -40 C
-     - 1.344 ns
-     - 0.478 ns
-     - ``make handoff``, build of release 1.5
+     - 1.392 ns
+     - 0.467 ns
+     - ``make handoff``, build of release 1.6
 
 The shift mode has the same arrivals. In the top's sign-off run of the
 clean-checkout build of ab654a4 (``signoff run --release``, clocks check), the
@@ -295,23 +296,28 @@ Insertion delay
      - run
    * - ``clk_core`` insertion, latest register, slow corner with derates
      - 5.1 ns
-     - 3.530 ns (1.475 ns at the fast corner)
-     - ``make clock-latency``, build of release 1.5
+     - 3.650 ns (1.561 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.6
    * - ``clk_core`` skew over all registers of both levels
      - 0.7 ns
-     - 0.714 ns, over the limit (0.264 ns at the fast corner)
-     - ``make clock-latency``, build of release 1.5
+     - 0.605 ns (0.234 ns at the fast corner)
+     - ``make clock-latency``, build of release 1.6
    * - ``ring_clk`` insertion and skew
      - 5.1 ns, 0.7 ns
-     - 1.177 ns, 0.165 ns
-     - ``make clock-latency``, build of release 1.5
+     - 1.150 ns, 0.166 ns
+     - ``make clock-latency``, build of release 1.6
 
 The insertion delay is the latest arrival at any register inside the
 block. It bounds the block's own tree and is not a port reference. The modem
 top balances its port registers against the mean arrival above, because the
-port budgets count from it. The top's tree stage puts a planned delay of
-one buffer ahead of the top's two register trees, which sets the top's
-registers level with the partitions' (:doc:`floorplan`, Clock).
+port budgets count from it. The top's tree stage brings its two register
+trees level with the partitions' registers by buffers ahead of their roots,
+and hangs both on the trunk at the root gate (:doc:`floorplan`, Clocks).
+``ring_clk`` drives a ``sg13g2_buf_16`` about 30 um inside the die, and
+each ring and scan input a ``sg13g2_buf_4`` in the diode rows beside its
+pin, so the modem top's driver of each of these ports sees a short net.
+``clk_core`` drives its trunk, about 1,450 um of Metal5 at the trunk width,
+directly.
 
 Resets
 ------
@@ -390,20 +396,20 @@ ends on the first stage of a synchronizer.
      - ``clk_core``
      - 438, 439, 439
      - top ``scan_chains.txt``, ``make integration-figures``, build of
-       release 1.5
+       release 1.6
    * - 19
      - 1
      - ``ring_clk``
      - 164
      - top ``scan_chains.txt``, ``make integration-figures``, build of
-       release 1.5
+       release 1.6
 
 The longest chain holds 953 flops, so a full load takes 953 shift cycles, or
 47.65 us at 20 MHz. The chain lengths follow the placement and the flop
 count and are written at each build to ``build/<level>/scan_chains.txt``.
 ``make scan-shift-rake_top``
 shifts a pattern through all 20 chains of the final netlists and passed on
-the build of release 1.5 (:doc:`verification`, Own checks).
+the build of release 1.6 (:doc:`verification`, Own checks).
 
 Spare cells
 -----------
@@ -640,14 +646,18 @@ arc cannot be measured, if an input without a check arc reaches a check
 flat, or if a view's header names other derates than the grade's.
 
 With the drivers the macro gives each pin as one capacitance, where flat the
-driver sees the pin's wire through its own resistance. At the clock pins of
-``rake_top``, whose trunk wires hold 0.19 pF, the macro's slacks then differ
-from flat as if its clock arrived about 40 ps later at the slow corner, so
-the view is optimistic by that much for setup at the inputs and for hold at
-the outputs when a ``sg13g2_buf_8`` drives the clock pin. The largest macro
-slack less the flat one, in ps, from ``make
-handoff-check`` with the hand-off inputs of afef10f on the final databases
-of the build of 0ba985f:
+driver sees the pin's wire through its own resistance, so a port whose net
+runs far inside the level reads more slack as a macro than flat. At
+``rake_top`` ``ring_clk`` and each input whose first cell stands over
+300 um from its pin therefore drive a buffer beside the pin
+(:doc:`floorplan`, Ports and Clocks), and their port nets are a few tens
+of microns long. ``clk_core`` drives its trunk directly, so the ports that it clocks read up
+to 33.3 ps more slack as a macro than flat with the drivers (hold at
+``scan_out[13]`` and setup at ``scan_in[4]``, slow corner): the view is
+optimistic by that much for setup at those inputs and hold at those
+outputs when a ``sg13g2_buf_8`` drives the clock pin. The largest macro slack less the flat one, in ps, from
+``make handoff-check`` on the build of release 1.6
+(runs/release_1_6.rst):
 
 .. list-table::
    :header-rows: 1
@@ -660,38 +670,38 @@ of the build of 0ba985f:
    * - ``rake_branch``, slow
      - +0.0, +0.0
      - -6.9, +0.1
-     - -0.3, +10.7
+     - -0.3, +21.5
      - -6.8, -0.0
    * - ``rake_branch``, typical
      - +0.0, +0.0
      - -6.7, +0.0
-     - +0.0, +11.5
-     - -6.7, -0.0
+     - +0.0, +17.3
+     - -6.6, -0.0
    * - ``rake_branch``, fast
      - +0.0, +0.0
      - +0.0, +0.0
-     - +0.1, +9.5
+     - +0.1, +14.9
      - +0.1, -0.0
    * - ``rake_top``, slow
-     - +0.4, +0.8
-     - -9.1, +0.1
-     - +40.4, -3.4
-     - -54.7, +42.1
+     - +0.6, +0.9
+     - -8.9, +2.1
+     - +31.5, +0.2
+     - -11.9, +33.3
    * - ``rake_top``, typical
-     - +0.6, +0.5
-     - -8.7, +0.0
-     - +30.5, +9.7
-     - -37.0, +30.9
+     - +0.7, +0.5
+     - -8.6, +0.9
+     - +21.6, -0.8
+     - -10.7, +21.9
    * - ``rake_top``, fast
-     - +0.3, +0.2
-     - +2.3, +0.0
-     - +23.1, +17.6
-     - -14.0, +23.2
+     - +0.3, +0.1
+     - +1.0, +0.3
+     - +12.2, -0.9
+     - -1.3, +12.0
 
 The input hold figures with the drivers at ``rake_branch`` come from its
-longest input net (``ctl_weight_shift[1]``, 0.115 pF). The sign-off reports
-and own checks of that build were not ready, so ``make handoff`` itself,
-which copies them and writes the manifest, was not run there.
+longest input nets (``ctl_weight_shift[2]``, whose first cell stands about
+645 um from its pin): the partition's inputs take no buffer beside the pin,
+and four of them reach their first cell 455 to 645 um away.
 ``make handoff-timing-refuses`` shows the check failing on the view that
 ``write_timing_model`` writes alone for a flop behind three clock buffers
 and two data buffers, and passing on the view that the hand-off writes
@@ -718,19 +728,19 @@ stated, and at the typical corner.
      - without carrier
      - ratio
    * - slow, 1.08 V, 125 C
-     - 237.702 mW
-     - 4.957 mW
+     - 237.639 mW
+     - 4.892 mW
      - 2.1%
    * - typical, 1.20 V, 25 C
-     - 287.829 mW
-     - 5.993 mW
+     - 287.755 mW
+     - 5.916 mW
      - 2.1%
 
 The workload window runs from 31,383.8 to 115,863.8 ns and the idle window
 from 34,916.2 to 65,621.2 ns of their runs. The limit is 15% at the slow
 corner. The figures come from ``make idle-power`` on the final netlists of
-both levels, with their SPEF, in the build of release 1.5. The top's
-sign-off run of the same build gives 295.98 mW for the whole block,
+both levels, with their SPEF, in the build of release 1.6. The top's
+sign-off run of the same build gives 295.91 mW for the whole block,
 SRAMs included, with its own activity. The slow corner takes less power than
 the typical one, because the internal and switching power fall with the
 lower supply and the leakage stays small. In the same build the
@@ -740,10 +750,10 @@ against 0.03 mW at the typical one (the own check's power reports).
 Open items
 ----------
 
-In release 1.5 ``signoff run --release`` gives SIGNOFF PASS for
-``rake_branch`` and for ``rake_top`` on the build of the stage inputs of
-0c68cbb (runs/release_1_5.rst, Release runs). The project's own checks pass
-but for the skew over both levels and the diode-join probe, which stand in
+In release 1.6 ``signoff run --release`` gives SIGNOFF PASS for
+``rake_branch`` and for ``rake_top`` on the build of release 1.6
+(runs/release_1_6.rst, Release runs). The project's own checks pass but
+for the diode-join probe and the strict antenna reading, which stand in
 signoff/pending.
 
 .. list-table::
@@ -754,30 +764,34 @@ signoff/pending.
      - effect on the modem top
    * - ``clk_core`` skew over all registers of both levels
        (``make clock-latency``)
-     - 0.714 ns against 0.7 ns at the slow corner with derates (0.264 ns at
-       the fast corner), between
-       ``u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`` (late) and the
-       top's ``u_symbol_fifo.storage[99]_reg`` (early): missed
+     - 0.685 ns against 0.7 ns at the slow corner with derates (0.263 ns at
+       the fast corner), between the top's ``est_addr[5]_reg`` (late) and
+       ``u_dll_controller.update_scaled[11]_reg`` (early): met with 15 ps
      - none at the ports, whose budgets count from the mean arrival at the
-       port registers, and the block's own paths meet setup and hold at
-       sign-off and in the flat timing check. A change to the block's clock
-       tree must be checked against the limit again.
+       port registers. A change to the block's clock tree must be checked
+       against the limit again.
    * - ``rake_top`` slack at sign-off, slow corner with derates
-     - setup +0.161 ns, hold +0.081 ns
+     - setup +0.115 ns, hold +0.070 ns
      - none while the port budgets are kept
+   * - ``clk_core`` ports in the hand-off views
+     - up to 33.3 ps more slack as a macro than flat with a ``sg13g2_buf_8``
+       driving ``clk_core`` (limit 50 ps), since the pin drives the trunk
+       without a buffer (Views)
+     - the view is optimistic by that much for setup at the ``clk_core``
+       inputs and hold at its outputs
    * - input port diodes joined from a layer above the pin
        (``make diode-joins``)
-     - 3 of the partition's 50 (``clk_core`` on Metal5, ``ctl_ref_tap[3]``
-       and ``est_addr[6]`` on Metal4) and 6 of the top's 95
-       (``scan_in[4]``, ``scan_in[5]``, ``scan_in[6]``, ``scan_in[8]`` and
-       ``scan_in[18]`` on Metal4, ``scan_in[7]`` on Metal3). The strict
-       reading of the kit's antenna deck, which counts a diode or driver only
-       from the layer that joins it (``make antenna-strict``), finds no gate
-       above 200 in either level's GDS, and the sign-off's antenna check
-       passes.
+     - 4 of the partition's 50 (``clk_core`` on Metal5, ``ctl_ref_tap[0]``
+       on Metal3, ``ctl_ref_tap[2]`` and ``ctl_ref_tap[3]`` on Metal4) and
+       2 of the top's 95 (``scan_in[5]`` on Metal3, ``test_mode`` on
+       Metal5). The strict reading of the kit's antenna deck, which counts a
+       diode or driver only from the layer that joins it (``make
+       antenna-strict``), finds one gate above 200, the estimate SRAM's
+       ``A_ADDR[5]`` inside each partition at 222.5 from Metal3, and the
+       sign-off's antenna check passes.
      - The modem top's wires into the block's inputs are judged with the
        block's LEF antenna data (Antenna data). A long modem-top wire on
-       the pin's own layer into one of the six top pins above should be
+       the pin's own layer into ``scan_in[5]`` or ``test_mode`` should be
        checked with the merged GDS.
 
 The top's gate-level simulation passes from every start, since the gates

@@ -55,24 +55,24 @@ for the top's own logic, about 81,000 in all with 12 SRAM macros. At
      - of which antenna diodes and spares
      - SRAM macros
    * - ``rake_branch``, each of four
-     - 31,594
-     - 538 and 385
+     - 31,592
+     - 539 and 385
      - 3
    * - ``rake_top``, own cells
-     - 14,334
-     - 865 and 163
+     - 14,315
+     - 898 and 163
      - none
    * - total
-     - 140,710
-     - 3,017 and 1,703
+     - 140,683
+     - 3,054 and 1,703
      - 12
 
-Fill and decap cells are left out (``make cell-count`` on the release 1.5
-build, runs/release_1_5.rst). The partition exceeds the plan because every
+Fill and decap cells are left out (``make cell-count`` on the release 1.6
+build, runs/release_1_6.rst). The partition exceeds the plan because every
 flop of the kit has a reset pin, so each flop without a reset ties it with
 a cell of its own, because scan replaces every flop by a larger scan flop,
 and because fanout buffering is added by repair after placement
-(runs/synth_first.rst). Synthesis of releases 1.3 to 1.5 gives 23,197 cells at 12
+(runs/synth_first.rst). Synthesis of releases 1.3 to 1.6 gives 23,197 cells at 12
 taps before ties and buffers.
 
 Number formats

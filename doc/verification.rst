@@ -445,8 +445,9 @@ Mutant survivors
 The ``rake_branch`` mutants below survive every run. No test at the ports can
 catch them, because the design hides their effect before it reaches an
 output. The numbers are those of ``mutants/mutants.csv`` of the partition's
-``signoff run --release`` of releases 1.3, 1.4 and 1.5, which drew the same
-mutants (runs/release_1_3.rst, runs/release_1_4.rst, runs/release_1_5.rst).
+``signoff run --release`` of releases 1.3 to 1.6, which drew the same
+mutants and left the same survivors (runs/release_1_3.rst to
+runs/release_1_6.rst).
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +508,7 @@ configuration, and a release counts the design's own bench alone.
 
 At the top, the default draw leaves the survivors below after the reset_pulse
 run was added, each with its number in the sign-off's ``mutants/mutants.csv``
-of the release runs of releases 1.3, 1.4 and 1.5. runs/mutants_top.rst, on the
+of the release runs of releases 1.3 to 1.6. runs/mutants_top.rst, on the
 RTL before the configuration-write mend, numbers the ``psum_strobe`` mutant
 of ``u_branch3`` 109.
 A flop "without reset" keeps its clock and its input while the reset is
@@ -810,9 +811,10 @@ the netlist runs repeat.
 Results
 ~~~~~~~
 
-The checks below were run by ``make own-checks`` inside ``make signoff`` on
-the build of the stage inputs of 0c68cbb, whose layout is that of release
-1.5 (runs/release_1_5.rst). Release 1.4's are in runs/release_1_4.rst,
+The checks below were run by ``make own-checks`` on the build of release
+1.6 (runs/release_1_6.rst), beside the top's ``signoff run --release``.
+Release 1.5's are in runs/release_1_5.rst, release 1.4's in
+runs/release_1_4.rst,
 release 1.3's in runs/release_1_3.rst, release
 1.2's in runs/release_1_2.rst, release
 1.1's in runs/release_1_1.rst, release 1.0's in
@@ -840,8 +842,8 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        128 symbols, on the RTL and on the synthesized netlists
    * - flat timing
      - PASS
-     - Setup slack is 0.155 ns (func, slow), 2.344 ns (func, fast), 0.924 ns
-       (shift, slow) and 5.237 ns (shift, fast). Hold slack is 0.109 ns at
+     - Setup slack is 0.115 ns (func, slow), 2.421 ns (func, fast), 0.879 ns
+       (shift, slow) and 5.220 ns (shift, fast). Hold slack is 0.184 ns at
        the slow corner and 0.064 ns at the fast one in both modes.
    * - clock trunks, partition
      - PASS
@@ -850,20 +852,20 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        access at ``u_branch_gate.u_cell/CLK``.
    * - clock trunks, top
      - PASS
-     - 7 of 7 trunk nets meet the rule. Three Metal3 pin accesses below the
+     - 7 of 7 trunk nets meet the rule. Four Metal3 pin accesses below the
        trunk layers are exempt, each at most 2 um and on a pin:
+       ``clkbuf_1_0__f_core_gated_clk/A`` and
        ``clkbuf_1_1__f_core_gated_clk/A`` on ``clknet_0_core_gated_clk``,
        ``u_root_gate.u_cell/CLK`` on ``clknet_1_0__leaf_clk_core`` and
-       ``u_root_gate.u_cell/GCLK`` on ``core_gated_clk``. The ECO wrote
-       ``clknet_1_0__leaf_core_gated_clk`` back from its kept paths
-       (FLW-0100).
+       ``clkbuf_1_0__f_core_gated_clk/X`` on
+       ``clknet_1_0__leaf_core_gated_clk``.
    * - insertion delay and skew
-     - FAIL
-     - Insertion delay is 3.530 ns; skew is 0.714 ns against 0.7 ns, between
-       ``u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`` (late) and the
-       top's ``u_symbol_fifo.storage[99]_reg`` (early) (signoff/pending).
-       At the fast corner they are 1.475 ns and 0.264 ns. ``ring_clk`` has
-       1.177 ns and 0.165 ns.
+     - PASS
+     - Insertion delay is 3.657 ns; skew is 0.685 ns against 0.7 ns, between
+       the top's ``est_addr[5]_reg`` (late) and
+       ``u_dll_controller.update_scaled[11]_reg`` (early). At the fast
+       corner they are 1.548 ns and 0.263 ns. ``ring_clk`` has 1.143 ns and
+       0.166 ns.
    * - utilization
      - PASS
      - 53.2%
@@ -873,17 +875,19 @@ runs/signoff_second.rst and runs/signoff_first.rst.
        1041 edges port to port
    * - idle power
      - PASS
-     - Idle takes 4.957 mW against 237.702 mW, or 2.1%, in standard cells at
-       the slow corner (1.08 V, 125 C), and 5.993 mW against 287.829 mW, also
+     - Idle takes 4.892 mW against 237.639 mW, or 2.1%, in standard cells at
+       the slow corner (1.08 V, 125 C), and 5.916 mW against 287.755 mW, also
        2.1%, at the typical corner, on the final netlists of both levels
        with their SPEF, with every pin annotated.
    * - diode joins
      - FAIL
-     - 47 of 50 partition and 89 of 95 top input ports have their diode
+     - 46 of 50 partition and 93 of 95 top input ports have their diode
        joined on the pin's layer or below (signoff/pending)
    * - strict antenna reading
-     - PASS
-     - no gate above the ratio of 200 in either level's GDS
+     - FAIL
+     - one gate above the ratio of 200: the estimate SRAM's ``A_ADDR[5]``
+       at 222.5 from Metal3 in the partition, and in every copy at the top
+       (signoff/pending)
 
 ``make own-checks-refuse`` was run on the final databases of a clean
 checkout of 4bcc941, with the idle-power case mended to take the clock

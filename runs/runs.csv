@@ -51,3 +51,5 @@ clean_e557a69,rake_branch,sign-off,0.217,,0.075,0,0,509130,31584,release_1_4.rst
 clean_e557a69,rake_top,sign-off,0.115,,0.079,0,0,217955,14145,release_1_4.rst
 build_0c68cbb,rake_branch,sign-off,0.155,,0.064,0,0,509159,31594,release_1_5.rst
 build_0c68cbb,rake_top,sign-off,0.161,,0.081,0,0,218590,14334,release_1_5.rst
+build_87d84f9,rake_branch,sign-off,0.201,,0.064,0,0,509099,31592,release_1_6.rst
+build_87d84f9,rake_top,sign-off,0.115,,0.070,0,0,217240,14315,release_1_6.rst

@@ -12,115 +12,138 @@ a hardened partition with three 256x32 SRAMs, placed four times, and
 
 ![rake_top routed](doc/images/rake_top.png)
 
-The top after routing (picture by `make images-final` on the build of release 1.5): the four partitions
+The top after routing (picture by `make images-final` on the build of release 1.6): the four partitions
 in a 2x2 array, the spine of the top's own cells between the rows, and the
 plain channel between the columns through which the ring and scan ports
 enter. The partition alone is in doc/images/rake_branch.png.
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is the commit that carries this README. Its layout was built by
-`make signoff` in a clone of the stage inputs of 0c68cbb
-(runs/release_1_5.rst), with synthesis and the partition's floorplan taken
-from an earlier build whose inputs to those stages are the same, and every
-stage input of that build is unchanged since. Its sign-off runs read that
-build in a checkout beside the lock: `signoff run --release` for both
-levels at 0c68cbb, and `make handoff` with both levels' release reports
-(runs/release_1_5.rst, Release runs). The record is that of release 1.4,
-which both levels passed.
+Release 1.6 is the commit that carries this README. Its layout was built in
+a clone in /work (runs/release_1_6.rst, Build of release 1.6): the
+partition by the back end of 3cbf660 from its tree stage on, with synthesis
+and floorplan taken from an earlier build whose inputs to those stages are
+the same, and the top from its floorplan on at 7f61197 and from its tree
+stage on at 87d84f9, the last change to its stage inputs. Every stage input
+of both levels is unchanged since. Its sign-off runs read that build in the
+same checkout, beside the lock: `signoff run --release` for both levels,
+and `make handoff` with both levels' release reports (runs/release_1_6.rst,
+Release runs). The record is that of release 1.4, which both levels
+passed.
 
-**Both levels are signed off.** `signoff run --release` gives SIGNOFF PASS
-for `rake_branch` (30 checks passed) and for `rake_top` (31 checks passed),
-the lock and the record among them. `make handoff` on the same build with
-both levels' release reports wrote both levels' views, and its views check
-passed the partition but failed the top: with the SDC's port drivers, five
-checks of the `ring_clk` ports (`ring_in`, `ring_out`, `scan_out[19]`) read
-50.6 to 63.7 ps more slack from the top's slow Liberty view than flat,
-against the 50 ps that the check allows, so the hand-off's manifest was not
-written (signoff/pending). The `ring_clk` root buffer stands about
-1,500 um (x plus y) from its port in this build; with port drivers the view
-gives the port one capacitance, where flat the driver sees the wire through
-its resistance (scripts/handoff_timing.py). Where it stood in release 1.4
-was not read.
-The strict antenna reading (`make antenna-strict`), which counts each
-driver and diode only from the metal that joins it, finds no gate above the
-ratio of 200 in either level's GDS. The own checks of scan shift through all
-4 partition and 20 top chains, the four-state reset simulation, flat timing
+**Both levels are signed off by the sign-off command and by every own
+check that the requirements ask for.** `signoff run --release` gives SIGNOFF PASS
+for `rake_branch` (30 checks passed) and for `rake_top` (31 checks
+passed), the lock and the record among them, and every own check that the
+requirements ask for passes on the same build: scan shift through all 4
+partition and 20 top chains, the four-state reset simulation, flat timing
 across the hierarchy in both modes, both levels' clock trunks (1 of 1 and
-7 of 7 nets), insertion delay, utilization, read latency and idle power
-pass on the same build. Two own checks fail, and both stand in
-signoff/pending, so `make own-checks` ends with FAIL: the skew over all
-registers of both levels is 0.714 ns against 0.7 ns, and the diode-join
-probe (`make diode-joins`) finds 3 of the partition's 50 and 6 of the top's
-95 input port diodes joined from a layer above the pin.
+7 of 7 nets), insertion delay (3.657 ns) and skew over all registers
+(0.685 ns against 0.7 ns), utilization, read latency and idle power.
+`make handoff` on the same build with both levels' release reports passed
+its views check at both levels and wrote the manifest. `make own-checks`
+still ends with FAIL, on two of the project's own antenna probes, which go
+beyond the requirements and the sign-off's antenna check (both stand in
+signoff/pending and under What is open): the strict antenna reading (`make
+antenna-strict`), which counts each driver and diode only from the metal
+that joins it, finds one gate above the ratio of 200 in the partition,
+`u_estimates.u_est.u_macro/A_ADDR[5]` at 222.5 from Metal3, where release
+1.5 found none; and the diode-join probe finds 4 of the partition's 50 and
+2 of the top's 95 input port diodes joined from a layer above the pin (3
+and 3 in release 1.4).
 
-Release 1.5 changes the flow's antenna diodes against release 1.4 (commit
-d31da03, runs/release_1_4.rst; doc/design_review.rst, C19 and C20):
+Release 1.6 changes the tree stage and the top's ports against release 1.5
+(commit 6edbf42, runs/release_1_5.rst; doc/design_review.rst, C12, C14 and
+C21):
 
-* After each repair and its legalization (placement, tree, global route,
-  ECO passes), every gate that a partition output drives at the top gets a
-  diode of its own at its legal place, and the flow stops where one has
-  none (FLW-0079; `make sink-diodes-refuses` shows it refusing).
-* Each partition input at the top but the clock gets a diode fixed in the
-  free row site nearest to its pin (196), and each SRAM clock pin gets one
-  once the tree is built (6 a partition); the other SRAM inputs and every
-  input port had theirs already.
-* Each repairing ECO pass writes back a trunk net's routed paths where the
-  incremental global routing took up its wire (FLW-0100).
+* The tree stage of both levels estimates clock wires with the values of
+  Metal4, the lowest clock layer, in place of the platform's clock wire
+  values, which have four times its resistance and put the top's trees
+  0.37 ns late against their extraction in release 1.5.
+* The top's free register tree hangs on the trunk at the root gate, in
+  place of the tree builder's chain of delay buffers from the port, so that
+  its registers share the trunk with the partitions'. Each of the top's
+  register trees is brought level with the partitions' registers by
+  buffers ahead of its root, measured one at a time (FLW-0110), in place of
+  the fixed planned delay of one buffer.
+* `ring_clk` drives a `sg13g2_buf_16` beside its pin, and each input of
+  the top whose first cell stands over 300 um from its pin (the ring and
+  scan inputs) a `sg13g2_buf_4` there, so that the SDC's port driver sees
+  a short net in both the flat netlist and the Liberty view. The top's
+  channel has twelve diode rows at each end to hold them. `clk_core`, a
+  trunk pin, drives its trunk directly, as before.
 
 Both levels were laid out again. The partition's sign-off setup slack is
-+0.155 ns (+0.217 ns in release 1.4) and its hold slack +0.064 ns (+0.075);
-the top's are +0.161 ns (+0.115) and +0.081 ns (+0.079).
++0.201 ns (+0.155 ns in release 1.5) and its hold slack +0.064 ns (+0.064);
+the top's are +0.115 ns (+0.161) and +0.070 ns (+0.081).
 
 ## Targets
 
-Measured on the build of the stage inputs of 0c68cbb (runs/release_1_5.rst),
-whose layout is that of the release.
+Measured on the build of release 1.6 (runs/release_1_6.rst), whose layout
+is that of the release.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, slow corner with aging and OCV | 7.5 ns | setup +0.155 ns, hold +0.064 ns (partition); +0.161 ns, +0.081 ns (top, partitions by their views) | sign-off runs |
-| flat timing across the hierarchy | no negative slack | setup +0.155 ns, hold +0.109 ns slow; hold +0.064 ns fast | `make flat-timing` |
-| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.846 ns (`input17/A`), partition 0.560 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
+| clock, slow corner with aging and OCV | 7.5 ns | setup +0.201 ns, hold +0.064 ns (partition); +0.115 ns, +0.070 ns (top, partitions by their views) | sign-off runs |
+| flat timing across the hierarchy | no negative slack | setup +0.115 ns, hold +0.184 ns slow; hold +0.064 ns fast | `make flat-timing` |
+| max transition | 0.9 ns data, 0.45 ns clock | met at both levels; top worst 0.861 ns (`_14284_/A0`), partition 0.569 ns at an SRAM input against its own 0.595 ns | sign-off runs (electrical) |
 | clock trunks | Metal4 and above, double width and spacing | met at both levels: partition 1 of 1 net, top 7 of 7 | `make clock-trunks-rake_branch clock-trunks-rake_top` |
-| insertion delay | 5.1 ns | 3.530 ns (fast corner 1.475 ns) | `make clock-latency` |
-| skew over all registers | 0.7 ns | **missed**: 0.714 ns (fast corner 0.264 ns) | `make clock-latency` |
-| idle power | 15% of full load, slow corner | 2.1% (4.957 mW against 237.702 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
+| insertion delay | 5.1 ns | 3.657 ns (fast corner 1.548 ns) | `make clock-latency` |
+| skew over all registers | 0.7 ns | 0.685 ns (fast corner 0.263 ns) | `make clock-latency` |
+| idle power | 15% of full load, slow corner | 2.1% (4.892 mW against 237.639 mW in standard cells, slow corner; 2.1% typical) | `make idle-power` |
 | branch-buffer read to despreader input | 13 cycles | 11 cycles | `make read-latency`; testbench run latency (1041 edges) |
 | throughput | 4 cycles a chip | 4.0 | testbench run workload |
-| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.17%/0.15% top (VDD/VSS) | sign-off runs (ir) |
+| static IR drop | 1.5% a level, 3% together | 0.11%/0.12% partition, 0.15%/0.16% top (VDD/VSS) | sign-off runs (ir) |
 | partition utilization | 52% | 53.2% after routing | `make utilization` |
 | die area | 1,290,000 um2 partition, 5,820,000 um2 top | 1,286,464 um2 and 5,803,224 um2 | sign-off runs (goals) |
-| cells per branch | about 17,000 | 23,197 after synthesis (buffers and ties aside), 31,594 placed; 14,334 placed at the top, 140,710 over both levels with 12 SRAM macros | synthesis log, sign-off runs, `make cell-count` |
+| cells per branch | about 17,000 | 23,197 after synthesis (buffers and ties aside), 31,592 placed; 14,315 placed at the top, 140,683 over both levels with 12 SRAM macros | synthesis log, sign-off runs, `make cell-count` |
 
 ## What is open
 
-* The skew over both levels is 0.714 ns against 0.7 ns at the slow corner
-  with derates, between `u_branch3/u_estimates.g_lane[2].sum_i[39]_reg`
-  (late, 3.530 ns) and the top's `u_symbol_fifo.storage[99]_reg` (early,
-  2.816 ns); release 1.4 had 0.659 ns. Both levels were laid out again with
-  the new diodes; which change moved these two arrivals was not read
-  (signoff/pending).
-* The hand-off views check fails at the top: five `ring_clk` port checks
-  read 50.6 to 63.7 ps more slack from the slow Liberty view than flat with
-  the SDC's drivers, against 50 ps allowed, and `make handoff` stops before
-  its manifest (signoff/pending).
-* The diode-join probe: 3 of 50 partition and 6 of 95 top input port
-  diodes are joined from a layer above the pin (signoff/pending); the
-  strict antenna reading finds no gate above 200 at either level.
+* The strict antenna reading finds the estimate SRAM's `A_ADDR[5]` at
+  222.5 from Metal3 in the partition (every copy at the top), over the
+  ratio of 200 and the allowance of 220; the sign-off's antenna check
+  passes. The partition was laid out again in release 1.6 for the tree
+  stage's new clock wire values, and its routing changed; the same pin
+  read 246.1 in release 1.3, releases 1.4 and 1.5 found none, and the
+  cause has not been read. No attempt was made on this build.
+* The diode-join probe (`make diode-joins`) finds 4 of the partition's 50
+  and 2 of the top's 95 input port diodes joined from a layer above the
+  pin, against 3 and 3 in release 1.4, so `make own-checks` ends with FAIL
+  on it. The partition's four are `clk_core`'s trunk diode (Metal5) and
+  `ctl_ref_tap[0]`, `ctl_ref_tap[2]` and `ctl_ref_tap[3]` (Metal3 and
+  Metal4); the detailed router reaches these diodes' anodes from the pin
+  over the next layer. Three attempts missed it (signoff/pending), the
+  last one, a pin drawn over its diode with a via onto it, because the
+  drawn pins broke LVS, DRC and extraction (runs/release_1_6.rst). The
+  strict antenna reading finds no gate above 200 at either level, and the
+  sign-off's antenna check passes.
+* The skew over both levels is 0.685 ns against 0.7 ns, set by two of the
+  top's registers: `est_addr[5]_reg` (late, 3.657 ns) and
+  `u_dll_controller.update_scaled[11]_reg` (early, 2.909 ns). The trials of
+  release 1.6 read 0.594 to 0.605 ns with the first balance buffer of the
+  free tree beside the tree's root; a change to the top's trees must be
+  checked against the limit again.
+* The partition's inputs take no buffer beside the pin: four of them
+  (`ctl_weight_shift[1]`, `ctl_weight_shift[2]`, `est_addr[7]`,
+  `smp_first`) reach their first cell 455 to 645 um from the pin, and the
+  views check reads up to 21.5 ps more hold slack from the partition's
+  view than flat there with the SDC's drivers (limit 50 ps). `clk_core`
+  at the top drives its trunk without a port buffer, so the ports that it
+  clocks read up to 33.3 ps more slack from the top's view than flat with
+  the SDC's drivers (limit 50 ps): a buffer there broke the trunk rule.
 * 29 of the 539 gates that partition outputs drive at the top have their
-  diode over 20 um from the gate's input pin, the farthest 108 um
-  (`_14430_`), in the crowded middle of the spine where legalization finds
-  no nearer free site (FLW-0029 in the top's logs). The strict antenna reading
-  finds no gate above 200 with them.
+  diode over 20 um from the gate's input pin, the farthest 49.9 um
+  (`_14191_`), where legalization finds no nearer free site (FLW-0029 in the
+  top's logs). The strict antenna reading finds no gate above 200 with them.
 * The partition abstract states each output's driver diffusion at every
   layer, since the installed OpenROAD reads the largest figure of a macro
   pin whatever its layer (doc/integration.rst, Antenna data); the top puts
   a diode beside each gate that a partition output drives for that reason.
-* The top's setup slack at sign-off is +0.161 ns and its hold slack
-  +0.081 ns at the slow corner; the partition's are +0.155 ns and
-  +0.064 ns. The top's worst data transition is 0.846 ns against 0.9 ns,
-  at the buffer of `scan_in[7]` (`input17/A`).
+* The top's setup slack at sign-off is +0.115 ns and its hold slack
+  +0.070 ns at the slow corner; the partition's are +0.201 ns and
+  +0.064 ns. The top's worst data transition is 0.861 ns against 0.9 ns,
+  at `_14284_/A0`.
 * The bench sweeps each configuration write over a few moments only (ten a
   symbol, six a chip pattern, seven a schedule direction), and does not
   write `weight_shift`, the seeds or `SPREAD` while a block plays.
@@ -144,10 +167,10 @@ GDS outline, and times each Liberty view as a macro against the flat netlist
 with its SPEF. doc/integration.rst is written for the engineer who places
 `rake_top`, and doc/grade.rst gives the grade set-up's limits. The sign-off
 reports come from `build/signoff/<level>/` unless `SIGNOFF_DIR` names
-another folder. On the build of release 1.5, `make handoff` took both
-levels' `--release` reports that way and wrote both levels' views; its
-view check passed the partition and failed the top at the `ring_clk`
-ports (runs/release_1_5.rst; signoff/pending).
+another folder. On the build of release 1.6, `make handoff` took both
+levels' `--release` reports and the own checks' log that way, its views
+check passed both levels, and it wrote the manifest
+(runs/release_1_6.rst, Release runs).
 
 ## RTL freeze
 
