@@ -373,8 +373,8 @@ Each names the record in runs/ that found it.
        drawn pins shorted one port to a VSS via on Metal2, broke Metal2
        spacing twice, and left the port nets without complete parasitics,
        since extraction does not carry a net through its pin shape
-       (runs/release_1_6.rst). Open: the strict antenna reading finds no
-       gate above 200.
+       (runs/release_1_6.rst). Open: the strict antenna reading finds none
+       of these ports' gates above 200 (C13 for the one gate it finds).
      - ``make diode-joins`` and ``make antenna-strict`` at both levels
    * - C13
      - Two SRAM address and data nets reach the SRAM pin on a long Metal3

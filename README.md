@@ -116,8 +116,8 @@ is that of the release.
   over the next layer. Three attempts missed it (signoff/pending), the
   last one, a pin drawn over its diode with a via onto it, because the
   drawn pins broke LVS, DRC and extraction (runs/release_1_6.rst). The
-  strict antenna reading finds no gate above 200 at either level, and the
-  sign-off's antenna check passes.
+  strict antenna reading finds none of these pins' gates above 200, and
+  the sign-off's antenna check passes.
 * The skew over both levels is 0.685 ns against 0.7 ns, set by two of the
   top's registers: `est_addr[5]_reg` (late, 3.657 ns) and
   `u_dll_controller.update_scaled[11]_reg` (early, 2.909 ns). The trials of
@@ -135,7 +135,8 @@ is that of the release.
 * 29 of the 539 gates that partition outputs drive at the top have their
   diode over 20 um from the gate's input pin, the farthest 49.9 um
   (`_14191_`), where legalization finds no nearer free site (FLW-0029 in the
-  top's logs). The strict antenna reading finds no gate above 200 with them.
+  top's logs). The strict antenna reading finds none of those gates above
+  200.
 * The partition abstract states each output's driver diffusion at every
   layer, since the installed OpenROAD reads the largest figure of a macro
   pin whatever its layer (doc/integration.rst, Antenna data); the top puts
